@@ -1,0 +1,829 @@
+.. ======================================================================
+   specification.rst   Granby-VCVT datasheet, floorplan and clocking
+   ======================================================================
+
+###########################
+Granby-VCVT Specification
+###########################
+
+========
+1 Design
+========
+
+Granby-VCVT is the multi-format vector conversion and rounding unit of
+one vector core. The chip has eight vector cores, each with one unit
+paired with one 64-bit LPDDR5X channel. Source vectors of 512 bits arrive
+from the load path into a staging buffer, op words arrive from the issue
+stage, and results leave as 512-bit vectors on a write port to the vector
+register file.
+
+The unit is built in ASAP7 for 1.0667 GHz (937.5 ps) at SS, 0.63 V and
+100 C. The clock is the channel's 8533 MT/s divided by eight, so one
+512-bit vector per cycle (68.3 GB/s) matches the channel.
+
+The design has two levels. The lane tile ``vcvt_tile`` converts one 64-bit
+lane, and it is hardened once and placed eight times. Tile j carries bits
+``[64j +: 64]`` of every vector. The top level ``vcvt`` holds the staging
+buffer with its eight SRAMs, the op queue and feeder, the unpack and pack
+crossbars, the write port and the APB registers. The estimate is 24,000
+cells per tile and 16,000 of the top's own, about 208,000 cells in all.
+
+The names below are fixed by the sign-off limits and used throughout.
+
+============================  =======================================================
+Item                          Name
+============================  =======================================================
+Levels                        ``vcvt`` (top), ``vcvt_tile`` (lane tile)
+Package and sizing parameter  ``vcvt_pkg``, ``SLOTS`` (4 planned, 2 to 4 accepted)
+Core clock and reset          ``clk``, ``rst_n``
+APB clock and reset           ``apb_clk``, ``apb_rst_n``
+Modes                         ``func``, ``shift``
+Staging SRAM                  ``fakeregfile_128x64`` behind the wrapper ``vcvt_sram``
+Other wrappers                ``vcvt_clock_gate``, ``vcvt_sync``, ``vcvt_reset_sync``
+============================  =======================================================
+
+=========
+2 Formats
+=========
+
+2.1 Floating-point formats
+--------------------------
+
+The unit converts between six floating-point and three integer formats.
+The floating-point formats are listed below by their op-word code. The
+precision p includes the hidden bit, and emin is the exponent of the
+smallest normal number. Every format keeps subnormals, and the sign is
+the top bit of every code.
+
+====  ======  =====  =============  =============  ====  ==  =====
+Code  Format  Width  Exponent bits  Fraction bits  Bias  p   emin
+====  ======  =====  =============  =============  ====  ==  =====
+0     FP64    64     11             52             1023  53  -1022
+1     FP32    32     8              23             127   24  -126
+2     FP16    16     5              10             15    11  -14
+3     BF16    16     8              7              127   8   -126
+4     E4M3    8      4              3              7     4   -6
+5     E5M2    8      5              2              15    3   -14
+====  ======  =====  =============  =============  ====  ==  =====
+
+The limits and special encodings of these formats are listed below.
+Negative values set the sign bit of the positive code.
+
+======  ====================  ==================  =============  ==================  ==================
+Format  Max finite            Max finite code     Min subnormal  Infinity            Canonical NaN
+======  ====================  ==================  =============  ==================  ==================
+FP64    (2 - 2^-52) x 2^1023  0x7FEFFFFFFFFFFFFF  2^-1074        0x7FF0000000000000  0x7FF8000000000000
+FP32    (2 - 2^-23) x 2^127   0x7F7FFFFF          2^-149         0x7F800000          0x7FC00000
+FP16    65504                 0x7BFF              2^-24          0x7C00              0x7E00
+BF16    (2 - 2^-7) x 2^127    0x7F7F              2^-133         0x7F80              0x7FC0
+E4M3    448                   0x7E                2^-9           none                0x7F
+E5M2    57344                 0x7B                2^-16          0x7C                0x7E
+======  ====================  ==================  =============  ==================  ==================
+
+In FP64, FP32, FP16, BF16 and E5M2 a code with every exponent bit set is
+an infinity when its fraction is zero and a NaN otherwise. E4M3 has no
+infinity. Its only NaN codes are 0x7F and 0xFF, and the other codes with
+exponent 1111 are normal numbers up to 448. The canonical NaN has sign 0.
+
+2.2 Integer formats
+-------------------
+
+The integer formats are two's complement, as listed below. Codes 9 to 15
+are reserved.
+
+====  ======  =====  =================  ==================
+Code  Format  Width  Range              Most negative code
+====  ======  =====  =================  ==================
+6     INT8    8      -128 to 127        0x80
+7     INT16   16     -32768 to 32767    0x8000
+8     INT32   32     -2^31 to 2^31 - 1  0x80000000
+====  ======  =====  =================  ==================
+
+===========
+3 Operation
+===========
+
+3.1 Op word
+-----------
+
+An op converts one group of vectors under a 32-bit op word with the
+fields below.
+
+=====  ==================  ==============================================================
+Bits   Field               Encoding
+=====  ==================  ==============================================================
+3:0    source format       format code of section 2, 9 to 15 reserved
+7:4    destination format  as the source format
+9:8    rounding            0 nearest even, 1 stochastic, 2 APB default, 3 reserved
+11:10  saturation          0 off, 1 on, 2 APB default, 3 reserved
+19:12  scale               signed, -128 to 127, every element is multiplied by 2^scale
+31:20  tag                 returned on ``wp_tag`` with every destination vector of the op
+=====  ==================  ==============================================================
+
+Rounding and saturation code 2 take the default mode that the core holds
+from the APB DEFAULTS register when the op is decoded. An op with a
+reserved format code, rounding 3 or saturation 3 is a reserved op
+(section 4.4).
+
+3.2 Groups, beats and rates
+---------------------------
+
+Let ws and wd be the source and destination element widths, wide the
+larger and narrow the smaller. The ratio is r = wide / narrow (1, 2, 4 or
+8). An op is narrowing when ws > wd, widening when ws < wd and equal-width
+otherwise. A wider-side vector holds n = 64 / wide elements per lane. A
+tile has ``SLOTS`` element slots, so a beat converts m = min(n, SLOTS)
+elements per lane, and a wider-side vector takes spb = n / m beats.
+
+A group is one vector on the narrower side and r vectors on the wider
+side. A narrowing op reads r source vectors and writes one, a widening op
+reads one and writes r, and an equal-width op reads one and writes one.
+A group has r x spb beats, issued in the order of wider-side vector
+v = 0 to r - 1 and, within each, sub-beat b = 0 to spb - 1. Source vectors
+are taken from the staging buffer in arrival order.
+
+A beat is one pass of all eight lanes through the tile pipeline, and the
+feeder issues at most one beat per cycle. The rates for every pair of
+element widths (in bits) are listed below, where the rate is the number
+of wider-side vectors per cycle. Every format pair with the same widths
+behaves alike.
+
+======  =====  =========  =  =====  ======  ===============  ===============  ==============  ==============
+Source  Dest.  Kind       r  Reads  Writes  Beats (SLOTS 4)  Beats (SLOTS 2)  Rate (SLOTS 4)  Rate (SLOTS 2)
+======  =====  =========  =  =====  ======  ===============  ===============  ==============  ==============
+64      64     equal      1  1      1       1                1                1               1
+64      32     narrowing  2  2      1       2                2                1               1
+64      16     narrowing  4  4      1       4                4                1               1
+64      8      narrowing  8  8      1       8                8                1               1
+32      64     widening   2  1      2       2                2                1               1
+32      32     equal      1  1      1       1                1                1               1
+32      16     narrowing  2  2      1       2                2                1               1
+32      8      narrowing  4  4      1       4                4                1               1
+16      64     widening   4  1      4       4                4                1               1
+16      32     widening   2  1      2       2                2                1               1
+16      16     equal      1  1      1       1                2                1               1/2
+16      8      narrowing  2  2      1       2                4                1               1/2
+8       64     widening   8  1      8       8                8                1               1
+8       32     widening   4  1      4       4                4                1               1
+8       16     widening   2  1      2       2                4                1               1/2
+8       8      equal      1  1      1       2                4                1/2             1/4
+======  =====  =========  =  =====  ======  ===============  ===============  ==============  ==============
+
+At full rate a group takes exactly its beat count in cycles, and
+consecutive ops follow each other without a gap. A seed beat takes one
+cycle of its own between two ops.
+
+3.3 Element placement
+---------------------
+
+In beat (v, b), lane j receives a 64-bit lane input. For a narrowing or
+equal-width op it is bits ``[64j +: 64]`` of source vector v. For a
+widening op, lane-input bits ``[0 +: 64/r]`` are source bits
+``[v*512/r + 64j/r +: 64/r]`` and the upper lane-input bits are 0.
+
+In that beat the tile converts lane elements i = b x m + e for the slots
+e = 0 to m - 1. Element i is taken from lane-input bits ``[i*ws +: ws]``,
+and its result goes to tile-output bits ``[i*wd +: wd]``. All other
+tile-output bits are 0.
+
+The pack crossbar then places the converted bits of the beat. For a
+narrowing op, destination bits ``[v*512/r + 64j/r + b*m*wd +: m*wd]``
+take tile-output bits ``[b*m*wd +: m*wd]``. For a widening or equal-width
+op, bits ``[64j + b*m*wd +: m*wd]`` of destination vector k = v take the
+same tile-output bits.
+
+Elements therefore keep their natural order, and element i of every
+vector sits at bits ``[i*w +: w]``. A destination vector is complete after
+the last beat of the group when narrowing, and after the last sub-beat of
+wider-side vector v otherwise. It leaves with the op's tag on ``wp_tag``
+and with ``wp_index`` = k for a widening op, or 0 for the others.
+
+3.4 Issue
+---------
+
+Op words wait in a four-entry queue. The feeder decodes the op at the
+head, resolves codes 2 from the core's defaults and issues one beat per
+cycle while the staging buffer holds the beat's source vector and the
+pipeline is not frozen. Every beat reads its source vector from the
+buffer, so a vector that spans several beats, as in a widening op or an
+8-bit to 8-bit op, is read once per beat. A cycle without a beat carries a bubble, which
+has no valid flag and changes no state. An op is decoded only while the
+core holds valid defaults (section 8.3).
+
+=================
+4 Value Semantics
+=================
+
+4.1 Rounding
+------------
+
+The reference model and the RTL implement exactly the rules below. Let x
+be the exact value of a source element and y = x * 2^scale, also exact.
+
+For a floating-point destination of precision p and minimum normal
+exponent emin, a finite nonzero y is rounded on a grid of step
+``ulp = 2^(e - p + 1)``, where ``e = max(floor(log2(|y|)), emin)``. Let
+``t = floor(|y| / ulp) * ulp``.
+
+* Nearest even rounds ``|y|`` to the nearer multiple of ulp, and a tie to
+  the multiple that is an even number of ulp.
+* Stochastic rounding takes the 16 bits below the result LSB,
+  ``F = floor(frac(|y| / ulp) * 2^16)``, and discards every lower bit.
+  The magnitude is ``t + ulp`` when ``F + R >= 2^16`` and t otherwise,
+  where R is the element's 16 random bits (section 4.3). An exact ``|y|``
+  never changes.
+
+The rounded magnitude M takes the sign of y. When M exceeds the largest
+finite value of the format, the result is an overflow (section 4.2). When
+M is 0 the result is a zero with the sign of y, and a zero x gives a zero
+with the sign of x.
+
+For an integer destination of width w the same rules apply to ``|y|``
+with ulp = 1, and the sign is applied after rounding. A negative zero
+becomes 0, and a result outside ``-2^(w-1)`` to ``2^(w-1) - 1`` is an
+overflow. Integer sources are exact integers and follow the same rules.
+
+Because an exact value never changes, widening at scale 0 is exact
+between floating-point formats, from an integer to a floating-point
+format and between integers. Any other scale, or a floating-point source
+with an integer destination, rounds and saturates like a narrowing. For
+example, FP16 65504 at scale 127 exceeds FP32, and INT16 3 at scale -1
+is 1.5.
+
+4.2 Specials and overflow
+-------------------------
+
+NaN, infinity and overflow after rounding give the results below for
+each kind of destination.
+
++------------------+------------------+------------------+------------------+------------------+
+| Input or event   | Float            | Float            | Integer          | Integer          |
+|                  | destination,     | destination,     | destination,     | destination,     |
+|                  | saturation off   | saturation on    | saturation off   | saturation on    |
++==================+==================+==================+==================+==================+
+| NaN              | canonical NaN    | canonical NaN    | most negative    | 0                |
+|                  |                  |                  | code             |                  |
++------------------+------------------+------------------+------------------+------------------+
+| +Inf or -Inf     | Inf of the same  | largest finite   | most negative    | maximum for      |
+|                  | sign             | value of the     | code             | +Inf, minimum    |
+|                  |                  | same sign        |                  | for -Inf         |
++------------------+------------------+------------------+------------------+------------------+
+| Overflow after   | Inf of the same  | largest finite   | most negative    | maximum or       |
+| rounding         | sign             | value of the     | code             | minimum, by sign |
+|                  |                  | same sign        |                  |                  |
++------------------+------------------+------------------+------------------+------------------+
+
+E4M3 has no infinity, so wherever the table gives an infinity an E4M3
+destination gets its canonical NaN 0x7F, whatever the sign. NaN results
+are always the canonical NaN of section 2.1, so NaN payloads and signs
+are never carried over.
+
+Overflow is decided only after rounding, against the largest finite
+value. For example, E4M3 470.0 rounds to nearest even to 480, which
+exceeds 448, so the result is 0x7E with saturation on and 0x7F with it
+off. Stochastic rounding can push a value past the largest finite value
+in the same way, so the outcome then depends on R.
+
+4.3 Stochastic rounding and the LFSR
+------------------------------------
+
+Each tile has one 64-bit Fibonacci LFSR, S[63:0], with the polynomial
+x^64 + x^63 + x^61 + x^60 + 1. One step is
+``S <= {S[62:0], S[63]^S[62]^S[60]^S[59]}``, and an advance is 64 steps.
+The reset value RV is 0x9E3779B97F4A7C15 in every tile.
+
+The LFSR advances once per wider-side vector, at the vector's first beat,
+in every op whatever its rounding mode, reserved ops included. Every
+element of that vector uses the advanced state A. Later sub-beats of the
+vector, bubbles, seed beats and frozen edges leave S unchanged, so
+``SLOTS`` changes the rate and never the bits. Element i of a lane
+(i = 0 to n - 1) takes R[k] = A[(64i/n + k) mod 64] for k = 0 to 15, with
+R[0] as the LSB. An op advances the LFSR r times per group, and after a
+reset or a seed S0 the q-th wider-side vector (q = 1, 2, ...) uses
+advance^q(S0).
+
+A seed is loaded by a seed beat, which the feeder inserts between two
+ops. It carries lane j's seed on lane j's data bits, and tile j loads S
+with that seed as the beat passes the round stage, or with RV when the
+seed is zero. Ops behind the seed beat use the new seed and ops ahead of
+it the old one. The Granby-VCVT Interface, section 6, gives the order as
+seen from APB.
+
+4.4 Reserved ops
+----------------
+
+A reserved op consumes and writes as many vectors as a normal op of its
+widths, where a reserved format code counts as 64 bits wide. Every vector
+it writes is all zero, the LFSRs advance as for any op, and the sticky
+error bit (STATUS.error) is set when the op is decoded. The DEFAULTS
+register accepts only defined codes, so code 2 never resolves to a
+reserved mode.
+
+======================
+5 Pipeline and Latency
+======================
+
+Edges are counted from the edge at which the SRAM samples a read address.
+The stages are listed below with the edge that ends each.
+
+====  ===========  ===============  ======================================================================================
+Edge  Stage        Place            Work
+====  ===========  ===============  ======================================================================================
+0     read         top, north band  the SRAM samples the read address and enable
+1     staging out  top, north band  SRAM data and beat control registered, control in eight copies, one above each tile
+2     lane in      tile             unpack crossbar output registered at the tile's north pins
+3     classify     tile             class, sign and fields per slot, integer magnitude
+4     count        tile             partitioned leading-zero count
+5     normalize    tile             partitioned left shift
+6     exponent     tile             rebias, scale, subnormal shift amount, range before rounding
+7     align        tile             subnormal right shift with sticky, LFSR bits to the slots
+8     round        tile             nearest-even or stochastic increment, carry into the exponent
+9     assemble     tile             overflow after rounding, saturation, specials, placement, registered at the south pins
+10    pack         top, south band  pack crossbar into the assembly register
+11    port         top, south band  write-port register next to the pins
+====  ===========  ===============  ======================================================================================
+
+The tile owns edges 2 to 9, eight register stages from the lane-in
+register at its north pins to the assemble register at its south pins.
+The split of work between edges 3 and 8 is the tile's own and may differ
+from the table.
+
+Latency runs from the edge at which the SRAM samples the read address of
+a destination vector's last beat to the edge that loads that vector into
+the write-port register. It is 11 edges, plus one for each frozen edge
+in between. The issue scoreboard allows 12, and the testbench asserts at
+most 12 without freeze. The spare cycle is kept for a repeater stage on a
+crossbar in case flat timing needs one.
+
+A vector accepted on the load stream at edge E is written at E+1 and can
+be read from E+2, so with its op already decoded its result is loaded
+into the write-port register at E+13 at the earliest.
+
+Overflow and saturation wait until after rounding because a value can
+round past the largest finite code without an exponent carry (section
+4.2). The normalize path takes two stages because a 64-bit count followed
+by a 64-bit shift is about 25 gate levels at SS, while a stage holds
+about 18 (section 11.1).
+
+=======================
+6 Write Port and Freeze
+=======================
+
+``wp_ready`` has one cycle of latency. The top registers it at the port
+(``wp_ready_q``), and a transfer happens at an edge where ``wp_valid`` and
+``wp_ready_q`` are both high. Freeze is the inverse of ``wp_ready_q``.
+
+On an edge with freeze high, every stage of the top and of all eight
+tiles holds its data and valid flags, including the staging read, the
+feeder and the LFSRs. The vector on the write port therefore stays
+unchanged until it is transferred. On every other edge each valid flag
+loads from the stage before it, so a bubble clears a stage and no vector
+is written twice.
+
+Reset overrides freeze. During a core reset the valid flags clear and the
+LFSRs load RV even while ``wp_ready`` is low.
+
+The load stream and the op queue do not freeze. They keep accepting while
+the staging buffer and the queue have room.
+
+The ``wp_ready`` port register is duplicated, one copy per tile and one
+per band, and all copies sit together at the pin. Freeze enters each tile
+on its south edge without a register and drives only the enables of the
+stage clock gates and of the valid flags, a few dozen pins per tile. Its
+budget is given in section 11.2.
+
+================
+7 Staging Buffer
+================
+
+The buffer is a FIFO of 128 vectors in eight ``fakeregfile_128x64``
+SRAMs. SRAM j holds bits ``[64j +: 64]`` of every vector and sits above
+tile j. A vector accepted on the load stream is registered at the port
+and written one edge later. An entry can be read from the edge after its
+write edge, so a read and a write never meet on one address at one edge.
+An entry is freed when staging-out has captured its last beat.
+``ld_ready`` is registered and computed with one entry of lookahead, so
+all 128 entries are usable and none is overrun. With no reads, the buffer
+accepts exactly 128 vectors.
+
+The SRAM is clocked on every edge. Its model drives X on the data output
+after an edge with the read enable low, as the kit's behavioural model
+does, so the design never relies on the SRAM holding its output. The
+read stage therefore keeps two addresses. The read address register
+holds the next entry and moves on only at unfrozen edges. The held
+address register holds the entry whose data is on its way to staging-out.
+On a frozen edge the SRAM is driven from the held address register, with
+the enable set when that beat is valid. The SRAM output then still holds
+that entry when the freeze ends, and staging-out captures it at the first
+unfrozen edge.
+
+Because an entry is freed only after staging-out has captured it, a long
+freeze cannot let the load stream overwrite an entry in flight.
+
+=================================
+8 Clocks, Resets and Clock Gating
+=================================
+
+8.1 Clocks
+----------
+
+``clk`` runs at 937.5 ps and ``apb_clk`` at 10 ns, asynchronous to it.
+The tiles see only ``clk``. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps on both clocks, with 5% OCV at every corner. Clock skew
+is at most 100 ps over every register and SRAM clock pin of both levels,
+measured on the flat design. In shift mode both clocks run at 100 MHz.
+
+Every crossing sits in the top's APB block. One four-phase level
+handshake carries seed loads, default-mode updates and error clears into
+the core domain, as the Granby-VCVT Interface, section 6, describes. The
+sticky error bit and the defaults-ready flag return through two-flop
+synchronizers (``vcvt_sync``). Paths through a crossing, and from the
+asynchronous reset pins, are held to a maximum delay of one core period
+(0.9375 ns).
+
+8.2 Reset sequence
+------------------
+
+Each reset is sampled by a three-flop synchronizer (``vcvt_reset_sync``,
+flops s1, s2 and s3) in its own domain. It is asserted and released
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset
+and both clocks always run. Nothing in the design has an asynchronous
+reset. ``scan_mode`` bypasses the synchronizer, so the logic reset is the
+raw pin when ``scan_mode`` is high and s3 otherwise.
+
+The sequence below holds for each domain in that domain's own edges. Ea
+is the first edge at which s1 samples the reset pin low, and Er the first
+edge at which it samples the pin high again, which can be as early as
+Ea+1. The port handshakes are ``ld_ready``, ``op_ready`` and ``wp_valid``
+for ``clk``, and ``apb_pready`` for ``apb_clk``.
+
+====  ============================================================================
+Edge  Event
+====  ============================================================================
+Ea    s1 loads 0
+Ea+1  s2 loads 0
+Ea+2  s3 loads 0, and the port handshakes load 0 here and at every edge up to Er+2
+Ea+3  the logic loads its reset values here and at every edge up to Er+2
+Er    s1 loads 1
+Er+1  s2 loads 1
+Er+2  s3 loads 1
+Er+3  the logic runs normally, and the port handshakes can load 1 from here on
+====  ============================================================================
+
+A transfer can therefore complete at Ea+2 at the latest and at Er+4 at
+the earliest, and none completes while the logic behind a port is in
+reset. The tiles' ``rst_n`` pins are driven from one register per tile
+that follows s3 in step, so every tile register takes its reset value at
+the same edges as the top's.
+
+8.3 What a reset of one domain does
+-----------------------------------
+
+A core reset empties the staging buffer, the op queue and the pipeline,
+discarding every vector and op accepted before Ea+3 whose result has not
+been transferred by Ea+2. It loads RV into every LFSR, clears the sticky
+error bit and marks the core's default modes invalid. The APB registers
+keep their contents. After the reset the APB side sends the defaults
+again by itself, and ops wait at decode until the core holds them, so ops
+decoded after a core reset always use the defaults that APB reads. An
+update that was pending when the reset came is taken again after it ends
+and applied once.
+
+An APB reset returns DEFAULTS to 0 and clears the handshake request. The
+SEED registers and the update payload have no reset and keep their
+contents. The core domain is not reset. It keeps its applied seeds and
+defaults, applies a pending update exactly once and goes on converting.
+When the APB side leaves reset it sends its defaults again, so ops
+decoded after that update use nearest even and saturation off unless
+DEFAULTS has been written since.
+
+The Granby-VCVT Interface, section 7, gives the outcome of every update
+that meets a reset.
+
+8.4 Clock gating
+----------------
+
+Each tile gates its clock at two levels. A gate at the clock root stops
+the whole tile tree, and it is enabled when any stage holds a valid beat,
+when ``in_valid`` is high or when reset is active. Because ``in_valid`` is
+high in the cycle before the lane-in edge, the root gate passes that
+edge, and the first beat of a burst after idle is never lost. Below the
+root, each stage's data registers have their own gate, enabled by the
+stage's incoming valid flag when freeze is low, or by reset. The valid
+flags and the LFSR are clocked by the root gate only, and they load when
+freeze is low or reset is active. The top gates its bands in the same way.
+
+The gates are the kit's ICG cells (``ICGx1_ASAP7_75t_L`` or larger)
+behind ``vcvt_clock_gate``, with the test enable tied to ``scan_en``. The
+flow's own constraints leave ``scan_en`` and ``scan_mode`` free, so
+placement and repair see the shift paths behind the gates. Each mode's
+sign-off constraints hold them by case analysis.
+
+8.5 Power
+---------
+
+Idle standard-cell power, with the clock running and no ops, is at most
+15% of full load. It is checked at the typical corner, where sign-off
+measures power, and at SS, where SLVT leakage is largest. The root gates
+stop every tile tree when idle, so the idle figure is mostly the top's
+clock trunk and leakage. Flip-flops and the clock tree use LVT, other
+logic RVT or LVT, and SLVT only where a path needs it, at most 28% of the
+cells at each level.
+
+======
+9 Test
+======
+
+Scan is mux-D with SDFH cells, which the flow swaps in for the
+flip-flops. A chain holds at most about 700 flip-flops and never mixes
+clocks. Each tile has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]`` at its west edge, and the top exports every chain of
+both levels on its west edge as listed below.
+
+========  =======  ===============================
+Chains    Clock    Contents
+========  =======  ===============================
+0 to 31   clk      tile j, chain c is chain 4j + c
+32 to 37  clk      top
+38        apb_clk  top, APB block
+========  =======  ===============================
+
+Shift mode runs ``clk`` and ``apb_clk`` at 100 MHz with ``scan_en`` and
+``scan_mode`` held high. Before the chains are stitched, ``scan_out`` is
+tied to 0 in the RTL.
+
+============
+10 Floorplan
+============
+
+Every figure in this section rests on the cell estimates and is an
+estimate until synthesis sets the real sizes (section 12).
+
+10.1 Tile outline
+-----------------
+
+The tile's core area is its cell area after scan insertion at 58%
+utilization. The scan allowance counts every flip-flop that the four
+chains can hold, each growing from DFFHQNx1 (0.292 um2) to SDFHx1
+(0.365 um2).
+
+=====================  ===========  ==========================================================
+Item                   Value        Basis
+=====================  ===========  ==========================================================
+Cells                  24,000       estimate
+Mean cell area         0.13 um2     estimate
+Cell area before scan  3,120 um2    24,000 x 0.13 um2
+Scan allowance         204 um2      2,800 flip-flops at most (4 chains of 700), 0.073 um2 each
+Cell area with scan    3,324 um2    sum of the two lines above
+Core area at 58%       5,731 um2    3,324 / 0.58
+Outline                42 x 137 um  5,754 um2, 57.8% utilization
+=====================  ===========  ==========================================================
+
+10.2 Die
+--------
+
+The eight tiles stand in one row, so data flows from north to south
+without crossing a tile. The die is twice as wide as tall. With a tile
+width w, the die width is 8w + 78 um and the height 70 um plus the tile
+height h, so the outline gives h = 4w - 31 um. The core area of
+5,731 um2 then gives w = 42 um and h = 137 um, and the die follows as
+below.
+
+============  ==================================================  ======
+Dimension     Derivation                                          Value
+============  ==================================================  ======
+Die width     8 tiles x 42 + 7 channels x 10 + 2 edge strips x 4  414 um
+Die height    north band 50 + tile 137 + south band 20            207 um
+Column pitch  tile 42 + channel 10                                52 um
+Channel       2 um inside the 12 um limit                         10 um
+============  ==================================================  ======
+
+The channels carry only buffers and routing, chiefly the scan chains
+that leave each tile's west edge. The edge strips hold the routes from
+the west pins to the tiles and the north band.
+
+10.3 North band
+---------------
+
+The north band is 50 um high. From the north edge down it holds the
+strips below.
+
+==============  =======  ==================================================================================
+Strip           Height   Contents
+==============  =======  ==================================================================================
+Port registers  4 um     ``ld_`` and ``op_`` port registers along the north edge
+SRAM row        37.6 um  SRAM of 33.6 um with a 2 um halo above and below, its column's registers beside it
+Crossbar strip  8.4 um   unpack crossbar and the control copies above each tile
+North band      50 um    sum
+==============  =======  ==================================================================================
+
+Beside each SRAM, its column holds the read and held address registers,
+the write data path, the staging-out register and the hold buffers. The
+feeder and the op queue sit at the centre, and the APB block at the west
+end. The top's own cells need about 2,100 um2 of the 26,700 um2 left in
+both bands, so the band heights are set by the SRAM and by routing, not
+by cell area.
+
+The unpack crossbar is the band's main routing load. When each column's
+64 staging-out bits run the width of the band, at most 512 wires cross
+any column boundary. The SRAMs block only M1 to M4, so M6 offers 781
+horizontal tracks over the band and M4 another 341 above and below the
+SRAMs.
+The crossbar then needs about half of the horizontal tracks before the
+power grid takes its share.
+
+10.4 SRAM placement
+-------------------
+
+Every signal pin of ``fakeregfile_128x64`` lies on M4 along one of its
+33.6 um edges. The LEF places all 210 of them on the left edge at x = 0.
+Each SRAM therefore stands upright at one side of its 52 um column, in R0
+at the column's east side or mirrored (MY) at its west side, so that the
+pin edge faces the rest of the column. Its address, data and staging-out
+registers and its hold buffers sit along that edge.
+
+10.5 South band
+---------------
+
+The south band is 20 um high and holds the pack crossbar, the assembly
+register, the write-port registers and the copies of the ``wp_ready``
+register. Its height is set by the pack crossbar. A narrowed result moves
+from its tile to the column of its destination bits, and only the low
+32 bits of a tile's output ever move sideways. At most 256 wires
+therefore cross a column boundary, at the middle of the die, which is 35%
+of the 728 horizontal M4 and M6 tracks in 20 um.
+
+10.6 Pins
+---------
+
+Pins follow the data. The top's pins are placed as listed below. The
+512 north data pins take 64 per 52 um column (0.81 um pitch), and the
+west edge holds 163 pins in 207 um.
+
+=====  ======================================================================================================  =====
+Edge   Top pins                                                                                                Count
+=====  ======================================================================================================  =====
+North  ``ld_data`` above the SRAMs, ``ld_valid``, ``ld_ready``, and at the centre ``op_``, ``clk``, ``rst_n``  550
+South  ``wp_data`` below the tiles, and at the centre ``wp_valid``, ``wp_ready``, ``wp_tag``, ``wp_index``     529
+West   ``apb_`` pins, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                                    163
+=====  ======================================================================================================  =====
+
+The tile's pins are placed as listed below.
+
+=====  ================================================  =====
+Edge   Tile pins                                         Count
+=====  ================================================  =====
+North  ``clk``, ``rst_n`` and every ``in_`` pin          94
+South  every ``out_`` pin and ``freeze``                 76
+West   ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9
+=====  ================================================  =====
+
+10.7 Power grid and IR drop
+---------------------------
+
+Tiles route signals on M1 to M6 and carry their grid up to M6 straps,
+which are their supply pins. The top routes signals on M1 to M7. Its grid
+has M8 and M9 straps over the whole die and drops to the tiles' M6 straps
+through M7. The top is fed at micro-bumps on M9, each rail on a 50 um
+grid, with each bump taken as its 16 um pad.
+
+The static IR-drop limit of 3% per rail is shared out between the levels
+as listed below, because the tile's drop adds to the top's.
+
+=========  ==============  ============================================================================================
+Level      Share per rail  Load in the run
+=========  ==============  ============================================================================================
+vcvt_tile  1.0%            its own cells at full load
+vcvt       2.0%            its own cells, each SRAM as 2 mW, each tile's measured full-load power at its M6 supply pins
+Total      3.0%            the two drops add
+=========  ==============  ============================================================================================
+
+The top's run fails when a tile has no power value. The SRAM's Liberty
+carries internal power of its own, 1.345 pJ on each edge of ``rclk`` and
+``wclk``, which is about 5.7 mW at 1.0667 GHz. The top's sign-off
+configuration therefore names a copy of that Liberty without internal
+power, made by a committed script, so that the locked 2 mW is each
+SRAM's whole power. The SRAM has a typical Liberty view only, which
+sign-off derates by 10%, so every figure that rests on it is an estimate.
+
+=================
+11 Timing Budgets
+=================
+
+11.1 Pipeline stage
+-------------------
+
+A pipeline stage has the budget below at SS, 0.63 V and 100 C. The cell
+figures come from the kit's LVT Liberty and are estimates for placed
+paths.
+
+=========================  =========  =================================
+Item                       Time (ps)  Basis
+=========================  =========  =================================
+Period                     937.5      1.0667 GHz
+Setup uncertainty          28.0       requirement
+Setup of SDFHx1            24.0       LVT, SS, 20 ps slews
+Clock to output of SDFHx1  73.0       LVT, SS, 20 ps clock slew, 2.9 fF
+OCV                        42.2       5% of clock to output and logic
+Logic                      770.3      what is left
+=========================  =========  =================================
+
+At about 42 ps per loaded gate level, about twice the 20 ps FO4 delay of
+an LVT inverter at SS, a stage holds about 18 levels. Paths that cross
+between the levels also see the skew between them, up to 100 ps, which
+the tile pin budgets leave room for.
+
+11.2 Freeze
+-----------
+
+Freeze is the one tile input without a register. It must reach every
+tile's ``freeze`` pin within 450 ps of the mean clock arrival, which
+splits the period as below.
+
+=======  ===========  ===========================================================================================================
+Segment  Budget (ps)  Covers
+=======  ===========  ===========================================================================================================
+Top      450          clock to output of the ``wp_ready`` copy (73 ps), about 200 um of buffered route to the farthest tile, skew
+Tile     459.5        937.5 - 450 - 28, for fanout to the gate and valid-flag enables and the ICG enable setup
+=======  ===========  ===========================================================================================================
+
+The gates that freeze enables sit above their registers in the tree, so
+they see the clock earlier than the registers do, and the tile segment
+must allow for that. The same holds for ``in_valid`` at the root gate,
+which the tile places next to its ``clk`` and ``in_valid`` pins.
+
+11.3 Ports
+----------
+
+Every top input and output is registered next to its pin, and every tile
+input except ``freeze`` is registered at lane-in. The budgets of each
+port are given in the Granby-VCVT Interface, sections 2 and 3. What they
+leave inside the block is listed below.
+
+======================================  ===============  =======================
+Ports                                   External budget  Left inside after 28 ps
+======================================  ===============  =======================
+``ld_`` inputs and ``ld_ready``         470 ps           439.5 ps
+``op_`` inputs and ``op_ready``         420 ps           489.5 ps
+``wp_ready``                            375 ps           534.5 ps
+``wp_`` outputs                         420 ps           489.5 ps
+``scan_`` in ``func`` (``clk`` chains)  375 ps           534.5 ps
+``apb_``, and every port in ``shift``   4 ns             5.972 ns
+tile inputs except ``freeze``           650 ps           259.5 ps
+tile outputs                            650 ps           259.5 ps
+======================================  ===============  =======================
+
+=================
+12 Measured Sizes
+=================
+
+Synthesis sets the real sizes. The last column of the table below is
+filled from the runs record, and the die outline is fixed from it at RTL
+freeze. The locked ceilings guard against runaway synthesis. The target
+is the estimate, reached by the choice of ``SLOTS``, and the cell count
+of every synthesis is reported per level.
+
+=========================  ============  ===============  ================
+Item                       Planned       Locked ceiling   From the runs
+=========================  ============  ===============  ================
+vcvt_tile cells with scan  24,000        48,000           not yet measured
+vcvt own cells with scan   16,000        32,000           not yet measured
+SLOTS                      4             2 to 4 accepted  not yet set
+Tile outline               42 x 137 um   none             not yet set
+Die outline                414 x 207 um  none             not yet set
+=========================  ============  ===============  ================
+
+========================
+13 Changes From the Plan
+========================
+
+The first version of this plan was changed in the places below.
+
+* Staging read under freeze. The plan held the read stage's address and
+  enable during a freeze. By then the address register has moved on to
+  the next entry, so the SRAM would read entry B while staging-out still
+  waited for entry A, and one vector would be lost and another written
+  twice. A held address register now drives the SRAM on frozen edges
+  (section 7).
+* Reset and freeze. Valid flags and LFSRs loaded only on unfrozen edges,
+  so a core reset with ``wp_ready`` low left them unchanged. Reset now
+  overrides freeze in every enable at both levels (sections 6 and 8.4).
+* APB payload. An APB reset during a seed update could load a corrupted
+  seed or lose the update. The payload registers now have no reset and
+  load only while the request and the acknowledge are both low, and the
+  core copies the payload as soon as it sees the request (section 8.3).
+* Default modes after a reset. After a core-only reset the core's
+  defaults could differ from those that APB reads. The APB side now sends
+  its defaults again after a reset of either domain, and ops wait at
+  decode until the core holds them (section 8.3).
+* Specials. Results for NaN, infinity and overflow without saturation
+  were undefined, notably for integer destinations. Section 4.2 now
+  defines them.
+* SRAM pin edge. The plan called the SRAM's pin edge a short edge. The
+  LEF places every signal pin on a 33.6 um edge, and section 10.4
+  follows the LEF.
+* Outline. The tile outline now includes the scan allowance, which moves
+  it from 41 x 131 um to 42 x 137 um and the die from about 411 x 206 um
+  to 414 x 207 um.
+* IR drop. The top's run now loads each tile at its supply pins with the
+  tile's measured full-load power (section 10.7).
