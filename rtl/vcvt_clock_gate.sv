@@ -1,0 +1,20 @@
+// =============================================================================
+// vcvt_clock_gate.sv
+// Integrated clock gate wrapper
+// =============================================================================
+
+module vcvt_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
