@@ -42,7 +42,7 @@ module vcvt_tile_align
   // upper half, so the bits shifted below the result LSB land in the lower half.
   logic [1:0]        part;
   logic [127:0]      extended;
-  logic [3:0][6:0]   amount;
+  logic [6:0] amount [4];
 
   assign part = exponent_control.part;
 
@@ -78,7 +78,7 @@ module vcvt_tile_align
   // ---------------------------------------------------------------------------
   // Partitioned right shifter
   // ---------------------------------------------------------------------------
-  logic [7:0][127:0] stage;
+  logic [127:0] stage [8];
   logic [127:0]      shifted;
   logic [127:0]      movable;
 

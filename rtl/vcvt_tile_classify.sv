@@ -144,7 +144,7 @@ module vcvt_tile_classify
   // ---------------------------------------------------------------------------
   // Negating flips every bit above the lowest one, so each integer element
   // takes a prefix OR of the bits below, cut at the element boundaries.
-  logic [3:0][63:0] prefix;
+  logic [63:0] prefix [4];
   logic [7:0]       byte_any;
   logic [7:0]       byte_entry;
   logic [63:0]      below;
@@ -237,10 +237,10 @@ module vcvt_tile_classify
     for (int s = 0; s < SLOTS; s++) begin
       significand_next[s] = element[s].significand;
       if (s == 1) begin
-        significand_next[s][31:0] = '0;
+        significand_next[s] = significand_next[s] & ~64'hFFFF_FFFF;
       end
       if (s > 1) begin
-        significand_next[s][47:0] = '0;
+        significand_next[s] = significand_next[s] & ~64'hFFFF_FFFF_FFFF;
       end
     end
     if (lane_seed) begin

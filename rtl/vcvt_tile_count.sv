@@ -101,12 +101,12 @@ module vcvt_tile_count
     significand_next = classify_significand[0];
     if (!classify_control.seed && (classify_control.part == PART_32)) begin
       for (int s = 0; s < 2; s++) begin
-        significand_next[32*s +: 32] = classify_significand[s][63:32];
+        significand_next[32*s +: 32] = classify_significand[s] >> 32;
       end
     end
     if (!classify_control.seed && (classify_control.part == PART_16)) begin
       for (int s = 0; s < SLOTS; s++) begin
-        significand_next[16*s +: 16] = classify_significand[s][63:48];
+        significand_next[16*s +: 16] = classify_significand[s] >> 48;
       end
     end
   end

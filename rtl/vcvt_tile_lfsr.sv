@@ -36,10 +36,11 @@ module vcvt_tile_lfsr
     return row;
   endfunction
 
-  localparam logic [63:0][63:0] ADVANCE = advance_matrix();
+  logic [63:0][63:0] advance_rows;
+  assign advance_rows = advance_matrix();
 
   for (genvar k = 0; k < 64; k++) begin : g_bit
-    assign advanced[k] = ^(state & ADVANCE[k]);
+    assign advanced[k] = ^(state & advance_rows[k]);
   end
 
   // ---------------------------------------------------------------------------

@@ -29,7 +29,7 @@ module vcvt_tile_normalize
   // ---------------------------------------------------------------------------
   // Shift amount per 16-bit segment
   // ---------------------------------------------------------------------------
-  logic [3:0][5:0] amount;
+  logic [5:0] amount [4];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -45,7 +45,7 @@ module vcvt_tile_normalize
   // Partitioned left shifter
   // ---------------------------------------------------------------------------
   // A bit may move up only movable its own partition; bits shifted across a boundary are dropped.
-  logic [6:0][63:0] stage;
+  logic [63:0] stage [7];
   logic [63:0]      shifted;
   logic [63:0]      movable;
 

@@ -42,7 +42,9 @@ module vcvt_tile_round
   assign part = align_control.part;
   assign dst_fmt = align_control.dst_fmt;
   assign integer_dst = format_integer(dst_fmt);
-  assign biased_max = format_emax(dst_fmt)[10:0] + format_bias(dst_fmt);
+  logic signed [EXPONENT_WIDTH-1:0] emax_full;
+  assign emax_full = format_emax(dst_fmt);
+  assign biased_max = emax_full[10:0] + format_bias(dst_fmt);
 
   // Lowest bit of each slot's partition
   function automatic int slot_base(input logic [1:0] part_code, input int s);
@@ -85,7 +87,7 @@ module vcvt_tile_round
   // the carry reaches it, which needs every lower operand bit of its partition set.
   logic [63:0]      operand;
   logic [63:0]      bit_carry;
-  logic [4:0][63:0] ones;
+  logic [63:0] ones [5];
   logic [3:0]       segment_ones;
   logic [3:0]       segment_entry;
   logic [63:0]      below_ones;
