@@ -18,6 +18,12 @@ set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
 # shift paths behind the clock gates. Each sign-off mode holds them by case
 # analysis.
 
+# Both change only in shift mode, whose clock period is 10 ns,
+# and stay at 0 in functional mode, so paths from them get the shift period
+# here instead of the core period.
+set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
+set_multicycle_path -hold  9  -from [get_ports {scan_en scan_mode}]
+
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates
 # -----------------------------------------------------------------------------

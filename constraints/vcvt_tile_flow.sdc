@@ -16,6 +16,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan_en is left free, so that placement and repair see the shift paths
 # behind the clock gates. Each sign-off mode holds it by case analysis.
 
+# It changes only in shift mode, whose clock period is 10 ns, and stays at 0
+# in functional mode, so paths from it get the shift period here instead of
+# the core period.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]
+
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates
 # -----------------------------------------------------------------------------

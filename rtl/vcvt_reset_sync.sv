@@ -15,7 +15,7 @@ module vcvt_reset_sync #(
 
   logic              stage1;
   logic              stage2;
-  logic [COPIES-1:0] stage3;
+  (* keep *) logic [COPIES-1:0] stage3;
 
   // Synchronizer chain
   always_ff @(posedge clk) begin

@@ -103,7 +103,8 @@ module vcvt_staging
     logic [63:0] load_data;
     logic [63:0] read_data;
     logic [63:0] column_data;
-    logic [CONTROL_WIDTH-1:0] column_control;
+    (* keep *) logic [CONTROL_WIDTH-1:0] column_control;
+    (* keep *) logic column_valid;
 
     // Load port data
     vcvt_clock_gate u_load_gate (
@@ -146,12 +147,14 @@ module vcvt_staging
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lane_valid[column] <= 1'b0;
+        column_valid <= 1'b0;
       end
       else if (!freeze) begin
-        lane_valid[column] <= beat_valid;
+        column_valid <= beat_valid;
       end
     end
+
+    assign lane_valid[column] = column_valid;
   end
 
 endmodule

@@ -33,9 +33,9 @@ module vcvt_write_port
   // ---------------------------------------------------------------------------
   // Ready copies
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0] tile_ready;
-  logic             north_ready;
-  logic             south_ready;
+  (* keep *) logic [LANES-1:0] tile_ready;
+  (* keep *) logic             north_ready;
+  (* keep *) logic             south_ready;
 
   // Kept as separate flops at the pin so that each load sees one short net
   always_ff @(posedge clk) begin

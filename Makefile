@@ -1,0 +1,171 @@
+# =============================================================================
+# Makefile
+# Implementation flow targets for the tile and the top
+# =============================================================================
+
+THREADS     ?= 4
+RTL_DIR     ?= rtl
+TILE_SDC    ?= constraints/vcvt_tile_flow.sdc
+TOP_SDC     ?= constraints/vcvt_flow.sdc
+BUILD       ?= build
+KIT_LIB_DIR ?= build/kit
+TILE        := $(BUILD)/vcvt_tile
+TOP         := $(BUILD)/vcvt
+TILE_BUILD_DIR := $(TILE)
+
+export FLOW_HOME THREADS RTL_DIR KIT_LIB_DIR TILE_BUILD_DIR
+
+.PHONY: all synth-tile scan-tile floorplan-tile pdn-tile global-place-tile place-tile \
+        abstract-tile synth-top scan-top floorplan-top pdn-top place-top ci-flow \
+        clean-tile clean-top FORCE
+
+all: place-tile place-top
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, never for a date.
+# Each stamp holds a hash of its inputs and the settings named after them,
+# and is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1) 2>&1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON  := $(wildcard flow/common/*.tcl) flow/vcvt/plan.tcl
+RTL     := $(wildcard $(RTL_DIR)/*.sv)
+OPENROAD = openroad -no_init -exit
+
+# -----------------------------------------------------------------------------
+# Kit libraries
+# -----------------------------------------------------------------------------
+# ABC reads no gzip, so the kit's Liberty files are unpacked once.
+KIT_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_ARCHIVES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(KIT_NLDM)/asap7sc7p5t_$(group)_$(vt)_*_nldm_2*.lib.gz)))
+KIT_LIBS     := $(patsubst $(KIT_NLDM)/%.gz,$(KIT_LIB_DIR)/%,$(KIT_ARCHIVES))
+
+$(KIT_LIB_DIR)/%.lib: $(KIT_NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@.tmp && mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Lane tile
+# -----------------------------------------------------------------------------
+TILE_SETUP := flow/vcvt_tile/setup.tcl $(COMMON)
+TILE_VIEWS := $(TILE)/vcvt_tile.lef $(foreach corner,ss tt ff,$(TILE)/vcvt_tile_$(corner).lib)
+
+$(TILE)/synth.stamp: FORCE
+	$(call stamp,$(RTL) flow/synth/synth.tcl $(TILE_SETUP),$(RTL_DIR))
+$(TILE)/synth.v: $(TILE)/synth.stamp | $(KIT_LIBS)
+	LEVEL=vcvt_tile BUILD_DIR=$(TILE) yosys -c flow/synth/synth.tcl > $(TILE)/synth.log 2>&1 \
+	  || { tail -20 $(TILE)/synth.log; exit 1; }
+	@grep -m1 'cells$$' $(TILE)/synth_cells.rpt
+
+$(TILE)/scan.stamp: $(TILE)/synth.v FORCE
+	$(call stamp,$(TILE)/synth.v flow/vcvt_tile/scan.tcl $(TILE_SETUP))
+$(TILE)/floorplan.stamp: $(TILE)/scan.odb FORCE
+	$(call stamp,$(TILE)/scan.odb flow/vcvt_tile/floorplan.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
+$(TILE)/pdn.stamp: $(TILE)/floorplan.odb FORCE
+	$(call stamp,$(TILE)/floorplan.odb flow/vcvt_tile/pdn.tcl $(TILE_SETUP))
+$(TILE)/global_place.stamp: $(TILE)/pdn.odb FORCE
+	$(call stamp,$(TILE)/pdn.odb flow/vcvt_tile/place.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
+$(TILE)/place.stamp: $(TILE)/pdn.odb FORCE
+	$(call stamp,$(TILE)/pdn.odb flow/vcvt_tile/place.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
+$(TILE)/abstract.stamp: $(TILE)/place.odb FORCE
+	$(call stamp,$(TILE)/place.odb flow/vcvt_tile/abstract.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
+
+$(TILE)/scan.odb: $(TILE)/scan.stamp
+	$(call run_stage,$(TILE),vcvt_tile,scan,)
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
+	$(call run_stage,$(TILE),vcvt_tile,floorplan,FLOW_SDC=$(TILE_SDC))
+$(TILE)/pdn.odb: $(TILE)/pdn.stamp
+	$(call run_stage,$(TILE),vcvt_tile,pdn,)
+$(TILE)/global_place.odb: $(TILE)/global_place.stamp
+	$(call run_stage,$(TILE),vcvt_tile,place,FLOW_SDC=$(TILE_SDC) STOP_AFTER=global_place,global_place)
+$(TILE)/place.odb: $(TILE)/place.stamp
+	$(call run_stage,$(TILE),vcvt_tile,place,FLOW_SDC=$(TILE_SDC) STOP_AFTER=)
+	$(call image,$(TILE),place)
+$(TILE)/vcvt_tile.lef $(TILE)/vcvt_tile_ss.lib &: $(TILE)/abstract.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=SS,abstract_ss)
+$(TILE)/vcvt_tile_%.lib: $(TILE)/abstract.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=$(shell echo $* | tr a-z A-Z),abstract_$*)
+
+synth-tile:        $(TILE)/synth.v
+scan-tile:         $(TILE)/scan.odb
+floorplan-tile:    $(TILE)/floorplan.odb
+pdn-tile:          $(TILE)/pdn.odb
+global-place-tile: $(TILE)/global_place.odb
+place-tile:        $(TILE)/place.odb
+abstract-tile:     $(TILE_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+TOP_SETUP := flow/vcvt/setup.tcl $(COMMON)
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(RTL) flow/synth/synth.tcl $(TOP_SETUP),$(RTL_DIR))
+$(TOP)/synth.v: $(TOP)/synth.stamp | $(KIT_LIBS)
+	LEVEL=vcvt BUILD_DIR=$(TOP) yosys -c flow/synth/synth.tcl > $(TOP)/synth.log 2>&1 \
+	  || { tail -20 $(TOP)/synth.log; exit 1; }
+	@grep -m1 'cells$$' $(TOP)/synth_cells.rpt
+
+$(TOP)/scan.stamp: $(TOP)/synth.v $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/synth.v flow/vcvt/scan.tcl $(TILE_VIEWS) $(TOP_SETUP))
+$(TOP)/floorplan.stamp: $(TOP)/scan.odb FORCE
+	$(call stamp,$(TOP)/scan.odb flow/vcvt/floorplan.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$(TOP)/floorplan.odb flow/vcvt/pdn.tcl $(TOP_SETUP))
+$(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
+	$(call stamp,$(TOP)/pdn.odb flow/vcvt/place.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
+
+$(TOP)/scan.odb: $(TOP)/scan.stamp
+	$(call run_stage,$(TOP),vcvt,scan,)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run_stage,$(TOP),vcvt,floorplan,FLOW_SDC=$(TOP_SDC))
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call run_stage,$(TOP),vcvt,pdn,)
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run_stage,$(TOP),vcvt,place,FLOW_SDC=$(TOP_SDC) STOP_AFTER=)
+	$(call image,$(TOP),place,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/vcvt_tile.lef)
+
+synth-top:     $(TOP)/synth.v
+scan-top:      $(TOP)/scan.odb
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top:       $(TOP)/pdn.odb
+place-top:     $(TOP)/place.odb
+
+# -----------------------------------------------------------------------------
+# Stage runner and layout picture
+# -----------------------------------------------------------------------------
+# $(1) build folder, $(2) level, $(3) script, $(4) settings, $(5) log name
+define run_stage
+	@mkdir -p $(1)
+	BUILD_DIR=$(1) $(4) $(OPENROAD) flow/$(2)/$(3).tcl > $(1)/$(or $(5),$(3)).log 2>&1 \
+	  || { tail -30 $(1)/$(or $(5),$(3)).log; exit 1; }
+	@grep -h '^[a-z_]*: ' $(1)/$(or $(5),$(3)).log || true
+endef
+
+define image
+	DEF=$(1)/$(2).def PNG=$(1)/$(2).png MACRO_LEFS="$(3)" klayout -b -r flow/common/layout_image.py \
+	  > $(1)/$(2).png.log 2>&1
+endef
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The tile at full size through global placement. The stage stops on a
+# constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply pin.
+ci-flow: $(TILE)/global_place.odb
+
+# -----------------------------------------------------------------------------
+# Cleaning
+# -----------------------------------------------------------------------------
+clean-tile:
+	rm -rf $(TILE)
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:
