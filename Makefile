@@ -15,7 +15,7 @@ TILE_BUILD_DIR := $(TILE)
 
 export FLOW_HOME THREADS RTL_DIR KIT_LIB_DIR TILE_BUILD_DIR
 
-.PHONY: all synth-tile scan-tile floorplan-tile pdn-tile global-place-tile place-tile \
+.PHONY: all test synth-tile scan-tile floorplan-tile pdn-tile global-place-tile place-tile \
         abstract-tile synth-top scan-top floorplan-top pdn-top place-top ci-flow \
         clean-tile clean-top FORCE
 
@@ -159,6 +159,17 @@ endef
 # constraint that matches nothing, an unconstrained endpoint, an illegal
 # macro or an unconnected supply pin.
 ci-flow: $(TILE)/global_place.odb
+
+# -----------------------------------------------------------------------------
+# Project tests
+# -----------------------------------------------------------------------------
+# Model tests, the tile unit bench at both SLOTS values and the four-state
+# reset simulation. The sign-off checks run from .ci/run.
+test:
+	python3 -m pytest -q model/tests
+	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 4 1 6
+	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 2 1 6
+	bash tests/xprop/run.sh
 
 # -----------------------------------------------------------------------------
 # Cleaning

@@ -111,10 +111,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_input_delay {*}$core       0 [get_ports rst_n]
 set_input_delay {*}$peripheral 0 [get_ports apb_rst_n]
 
-# Each reset pin enters the first stage of its three-flop synchronizer and,
-# through the scan bypass, the logic behind it. Every path from it is bounded
-# to one core period like a crossing.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+# Each reset pin enters the first stage of its three-flop synchronizer, and
+# that path is bounded to one core period like a crossing.
+set reset_first_stages [get_cells {u_core_reset_sync.stage1_reg u_apb_reset_sync.stage1_reg}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] -to $reset_first_stages
+
+# Through the scan bypass rst_n reaches the logic directly, but only with
+# scan_mode high, where the clock period is 10 ns, so those paths get the
+# shift period.
+set_multicycle_path -setup 10 -from [get_ports rst_n]
 
 # The synchronizer takes the pin at any edge, so it keeps no hold check.
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]

@@ -116,61 +116,64 @@ driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 
 The ports of ``vcvt_tile`` are listed below. Every port runs on ``clk``.
 Budgets are input and output delays at the tile pin against ``clk``.
-``freeze`` must arrive within 450 ps of the mean clock arrival.
+``freeze`` and ``in_valid`` must arrive within 450 ps of the mean clock
+arrival, because they reach clock-gate and valid-flag enables before any
+register. ``rst_n`` must arrive within 300 ps, because it fans out to every
+gate enable and stage reset.
 
 +-------------------+------+-------+------+---------+----------------------------------------------+
 | Port              | Dir  | Width | Edge | Budget  | Meaning                                      |
 +===================+======+=======+======+=========+==============================================+
 | ``clk``           | in   | 1     | N    | clock   | Core clock, the tile's only clock.           |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``rst_n``         | in   | 1     | N    | 650 ps  | Synchronous core reset, active low, from one |
+| ``rst_n``         | in   | 1     | N    | 300 ps  | Synchronous core reset, active low, from one |
 |                   |      |       |      |         | register per tile in the top that follows s3 |
 |                   |      |       |      |         | in step.                                     |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_valid``      | in   | 1     | N    | 650 ps  | Beat valid, seed or conversion. Also enables |
+| ``in_valid``      | in   | 1     | N    | 450 ps  | Beat valid, seed or conversion. Also enables |
 |                   |      |       |      |         | the root clock gate.                         |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_seed``       | in   | 1     | N    | 650 ps  | Seed beat, ``in_data`` is this lane's seed.  |
+| ``in_seed``       | in   | 1     | N    | 700 ps  | Seed beat, ``in_data`` is this lane's seed.  |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_first``      | in   | 1     | N    | 650 ps  | First beat of a wider-side vector, advances  |
+| ``in_first``      | in   | 1     | N    | 700 ps  | First beat of a wider-side vector, advances  |
 |                   |      |       |      |         | the LFSR.                                    |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_last``       | in   | 1     | N    | 650 ps  | The beat completes a destination vector.     |
+| ``in_last``       | in   | 1     | N    | 700 ps  | The beat completes a destination vector.     |
 |                   |      |       |      |         | Echoed.                                      |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_vec``        | in   | 3     | N    | 650 ps  | Wider-side vector v in the group. Echoed.    |
+| ``in_vec``        | in   | 3     | N    | 700 ps  | Wider-side vector v in the group. Echoed.    |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_sub``        | in   | 2     | N    | 650 ps  | Sub-beat b.                                  |
+| ``in_sub``        | in   | 2     | N    | 700 ps  | Sub-beat b.                                  |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_src_fmt``    | in   | 4     | N    | 650 ps  | Source format, defined codes only.           |
+| ``in_src_fmt``    | in   | 4     | N    | 700 ps  | Source format, defined codes only.           |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_dst_fmt``    | in   | 4     | N    | 650 ps  | Destination format, defined codes only.      |
+| ``in_dst_fmt``    | in   | 4     | N    | 700 ps  | Destination format, defined codes only.      |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_zero``       | in   | 1     | N    | 650 ps  | Reserved op, the result is all zero.         |
+| ``in_zero``       | in   | 1     | N    | 700 ps  | Reserved op, the result is all zero.         |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_stochastic`` | in   | 1     | N    | 650 ps  | Resolved rounding, 1 for stochastic.         |
+| ``in_stochastic`` | in   | 1     | N    | 700 ps  | Resolved rounding, 1 for stochastic.         |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_saturate``   | in   | 1     | N    | 650 ps  | Resolved saturation, 1 for on.               |
+| ``in_saturate``   | in   | 1     | N    | 700 ps  | Resolved saturation, 1 for on.               |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_scale``      | in   | 8     | N    | 650 ps  | Scale.                                       |
+| ``in_scale``      | in   | 8     | N    | 700 ps  | Scale.                                       |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``in_data``       | in   | 64    | N    | 650 ps  | Lane input (specification, section 3.3).     |
+| ``in_data``       | in   | 64    | N    | 700 ps  | Lane input (specification, section 3.3).     |
 +-------------------+------+-------+------+---------+----------------------------------------------+
 | ``freeze``        | in   | 1     | S    | 450 ps  | Hold every stage at the next edge. Not       |
 |                   |      |       |      |         | registered in the tile.                      |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``out_valid``     | out  | 1     | S    | 650 ps  | Result of a conversion beat. Seed beats give |
+| ``out_valid``     | out  | 1     | S    | 700 ps  | Result of a conversion beat. Seed beats give |
 |                   |      |       |      |         | none.                                        |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``out_last``      | out  | 1     | S    | 650 ps  | Echo of ``in_last``.                         |
+| ``out_last``      | out  | 1     | S    | 700 ps  | Echo of ``in_last``.                         |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``out_vec``       | out  | 3     | S    | 650 ps  | Echo of ``in_vec``.                          |
+| ``out_vec``       | out  | 3     | S    | 700 ps  | Echo of ``in_vec``.                          |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``out_sub``       | out  | 2     | S    | 650 ps  | Echo of ``in_sub``.                          |
+| ``out_sub``       | out  | 2     | S    | 700 ps  | Echo of ``in_sub``.                          |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``out_dst_fmt``   | out  | 4     | S    | 650 ps  | Echo of ``in_dst_fmt``.                      |
+| ``out_dst_fmt``   | out  | 4     | S    | 700 ps  | Echo of ``in_dst_fmt``.                      |
 +-------------------+------+-------+------+---------+----------------------------------------------+
-| ``out_data``      | out  | 64    | S    | 650 ps  | Tile output (specification, section 3.3).    |
+| ``out_data``      | out  | 64    | S    | 700 ps  | Tile output (specification, section 3.3).    |
 +-------------------+------+-------+------+---------+----------------------------------------------+
 | ``scan_en``       | in   | 1     | W    | 40%     | Shift enable, also the test enable of the    |
 |                   |      |       |      |         | clock gates.                                 |
@@ -180,14 +183,16 @@ Budgets are input and output delays at the tile pin against ``clk``.
 | ``scan_out``      | out  | 4     | W    | 40%     | Chain outputs.                               |
 +-------------------+------+-------+------+---------+----------------------------------------------+
 
-Every tile input except ``freeze`` is registered at lane-in (edge 2), and
+Every tile input except ``freeze`` is registered at lane-in (edge 2).
+``in_valid`` is registered there too, but it also enables the root and
+lane-in clock gates directly. Every
 every output comes from the assemble register (edge 9). Without freeze, a
 beat presented before edge 2 appears at the outputs after edge 9. The
 input fields of a beat count only with ``in_valid``, and the output
 fields only with ``out_valid``.
 
 A seed beat has ``in_valid``, ``in_seed`` and the seed on ``in_data``,
-with ``in_first`` low. It loads the LFSR at the round stage and gives no
+with ``in_first`` low. It loads the LFSR as it enters the align stage and gives no
 ``out_valid``. For a reserved op the top sends ``in_zero`` with the op's
 format codes, with a reserved code replaced by FP64 (0) because it counts
 as 64 bits wide. The tile then gives all-zero ``out_data`` with

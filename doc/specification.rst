@@ -304,8 +304,12 @@ advance^q(S0).
 
 A seed is loaded by a seed beat, which the feeder inserts between two
 ops. It carries lane j's seed on lane j's data bits, and tile j loads S
-with that seed as the beat passes the round stage, or with RV when the
-seed is zero. Ops behind the seed beat use the new seed and ops ahead of
+with that seed as the beat enters the align stage (edge 7), or with RV
+when the seed is zero. The advance for a vector's first beat is taken on
+the same edge, and the align stage hands the random bits to the round
+stage with the beat. Beats stay in order and every stage holds on the
+same frozen edges, so the results are those of a load or advance at the
+round stage. Ops behind the seed beat use the new seed and ops ahead of
 it the old one. The Granby-VCVT Interface, section 6, gives the order as
 seen from APB.
 
@@ -736,15 +740,16 @@ the tile pin budgets leave room for.
 11.2 Freeze
 -----------
 
-Freeze is the one tile input without a register. It must reach every
-tile's ``freeze`` pin within 450 ps of the mean clock arrival, which
-splits the period as below.
+Freeze is the one tile input without a register, and ``in_valid`` also
+reaches the root and lane-in gate enables before its register. Each must
+reach its tile pin within 450 ps of the mean clock arrival, which splits
+the period as below.
 
 =======  ===========  ===========================================================================================================
 Segment  Budget (ps)  Covers
 =======  ===========  ===========================================================================================================
 Top      450          clock to output of the ``wp_ready`` copy (73 ps), about 200 um of buffered route to the farthest tile, skew
-Tile     459.5        937.5 - 450 - 28, for fanout to the gate and valid-flag enables and the ICG enable setup
+Tile     487.5        937.5 - 450, for uncertainty, fanout to the gate and valid-flag enables and the ICG enable setup
 =======  ===========  ===========================================================================================================
 
 The gates that freeze enables sit above their registers in the tree, so
@@ -769,8 +774,10 @@ Ports                                   External budget  Left inside after 28 ps
 ``wp_`` outputs                         420 ps           489.5 ps
 ``scan_`` in ``func`` (``clk`` chains)  375 ps           534.5 ps
 ``apb_``, and every port in ``shift``   4 ns             5.972 ns
-tile inputs except ``freeze``           650 ps           259.5 ps
-tile outputs                            650 ps           259.5 ps
+tile data and control inputs            700 ps           209.5 ps
+tile ``in_valid`` and ``freeze``        450 ps           459.5 ps
+tile ``rst_n``                          300 ps           609.5 ps
+tile outputs                            700 ps           209.5 ps
 ======================================  ===============  =======================
 
 =================
