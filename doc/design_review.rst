@@ -13,118 +13,119 @@ Granby-VCVT Design Review
 The plan was reviewed against the requirements before design work. The
 review worked concrete cases through ordinary operation, limits and mode
 changes, and budgets, and it kept only faults that it could show with a
-failing case. Every finding and its fix is listed below. A status that
-names a bench run gives the run that covers the case. The case is closed
-once that run passes.
+failing case. Every finding and its fix is listed below. A status of
+passed names the bench run, model test or check that was run on the
+committed RTL or layout and passed. An open status says what has not been
+run yet.
 
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | ID     | Severity  | Failing case                       | Fix, or reason for none            | Covered by                     | Status           |
 +========+===========+====================================+====================================+================================+==================+
-| DR-1   | serious   | The LFSR stepped once per beat. An | Advance 64 steps once per          | Model self-test with one       | bench:           |
-|        |           | E5M2 to E4M3 vector takes two      | wider-side vector, at its first    | stochastic stream at SLOTS 2   | stochastic       |
-|        |           | beats at SLOTS 4 and four at SLOTS | beat. Element i of n per lane      | and 4. Stochastic ops with 1,  |                  |
+| DR-1   | serious   | The LFSR stepped once per beat. An | Advance 64 steps once per          | Model self-test with one       | passed: bench    |
+|        |           | E5M2 to E4M3 vector takes two      | wider-side vector, at its first    | stochastic stream at SLOTS 2   | stochastic,      |
+|        |           | beats at SLOTS 4 and four at SLOTS | beat. Element i of n per lane      | and 4. Stochastic ops with 1,  | model tests      |
 |        |           | 2, so it stepped 128 or 256 times  | takes 16 bits from bit 64i/n,      | 2, 4 and 8 elements per lane,  |                  |
 |        |           | instead of 64, and the two builds  | wrapping at bit 63.                | bit for bit.                   |                  |
 |        |           | gave different bits.               |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-2   | serious   | Back-to-back FP32 to E4M3 ops. The | Valid flags load on every unfrozen | Back-to-back 4:1 and 8:1 ops,  | bench:           |
-|        |           | port stage loaded its valid flag   | edge. Only data registers use      | each (tag, index) counted once | back_to_back     |
+| DR-2   | serious   | Back-to-back FP32 to E4M3 ops. The | Valid flags load on every unfrozen | Back-to-back 4:1 and 8:1 ops,  | passed: bench    |
+|        |           | port stage loaded its valid flag   | edge. Only data registers use      | each (tag, index) counted once | groups           |
 |        |           | only on an incoming valid, so      | valid-qualified gates.             | at the write port.             |                  |
 |        |           | ``wp_valid`` stayed high through   |                                    |                                |                  |
 |        |           | three bubbles and each vector was  |                                    |                                |                  |
 |        |           | written four times.                |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-3   | serious   | Stage gates opened only on valid,  | Every gate enable includes reset.  | Gate-level sign-off simulation | open: test       |
-|        |           | so reset never reached a gated     | Valid flags and the LFSR sit on a  | from random and all-ones       | planned          |
-|        |           | valid flag or an LFSR. From a      | branch clocked on every unfrozen   | states. Four-state reset       |                  |
-|        |           | random power-up state ``wp_valid`` | edge.                              | simulation (Icarus) with no    |                  |
+| DR-3   | serious   | Stage gates opened only on valid,  | Every gate enable includes reset.  | Gate-level sign-off simulation | passed: four-    |
+|        |           | so reset never reached a gated     | Valid flags and the LFSR sit on a  | from random and all-ones       | state reset      |
+|        |           | valid flag or an LFSR. From a      | branch clocked on every unfrozen   | states. Four-state reset       | simulation;      |
+|        |           | random power-up state ``wp_valid`` | edge.                              | simulation (Icarus) with no    | gatesim not run  |
 |        |           | could be X or high after reset,    |                                    | control output unknown after   |                  |
 |        |           | and a seed sent to an idle tile    |                                    | reset.                         |                  |
 |        |           | was lost.                          |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-4   | serious   | An idle tile's root gate was still | The root gate's enable includes    | Bursts of one to four beats    | bench: bursts    |
-|        |           | closed when a beat reached its     | ``in_valid`` and reset.            | after idle gaps of 1 to 50     |                  |
+| DR-4   | serious   | An idle tile's root gate was still | The root gate's enable includes    | Bursts of one to four beats    | passed: bench    |
+|        |           | closed when a beat reached its     | ``in_valid`` and reset.            | after idle gaps of 1 to 50     | groups           |
 |        |           | inputs, so the lane-in edge was    |                                    | cycles, every result checked.  |                  |
 |        |           | lost and every burst after idle    |                                    | The idle-power run shows the   |                  |
 |        |           | lost its first beat.               |                                    | root gates closed.             |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-5   | serious   | ``rst_n`` fell while ``ld_valid``  | Three-flop reset synchronizers in  | Each reset alone in            | bench: resets    |
-|        |           | and ``ld_ready`` were high.        | each domain. The second flop       | mid-traffic, asserting that no |                  |
-|        |           | ``ld_ready`` cleared only at the   | clears the port handshakes one     | handshake completes during     |                  |
+| DR-5   | serious   | ``rst_n`` fell while ``ld_valid``  | Three-flop reset synchronizers in  | Each reset alone in            | passed: bench    |
+|        |           | and ``ld_ready`` were high.        | each domain. The second flop       | mid-traffic, asserting that no | core_reset,      |
+|        |           | ``ld_ready`` cleared only at the   | clears the port handshakes one     | handshake completes during     | apb_reset        |
 |        |           | next edge, where the transfer      | edge before the logic enters       | reset, and an access in the    |                  |
 |        |           | completed and the buffer reset, so | reset.                             | first cycle after each reset.  |                  |
 |        |           | the vector was accepted and lost.  |                                    |                                |                  |
 |        |           | ``op_ready``, ``wp_valid`` and     |                                    |                                |                  |
 |        |           | ``apb_pready`` behaved alike.      |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-6   | serious   | Each SRAM counted its Liberty      | The top's configuration names a    | Top sign-off power and IR-drop | open: test       |
-|        |           | internal power (about 5.7 mW) on   | copy of the SRAM Liberty without   | runs, with each SRAM at 2.0 mW | planned          |
-|        |           | top of the locked 2 mW, about 7.7  | internal power, made by a          | in the instance power report.  |                  |
+| DR-6   | serious   | Each SRAM counted its Liberty      | The top's configuration names a    | Top sign-off power and IR-drop | open: top power  |
+|        |           | internal power (about 5.7 mW) on   | copy of the SRAM Liberty without   | runs, with each SRAM at 2.0 mW | and IR runs not  |
+|        |           | top of the locked 2 mW, about 7.7  | internal power, made by a          | in the instance power report.  | made             |
 |        |           | mW in all. Scaled by estimate,     | committed script, so 2 mW is each  |                                |                  |
 |        |           | this pushed the north band past    | SRAM's whole power.                |                                |                  |
 |        |           | the top's 2.0% IR-drop share.      |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-7   | moderate  | The freeze relied on the SRAM      | The SRAM reads the in-flight entry | ``wp_ready`` dropped at every  | bench: freeze,   |
-|        |           | holding its output with the read   | again on frozen edges, and an      | beat position of 1:1, 4:1, 1:4 | staging          |
+| DR-7   | moderate  | The freeze relied on the SRAM      | The SRAM reads the in-flight entry | ``wp_ready`` dropped at every  | passed: bench    |
+|        |           | holding its output with the read   | again on frozen edges, and an      | beat position of 1:1, 4:1, 1:4 | freeze           |
 |        |           | enable low. The kit's model drives | entry is freed only once           | and 8-bit groups, and a freeze |                  |
 |        |           | X there, so staging-out would load | staging-out has captured it. The   | long enough to fill all 128    |                  |
 |        |           | X after a freeze.                  | project's SRAM model drives X like | entries.                       |                  |
 |        |           |                                    | the kit's. SR-1 corrects the       |                                |                  |
 |        |           |                                    | address used.                      |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-8   | moderate  | A seed applied at the feeder       | The seed travels as a beat of its  | Reseed with stochastic ops in  | bench: reseed    |
-|        |           | reached the LFSRs while an op's    | own between two ops and loads at   | flight. Every op uses one      |                  |
+| DR-8   | moderate  | A seed applied at the feeder       | The seed travels as a beat of its  | Reseed with stochastic ops in  | passed: bench    |
+|        |           | reached the LFSRs while an op's    | own between two ops and loads at   | flight. Every op uses one      | reseed           |
 |        |           | beats were still on their way to   | the round stage. A zero seed loads | seed, the change falls between |                  |
 |        |           | the round stage, so one op could   | the reset value.                   | ops, and STATUS.busy shows     |                  |
 |        |           | mix two seeds, depending on APB    |                                    | when it applied. A zero seed.  |                  |
 |        |           | timing.                            |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-9   | moderate  | FP32 470.0 to E4M3 with saturation | Overflow and saturation are        | Directed cases at the largest  | bench: directed  |
-|        |           | passed the range check before      | decided after rounding, against    | finite value of every          |                  |
-|        |           | rounding and then rounded to the   | each format's largest finite code. | destination, both rounding     |                  |
+| DR-9   | moderate  | FP32 470.0 to E4M3 with saturation | Overflow and saturation are        | Directed cases at the largest  | passed: bench    |
+|        |           | passed the range check before      | decided after rounding, against    | finite value of every          | directed, model  |
+|        |           | rounding and then rounded to the   | each format's largest finite code. | destination, both rounding     | tests            |
 |        |           | NaN code 0x7F instead of 448. With |                                    | modes, saturation on and off.  |                  |
 |        |           | stochastic rounding the result     |                                    |                                |                  |
 |        |           | depended on the random bits.       |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-10  | moderate  | A reserved format code had no      | Reserved codes count as 64 bits    | Reserved ops between normal    | bench: reserved, |
-|        |           | width, so the group size was       | wide. DEFAULTS accepts only        | ops, with vector accounting    | apb              |
+| DR-10  | moderate  | A reserved format code had no      | Reserved codes count as 64 bits    | Reserved ops between normal    | passed: bench    |
+|        |           | width, so the group size was       | wide. DEFAULTS accepts only        | ops, with vector accounting    | reserved, apb    |
 |        |           | undefined and every later op could | defined codes.                     | and the sticky error bit. An   |                  |
 |        |           | read the wrong vectors. APB        |                                    | APB write of a reserved        |                  |
 |        |           | defaults of 2 or 3 were undefined. |                                    | default.                       |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | open: test       |
-|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | planned          |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                |                  |
+| DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | open: shift      |
+|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | timing at FF not |
+|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | run              |
 |        |           | through the gates, so the flow     | constraints hold them by case      |                                |                  |
 |        |           | repairs no shift hold behind them  | analysis.                          |                                |                  |
 |        |           | and sign-off finds the misses      |                                    |                                |                  |
 |        |           | first.                             |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-12  | minor     | Port budgets existed in one mode   | The ``scan_`` ports get 40% of     | ``signoff run --early`` at     | open: test       |
-|        |           | only, while ``scan_out`` switches  | their clock in both modes, and     | both levels in CI.             | planned          |
-|        |           | in ``func`` mode and the port      | every port 40% in ``shift`` mode.  |                                |                  |
+| DR-12  | minor     | Port budgets existed in one mode   | The ``scan_`` ports get 40% of     | ``signoff run --early`` at     | passed: signoff  |
+|        |           | only, while ``scan_out`` switches  | their clock in both modes, and     | both levels in CI.             | --early at both  |
+|        |           | in ``func`` mode and the port      | every port 40% in ``shift`` mode.  |                                | levels           |
 |        |           | registers drive ``wp_`` in         |                                    |                                |                  |
 |        |           | ``shift`` mode, so some ports had  |                                    |                                |                  |
 |        |           | no budget.                         |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-13  | minor     | Counted from its first read, a 4:1 | Latency counts from the read of a  | Latency of every destination   | bench: directed, |
-|        |           | narrowing takes 14 cycles to the   | destination vector's last source   | vector measured and asserted   | back_to_back     |
-|        |           | write port and an 8:1 narrowing    | vector, which gives 11 cycles.     | at most 12 by that count.      |                  |
+| DR-13  | minor     | Counted from its first read, a 4:1 | Latency counts from the read of a  | Latency of every destination   | passed: latency  |
+|        |           | narrowing takes 14 cycles to the   | destination vector's last source   | vector measured and asserted   | bound in every   |
+|        |           | write port and an 8:1 narrowing    | vector, which gives 11 cycles.     | at most 12 by that count.      | bench run        |
 |        |           | 18, against the 12 that the        |                                    |                                |                  |
 |        |           | scoreboard allows.                 |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-14  | minor     | Widening with a scale is not       | Widening is exact at scale 0. Any  | Directed cases at scale 127    | bench: directed  |
-|        |           | exact. FP16 65504 to FP32 at scale | other scale, and any float to      | and -128 for every format      |                  |
+| DR-14  | minor     | Widening with a scale is not       | Widening is exact at scale 0. Any  | Directed cases at scale 127    | passed: bench    |
+|        |           | exact. FP16 65504 to FP32 at scale | other scale, and any float to      | and -128 for every format      | directed         |
 |        |           | 127 overflows, and INT16 3 to      | integer conversion, rounds and     | pair.                          |                  |
 |        |           | INT32 at scale -1 is 1.5.          | saturates like a narrowing.        |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-15  | minor     | Mirroring cannot turn the SRAM's   | Each SRAM stands at one side of    | Floorplan check of macro       | open: test       |
-|        |           | pin edge toward the feeder south   | its column with its pin edge, a    | orientation and pin-edge side. | planned          |
-|        |           | of it.                             | 33.6 um edge, facing the column's  | Layout picture.                |                  |
+| DR-15  | minor     | Mirroring cannot turn the SRAM's   | Each SRAM stands at one side of    | Floorplan check of macro       | passed:          |
+|        |           | pin edge toward the feeder south   | its column with its pin edge, a    | orientation and pin-edge side. | floorplan check, |
+|        |           | of it.                             | 33.6 um edge, facing the column's  | Layout picture.                | macros           |
 |        |           |                                    | logic.                             |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-16  | none      | The locked cell ceilings (48,000   | No change. The ceiling guards      | Cell count of each level at    | open: test       |
-|        |           | per tile, 32,000 for the top) are  | against runaway synthesis, because | every synthesis in the runs    | planned          |
+| DR-16  | none      | The locked cell ceilings (48,000   | No change. The ceiling guards      | Cell count of each level at    | passed: counts   |
+|        |           | per tile, 32,000 for the top) are  | against runaway synthesis, because | every synthesis in the runs    | in the run table |
 |        |           | twice the estimates, so the size   | synthesis settings alone move the  | table, against 24,000 and      |                  |
 |        |           | check would pass a design twice    | count by half. The target is the   | 16,000.                        |                  |
 |        |           | the estimated size.                | estimate, reached with SLOTS and   |                                |                  |
@@ -142,19 +143,19 @@ section 13, describes the changes.
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | ID     | Severity  | Failing case                       | Fix, or reason for none            | Covered by                     | Status           |
 +========+===========+====================================+====================================+================================+==================+
-| SR-1   | serious   | A freeze after the SRAM sampled    | A second register keeps the        | Freeze at every beat position  | fixed in the     |
-|        |           | entry A found the read stage       | address of the entry in flight and | of every group kind.           | plan (bench:     |
-|        |           | already advanced to B. Holding     | drives the SRAM on frozen edges.   |                                | freeze)          |
+| SR-1   | serious   | A freeze after the SRAM sampled    | A second register keeps the        | Freeze at every beat position  | passed: bench    |
+|        |           | entry A found the read stage       | address of the entry in flight and | of every group kind.           | freeze           |
+|        |           | already advanced to B. Holding     | drives the SRAM on frozen edges.   |                                |                  |
 |        |           | that stage made the SRAM read B on |                                    |                                |                  |
 |        |           | the frozen edges, so staging-out   |                                    |                                |                  |
 |        |           | captured B in place of A, and one  |                                    |                                |                  |
 |        |           | vector was lost and another        |                                    |                                |                  |
 |        |           | duplicated.                        |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| SR-2   | serious   | A core reset while ``wp_ready``    | Reset overrides freeze in every    | Core reset with ``wp_ready``   | fixed (bench:    |
-|        |           | was low cleared neither the valid  | enable at both levels.             | held low throughout.           | resets)          |
-|        |           | flags nor the LFSRs, because they  |                                    |                                |                  |
-|        |           | load only on unfrozen edges.       |                                    |                                |                  |
+| SR-2   | serious   | A core reset while ``wp_ready``    | Reset overrides freeze in every    | Core reset with ``wp_ready``   | passed: bench    |
+|        |           | was low cleared neither the valid  | enable at both levels.             | held low throughout.           | core_reset,      |
+|        |           | flags nor the LFSRs, because they  |                                    |                                | four-state reset |
+|        |           | load only on unfrozen edges.       |                                    |                                | simulation       |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | SR-3   | moderate  | The top's IR-drop run had no       | Each tile's measured full-load     | Top sign-off IR-drop run.      | open: layout run |
 |        |           | stated current for the eight       | power is placed at its M6 supply   |                                | not yet made     |
@@ -163,19 +164,19 @@ section 13, describes the changes.
 |        |           | so the run could pass without the  | power value.                       |                                |                  |
 |        |           | tiles' load.                       |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| SR-4   | moderate  | An APB reset during a seed update  | The payload registers have no      | APB reset at every phase of a  | fixed (bench:    |
-|        |           | could load a corrupted seed or     | reset and load only while request  | pending seed update.           | resets)          |
+| SR-4   | moderate  | An APB reset during a seed update  | The payload registers have no      | APB reset at every phase of a  | passed: bench    |
+|        |           | could load a corrupted seed or     | reset and load only while request  | pending seed update.           | apb_reset        |
 |        |           | lose the update.                   | and acknowledge are low. The core  |                                |                  |
 |        |           |                                    | copies the payload as soon as it   |                                |                  |
 |        |           |                                    | sees the request.                  |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| SR-5   | moderate  | After a core-only reset the        | The APB side sends its defaults    | Ops with rounding and          | fixed (bench:    |
-|        |           | default modes in use could differ  | again after every reset, before    | saturation code 2 after a      | resets)          |
+| SR-5   | moderate  | After a core-only reset the        | The APB side sends its defaults    | Ops with rounding and          | passed: bench    |
+|        |           | default modes in use could differ  | again after every reset, before    | saturation code 2 after a      | core_reset       |
 |        |           | from those that APB reads.         | any op uses them.                  | core-only reset.               |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| SR-6   | moderate  | Results for NaN, infinity and      | A table of results per kind of     | Directed cases for every       | settled by the   |
-|        |           | overflow without saturation were   | destination, with saturation on    | special input and overflow.    | specials table   |
-|        |           | undefined, notably for integer     | and off.                           | Model tests.                   | (bench:          |
-|        |           | destinations.                      |                                    |                                | directed, model  |
-|        |           |                                    |                                    |                                | tests)           |
+| SR-6   | moderate  | Results for NaN, infinity and      | A table of results per kind of     | Directed cases for every       | passed: bench    |
+|        |           | overflow without saturation were   | destination, with saturation on    | special input and overflow.    | directed, model  |
+|        |           | undefined, notably for integer     | and off.                           | Model tests.                   | tests            |
+|        |           | destinations.                      |                                    |                                |                  |
+|        |           |                                    |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
