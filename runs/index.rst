@@ -34,3 +34,7 @@ Level      Synthesis   Estimate   Locked cap   SLOTS
 vcvt_tile  13,883      24,000     48,000       4
 vcvt own   15,250      16,000     32,000       --
 =========  ==========  =========  ===========  ==============
+
+The layout picture ``runs/vcvt_place.png`` is made from the placed DEF by
+``flow/common/layout_image.py`` (the ``place-top`` target) and scaled to
+800 x 400 pixels with ImageMagick.
