@@ -115,6 +115,7 @@ module vcvt_reset_x_tb;
       force dut.g_tile[lane].u_tile.round_valid = 1'b1;
       force dut.g_tile[lane].u_tile.out_valid = 1'b1;
       force dut.g_tile[lane].u_tile.u_lfsr.state = '1;
+      force dut.u_staging.g_column[lane].column_valid = 1'b1;
       #1;
       release dut.g_tile[lane].u_tile.lane_valid;
       release dut.g_tile[lane].u_tile.classify_valid;
@@ -125,6 +126,7 @@ module vcvt_reset_x_tb;
       release dut.g_tile[lane].u_tile.round_valid;
       release dut.g_tile[lane].u_tile.out_valid;
       release dut.g_tile[lane].u_tile.u_lfsr.state;
+      release dut.u_staging.g_column[lane].column_valid;
     end
   end
 
@@ -138,14 +140,12 @@ module vcvt_reset_x_tb;
   };
 
   always @(posedge deposit) begin
-    force dut.u_staging.lane_valid = '1;
     force dut.u_feeder.beat_valid = 1'b1;
     force dut.u_feeder.decoded_valid = 1'b1;
     force dut.u_feeder.current_valid = 1'b1;
     force dut.u_pack.assembly_complete = 1'b1;
     force dut.u_write_port.wp_valid = 1'b1;
     #1;
-    release dut.u_staging.lane_valid;
     release dut.u_feeder.beat_valid;
     release dut.u_feeder.decoded_valid;
     release dut.u_feeder.current_valid;
