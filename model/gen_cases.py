@@ -33,7 +33,7 @@ from vcvt_model import (  # noqa: E402
     FP64, FP32, FP16, BF16, E4M3, E5M2, INT8, INT16, INT32,
     FORMATS, FLOAT_FIELDS, CANONICAL_NAN, VcvtModel,
     decode_op, encode_exact, encode_op, format_width, infinity_bits, integer_limits,
-    is_float, is_integer, mask, max_finite, min_normal_exponent, pow2, precision,
+    is_float, is_integer, lfsr_advance, mask, max_finite, min_normal_exponent, pow2, precision,
     round_value, value_ulp, floor_log2,
 )
 
@@ -296,7 +296,8 @@ def boundary_elements(dst, scale):
 
 
 def write_directed(rng):
-    case = CaseFile("directed", "boundaries and specials of every format, scale +127 and -128")
+    case = CaseFile("directed", "boundaries and specials of every format, scale +127 and -128, "
+                    "deep subnormals in 16-bit partitions")
 
     # largest finite, overflow after rounding, subnormals (DR-9)
     for dst in DEFINED:
@@ -331,7 +332,81 @@ def write_directed(rng):
 
                 sources = source_vectors(rng, src, dst, scale, group_sources(src, dst), chooser)
                 case.op(src, dst, rounding, saturation, scale, sources)
+
+    # deep subnormal shifts beside subnormal neighbours in 16-bit partitions
+    ones_seeds = [seed_for_state(MASK64)] * 8
+    for src, dst, scale in PARTITION_OPS:
+        for rounding, saturation in ((0, 0), (1, 1), (0, 1), (1, 0)):
+            if rounding:
+                case.seed(ones_seeds)
+            count = group_sources(src, dst)
+            sources = source_vectors(rng, src, dst, scale, count,
+                                     partition_chooser(rng, src, dst, scale))
+            case.op(src, dst, rounding, saturation, scale, sources)
     return case
+
+
+# A 16-bit wider side shifts each slot in its own 32-bit extended partition.
+# Even elements shift to the limit, so their kept and guard bits must be zero.
+# Odd elements are subnormal with bits across the low half of their
+# partition, which a lost boundary would move into the even slot. A stochastic
+# op starts from an advanced state of all ones, so R is 0xFFFF and any stray
+# guard bit rounds up.
+PARTITION_OPS = [
+    (FP16, E4M3, -14), (FP16, E5M2, -20), (BF16, E4M3, 0), (BF16, INT8, 0),
+    (FP16, INT8, -10), (INT16, E4M3, -30), (FP16, BF16, -128), (BF16, FP16, 0),
+    (E5M2, E4M3, -12), (E4M3, E5M2, -24), (E4M3, INT8, -10),
+    (E4M3, FP16, -32), (E5M2, FP16, -26), (INT8, FP16, -30),
+]
+MASK64 = (1 << 64) - 1
+
+
+def lfsr_back_step(state):
+    """The state that one LFSR step takes to this one."""
+    feedback = (state ^ (state >> 63) ^ (state >> 61) ^ (state >> 60)) & 1
+    return (state >> 1) | (feedback << 63)
+
+
+def seed_for_state(advanced):
+    """A seed whose first advance gives this state."""
+    seed = advanced
+    for _ in range(64):
+        seed = lfsr_back_step(seed)
+    if seed == 0 or lfsr_advance(seed) != advanced:
+        raise AssertionError("no seed for the LFSR state")
+    return seed
+
+
+def exponent_range(src, scale):
+    """Exponents of nonzero source values after scaling."""
+    if is_float(src):
+        low = min_normal_exponent(src) - precision(src) + 1
+        high = floor_log2(max_finite(src))
+    else:
+        low, high = 0, format_width(src) - 2
+    return low + scale, high + scale
+
+
+def partition_chooser(rng, src, dst, scale):
+    emin = min_normal_exponent(dst) if is_float(dst) else 0
+    low, high = exponent_range(src, scale)
+    count = [0]
+
+    def chooser():
+        even = count[0] % 2 == 0
+        count[0] += 1
+        if even:
+            exponent = emin - 17 - below(rng, 24)
+        elif below(rng, 8) == 0:
+            exponent = emin + below(rng, 3)
+        else:
+            exponent = emin - 1 - below(rng, 12)
+        exponent = min(max(exponent, low), high)
+        value = pow2(exponent) * (1 + Fraction(rng.getrandbits(24), 1 << 24))
+        if rng.getrandbits(1):
+            value = -value
+        return round_value(src, value / pow2(scale), saturate=True)
+    return chooser
 
 
 # -----------------------------------------------------------------------------
@@ -449,14 +524,22 @@ RESERVED_OPS = [
     (FP64, INT16, 0, 3), (INT8, INT32, 1, 3), (FP16, BF16, 0, 3), (E4M3, INT8, 1, 3),
     # both
     (FP32, INT32, 3, 3),
+    # codes 12 and 14 differ from defined codes only in bit 2
+    (FP32, 12, 0, 0), (E4M3, 12, 1, 0), (14, E5M2, 0, 1), (BF16, 14, 0, 0),
 ]
 
 NORMAL_BETWEEN = [(FP32, FP16, 0), (E4M3, E5M2, 0), (FP64, E4M3, 0), (FP16, FP32, -128),
                   (BF16, INT8, 0), (INT8, E4M3, 0)]
 
 
+# Seed updates follow these reserved ops, while STATUS.error is set, and
+# must leave it set. The bench clears the error after every odd reserved op.
+SEED_AFTER_RESERVED = (1, len(RESERVED_OPS) - 1)
+
+
 def write_reserved(rng):
     case = CaseFile("reserved", "reserved codes of every ratio between stochastic ops")
+    seed_rng = random.Random(5050)
     case.seed(random_seeds(rng))
     for position, (src, dst, rounding, saturation) in enumerate(RESERVED_OPS):
         normal_src, normal_dst, scale = NORMAL_BETWEEN[position % len(NORMAL_BETWEEN)]
@@ -466,6 +549,8 @@ def write_reserved(rng):
         results = case.op(src, dst, rounding, saturation, 0, sources)
         if any(data for _, _, data in results):
             raise AssertionError("reserved op wrote nonzero data")
+        if position in SEED_AFTER_RESERVED:
+            case.seed(random_seeds(seed_rng))
     case.random_op(rng, FP32, E4M3, 1, 0, 0)
     return case
 

@@ -1567,7 +1567,8 @@ module vcvt_tb;
     endtask
 
     // Core reset in mid-traffic (DR-5, second-review cases 2 and 5)
-    task reset_in_traffic(input int run_cycles, input bit hold_ready_low, input string next_case);
+    task reset_in_traffic(input int run_cycles, input bit hold_ready_low, input bit shortest,
+                          input string next_case);
       wait_cycles(run_cycles);
       if (hold_ready_low) begin
         ready_mode   = READY_FORCED;
@@ -1579,19 +1580,31 @@ module vcvt_tb;
       trust_from_edge    = NEVER;
       core_reset_unseen  = 1'b1;
       core_fresh         = 1'b1;
-      note($sformatf("core reset in traffic after %0d of %0d vectors%s", out_count, expected[0].size(),
-                     hold_ready_low ? ", wp_ready low" : ""));
+      note($sformatf("core reset in traffic after %0d of %0d vectors", out_count, expected[0].size()));
+      if (hold_ready_low)
+        note("core reset with wp_ready low");
+      if (shortest)
+        note("core reset with rst_n low at one edge");
+
+      // The shortest reset releases at Ea+1, so the logic sees one reset edge
+      next_cycle();
+      if (shortest)
+        core_reset_request = 1'b0;
 
       // The old case ends once its transfers can no longer complete, after Ea+2
-      next_cycle();
       while (cycle < core_reset_assert + 2)
         next_cycle();
+      if (shortest && core_reset_release != core_reset_assert + 1)
+        fail($sformatf("bench: rst_n sampled low at edges %0d to %0d, want one edge", core_reset_assert,
+                       core_reset_release - 1));
       epoch_active = 1'b0;
       start_epoch(next_case);
       run_items();
-      wait_cycles(random_range(2, 8));
-      core_reset_request = 1'b0;
-      next_cycle();
+      if (!shortest) begin
+        wait_cycles(random_range(2, 8));
+        core_reset_request = 1'b0;
+        next_cycle();
+      end
       if (hold_ready_low) begin
         wait_cycles(20);
         ready_mode = READY_RANDOM;
@@ -1603,7 +1616,7 @@ module vcvt_tb;
       set_flow(FLOW_RANDOM, 80, FLOW_RANDOM, 80, READY_RANDOM, 80);
       start_epoch("groups");
       run_items();
-      reset_in_traffic(random_range(150, 300), 1'b0, "groups");
+      reset_in_traffic(random_range(150, 300), 1'b0, 1'b0, "groups");
       fork
         settle("after the core reset");
       join_none
@@ -1614,7 +1627,20 @@ module vcvt_tb;
       settle("after the core reset");
       start_epoch("groups");
       run_items();
-      reset_in_traffic(random_range(100, 200), 1'b1, "groups");
+      reset_in_traffic(random_range(100, 200), 1'b1, 1'b0, "groups");
+      fork
+        settle("after the core reset");
+      join_none
+      finish_epoch();
+
+      // Shortest reset at full rate: every stage holds a beat, and the next
+      // case checks stochastic results from the reset value in every lane
+      core_reset_pulse(4);
+      settle("after the core reset");
+      set_flow(FLOW_FULL, 100, FLOW_FULL, 100, READY_ALWAYS, 100);
+      start_epoch("groups");
+      run_items();
+      reset_in_traffic(random_range(60, 200), 1'b0, 1'b1, "groups");
       fork
         settle("after the core reset");
       join_none
