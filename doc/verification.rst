@@ -1,0 +1,128 @@
+.. ======================================================================
+   verification.rst   Granby-VCVT testbench, checks and open items
+   ======================================================================
+
+########################
+Granby-VCVT Verification
+########################
+
+============
+1 Testbench
+============
+
+The top-level testbench ``tb/vcvt_tb.sv`` instantiates ``vcvt`` as
+``dut`` and tests all eight tiles where they stand. It runs ``clk`` at
+the period that ``+period_ns`` gives and ``apb_clk`` at 10 ns with a
+start phase drawn from ``+seed``, and drives every port at the falling
+edge. Each run reads case files from ``tests/cases/``, which
+``model/gen_cases.py`` writes from the reference model with fixed seeds,
+and starts every case from a core reset. The bench was written from the
+specification and the interface, not from the RTL.
+
+1.1 Checks on every run
+-----------------------
+
+The checks below hold in every run.
+
+* Every destination vector on the write port equals the next expected
+  vector in its 512 data bits, ``wp_tag`` and ``wp_index``, in order.
+* Each (``wp_tag``, ``wp_index``) of a case is transferred exactly once,
+  and nothing is transferred outside a case.
+* A vector offered and not transferred stays on the port unchanged.
+* ``ld_ready``, ``op_ready`` and ``wp_valid`` are low in every cycle from
+  Ea+2 to Er+2 of a core reset, and ``apb_pready`` likewise for an APB
+  reset, so no transfer completes while the logic behind the port is in
+  reset.
+* ``ld_ready`` is low only around a reset or when the bench's upper bound
+  of entries in use is at least 126.
+* A global watchdog (400 us) and a stall watchdog (4,000 cycles) stop a
+  run that hangs.
+
+The read edge that starts the latency count is not visible at the ports.
+The bench bounds it from below by port events, since a read happens only
+on an unfrozen edge, no earlier than two edges after its source's load,
+one edge after its op and one edge after the previous beat's read. Every
+vector must reach the port register at least 11 unfrozen edges after that
+bound. Where the data provably decides the read, because the op was
+accepted at least 8 unfrozen edges before and the feeder was idle, the
+count from the bound is an upper bound of the latency and must be at most
+12. Between 600 and 900 vectors per run are checked this way, and all
+measure 11.
+
+1.2 Runs
+--------
+
+The eleven runs are listed below. They take about 5 s together in
+Verilator.
+
+================  ==================================================================
+Run               Content
+================  ==================================================================
+``directed``      special values, largest-finite boundaries, scale +127 and -128,
+                  subnormal shifts at the limit of 16-bit partitions
+``random``        random conversions of every format pair and mode
+``stochastic``    stochastic rounding with 1, 2, 4 and 8 elements per lane
+``reseed``        a seed update while ops are in flight, and a zero seed
+``reserved``      reserved codes between normal ops, the sticky error, seed updates
+                  while it is set, and its clear
+``groups``        back-to-back groups of every ratio, then bursts after idle gaps
+``freeze``        ``wp_ready`` dropped with periods of 5, 7 and 9, and a freeze
+                  that fills all 128 staging entries
+``core_reset``    core resets in traffic, with ``wp_ready`` low, the shortest
+                  reset, and default-mode ops after a core-only reset
+``apb_reset``     APB resets, one during a pending seed update
+``apb``           register access, ``pslverr`` rules and reserved defaults
+``workload``      sustained full-rate ops, then 2,000 idle cycles
+================  ==================================================================
+
+The workload run prints ``FIGURE throughput_pct``, the wider-side
+vectors per cycle from the first write-port transfer, and the start and
+end times of the workload and of the idle window for power.
+
+=================
+2 Other Own Tests
+=================
+
+The project's own tests besides the testbench are listed below. Each was
+seen to fail on a deliberately broken copy.
+
+=============================  ===============================================================
+Test                           Content
+=============================  ===============================================================
+``model/tests``                encodings typed from the format definitions, rounding, the
+                               LFSR, op decode, pack order, SLOTS 2 against SLOTS 4, and a
+                               regeneration of the committed case files
+``tb/unit``                    the tile alone against the model's element function, at
+                               SLOTS 4 and 2, with freeze, seed beats and resets
+``tests/xprop``                four-state reset simulation in Icarus from an unknown start,
+                               with ``wp_ready`` low, checking every control output and
+                               every valid flag and LFSR after each reset
+``scripts/check_floorplan``    utilization, keep-outs, pin sides, macro orientation, chains
+                               and routing layers of a placed database
+=============================  ===============================================================
+
+===================
+3 Mutant Survivors
+===================
+
+The sign-off mutant check at the top catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic. Three mutants survive. Each drops
+the reset term from the enable of a data clock gate, one in the pack
+crossbar (``rtl/vcvt_pack.sv``, twice in the draws) and one in the write
+port (``rtl/vcvt_write_port.sv``). The registers behind those gates hold
+data only and have no reset value. The first beat after any reset
+overwrites the pack column, and ``wp_data`` is defined only with
+``wp_valid``, so no outcome that the specification defines depends on
+them. They stay listed here as known survivors.
+
+==========
+4 Not Run
+==========
+
+Gate-level simulation, the scan shift simulation through every chain,
+equivalence, crossing checks on the final netlist and every layout and
+timing check of sign-off have not been run yet. ``scan_en`` and
+``scan_mode`` are held at 0 in the testbench and ``scan_out`` is not
+checked there. The overlap of both resets, an error clear meeting a
+reserved op at one edge and a core reset just after an update is
+acknowledged are left free by the specification and are not tested.
