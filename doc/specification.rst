@@ -560,50 +560,49 @@ tied to 0 in the RTL.
 10 Floorplan
 ============
 
-Every figure in this section rests on the cell estimates and is an
-estimate until synthesis sets the real sizes (section 12).
+The outline follows from the synthesized tile. The figures below are from
+the placement runs T2 and P3 of the run table (``runs/index.rst``).
+The plan's estimate of 24,000 cells per tile gave a 42 x 137 um tile and
+a 414 x 207 um die. The complete tile at ``SLOTS`` 4 synthesizes to
+13,883 cells, so both are smaller.
 
 10.1 Tile outline
 -----------------
 
-The tile's core area is its cell area after scan insertion at 58%
-utilization. The scan allowance counts every flip-flop that the four
-chains can hold, each growing from DFFHQNx1 (0.292 um2) to SDFHx1
-(0.365 um2).
+The tile's core area is its cell area after the swap to scan flip-flops
+at 58% utilization. The tile is about three times as tall as wide, so
+that eight tiles and their channels span twice the die height.
 
-=====================  ===========  ==========================================================
-Item                   Value        Basis
-=====================  ===========  ==========================================================
-Cells                  24,000       estimate
-Mean cell area         0.13 um2     estimate
-Cell area before scan  3,120 um2    24,000 x 0.13 um2
-Scan allowance         204 um2      2,800 flip-flops at most (4 chains of 700), 0.073 um2 each
-Cell area with scan    3,324 um2    sum of the two lines above
-Core area at 58%       5,731 um2    3,324 / 0.58
-Outline                42 x 137 um  5,754 um2, 57.8% utilization
-=====================  ===========  ==========================================================
+=====================  ================  ==================================================
+Item                   Value             Basis
+=====================  ================  ==================================================
+Cells at synthesis     13,883            run T2, ``SLOTS`` 4
+Flip-flops             1,426             every one swapped to SDFHx1
+Cell area with scan    1,666.4 um2       after the swap
+Core area at 58%       2,873.1 um2       1,666.4 / 0.58
+Outline                30.78 x 98.28 um  on the placement grid
+=====================  ================  ==================================================
 
 10.2 Die
 --------
 
 The eight tiles stand in one row, so data flows from north to south
 without crossing a tile. The die is twice as wide as tall. With a tile
-width w, the die width is 8w + 78 um and the height 70 um plus the tile
-height h, so the outline gives h = 4w - 31 um. The core area of
-5,731 um2 then gives w = 42 um and h = 137 um, and the die follows as
-below.
+width w and height h, the die width is 8w plus seven channels and two
+end strips of 10 um, and its height is h plus the 50 um north band and
+the 20 um south band. The tile above then gives the die below.
 
-============  ==================================================  ======
-Dimension     Derivation                                          Value
-============  ==================================================  ======
-Die width     8 tiles x 42 + 7 channels x 10 + 2 edge strips x 4  414 um
-Die height    north band 50 + tile 137 + south band 20            207 um
-Column pitch  tile 42 + channel 10                                52 um
-Channel       2 um inside the 12 um limit                         10 um
-============  ==================================================  ======
+============  ====================================================  ==========
+Dimension     Derivation                                            Value
+============  ====================================================  ==========
+Die width     8 tiles x 30.78 + 7 channels + 2 end strips, gridded  336.24 um
+Die height    north band 49.96 + tile 98.28 + south band 19.93      168.21 um
+Column pitch  tile 30.78 + channel                                  40.75 um
+Channel       inside the 12 um limit                                9.97 um
+============  ====================================================  ==========
 
 The channels carry only buffers and routing, chiefly the scan chains
-that leave each tile's west edge. The edge strips hold the routes from
+that leave each tile's west edge. The end strips hold the routes from
 the west pins to the tiles and the north band.
 
 10.3 North band
@@ -641,7 +640,7 @@ power grid takes its share.
 
 Every signal pin of ``fakeregfile_128x64`` lies on M4 along one of its
 33.6 um edges. The LEF places all 210 of them on the left edge at x = 0.
-Each SRAM therefore stands upright at one side of its 52 um column, in R0
+Each SRAM therefore stands upright at one side of its 40.75 um column, in R0
 at the column's east side or mirrored (MY) at its west side, so that the
 pin edge faces the rest of the column. Its address, data and staging-out
 registers and its hold buffers sit along that edge.
@@ -790,15 +789,20 @@ freeze. The locked ceilings guard against runaway synthesis. The target
 is the estimate, reached by the choice of ``SLOTS``, and the cell count
 of every synthesis is reported per level.
 
-=========================  ============  ===============  ================
+=========================  ============  ===============  ====================
 Item                       Planned       Locked ceiling   From the runs
-=========================  ============  ===============  ================
-vcvt_tile cells with scan  24,000        48,000           not yet measured
-vcvt own cells with scan   16,000        32,000           not yet measured
-SLOTS                      4             2 to 4 accepted  not yet set
-Tile outline               42 x 137 um   none             not yet set
-Die outline                414 x 207 um  none             not yet set
-=========================  ============  ===============  ================
+=========================  ============  ===============  ====================
+vcvt_tile cells            24,000        48,000           13,883 (run T2)
+vcvt own cells             16,000        32,000           15,250 (run P3)
+SLOTS                      4             2 to 4 accepted  4
+Tile outline               42 x 137 um   none             30.78 x 98.28 um
+Die outline                414 x 207 um  none             336.24 x 168.21 um
+=========================  ============  ===============  ====================
+
+The cell counts are those of synthesis, before the swap to scan
+flip-flops and before placement adds taps and buffers. ``SLOTS`` is at
+its largest accepted value, which comes nearest the estimate. The outline
+is not frozen yet.
 
 ========================
 13 Changes From the Plan
