@@ -100,6 +100,41 @@ place-tile:        $(TILE)/place.odb
 abstract-tile:     $(TILE_VIEWS)
 
 # -----------------------------------------------------------------------------
+# Lane tile clock tree, routing and final views
+# -----------------------------------------------------------------------------
+.PHONY: clock-tile global-route-tile route-tile final-tile
+
+TILE_CLOSE := flow/vcvt_tile/report.tcl $(TILE_SETUP)
+
+$(TILE)/cts.stamp: $(TILE)/place.odb FORCE
+	$(call stamp,$(TILE)/place.odb flow/vcvt_tile/clock.tcl $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
+$(TILE)/global_route.stamp: $(TILE)/cts.odb FORCE
+	$(call stamp,$(TILE)/cts.odb flow/vcvt_tile/global_route.tcl $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
+$(TILE)/route.stamp: $(TILE)/global_route.odb FORCE
+	$(call stamp,$(TILE)/global_route.odb flow/vcvt_tile/route.tcl $(TILE_SETUP))
+$(TILE)/final.stamp: $(TILE)/route.odb FORCE
+	$(call stamp,$(TILE)/route.odb flow/vcvt_tile/final.tcl flow/common/stream_gds.py $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(call run_stage,$(TILE),vcvt_tile,clock,FLOW_SDC=$(TILE_SDC))
+$(TILE)/global_route.odb: $(TILE)/global_route.stamp
+	$(call run_stage,$(TILE),vcvt_tile,global_route,FLOW_SDC=$(TILE_SDC))
+$(TILE)/route.odb: $(TILE)/route.stamp
+	$(call run_stage,$(TILE),vcvt_tile,route,)
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp
+	$(call run_stage,$(TILE),vcvt_tile,final,FLOW_SDC=$(TILE_SDC))
+$(TILE)/final.gds: $(TILE)/final.def
+	DESIGN=vcvt_tile DEF=$< GDS=$@.tmp klayout -b -r flow/common/stream_gds.py > $(TILE)/final.gds.log 2>&1 \
+	  || { tail -20 $(TILE)/final.gds.log; exit 1; }
+	mv $@.tmp $@
+	$(call image,$(TILE),final)
+
+clock-tile:        $(TILE)/cts.odb
+global-route-tile: $(TILE)/global_route.odb
+route-tile:        $(TILE)/route.odb
+final-tile:        $(TILE)/final.gds
+
+# -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 TOP_SETUP := flow/vcvt/setup.tcl $(COMMON)
@@ -180,3 +215,11 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+# Flushes a pattern through every chain of the placed tile and top netlists.
+.PHONY: scan-sim
+scan-sim: $(TILE)/place.odb $(TOP)/place.odb
+	THREADS=$(THREADS) TILE_BUILD_DIR=$(TILE) TOP_BUILD_DIR=$(TOP) bash tests/scan/run.sh all

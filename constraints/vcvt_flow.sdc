@@ -24,6 +24,14 @@ set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
 set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
 set_multicycle_path -hold  9  -from [get_ports {scan_en scan_mode}]
 
+# Chain data moves on scan_in and scan_out only while scan_en is high, in
+# shift mode, so the paths between these ports and the chain ends get the
+# shift period here too.
+set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold  9  -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 10 -to   [get_ports {scan_out[*]}]
+set_multicycle_path -hold  9  -to   [get_ports {scan_out[*]}]
+
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates
 # -----------------------------------------------------------------------------

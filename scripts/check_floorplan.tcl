@@ -449,9 +449,7 @@ if {![dict size [dict get $target macros]] && ![llength $macros]} {
     [expr {[llength $problems] ? [summary $problems 6] : "[llength $macros] macros in place and orientation"}]
 }
 
-# Every SRAM keeps a halo free of standard cells, no cell overlaps a tile,
-# and the channels between tiles carry only buffers, inverters and physical
-# cells.
+# Every SRAM keeps a halo free of standard cells, and no cell overlaps a tile.
 if {[llength $macros]} {
   set problems {}
   set keep_outs {}
@@ -468,17 +466,9 @@ if {[llength $macros]} {
                               [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] [$inst getName]]
     }
   }
-  set channels {}
-  for {set i 1} {$i < [llength $tiles]} {incr i} {
-    set west [[lindex $tiles [expr {$i - 1}] 1] getBBox]
-    set east [[lindex $tiles $i 1] getBBox]
-    lappend channels [list [$west xMax] [$east yMin] [$east xMin] [$east yMax]]
-  }
   set intruders {}
-  set channel_logic {}
   foreach inst $cells {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-    set master [$inst getMaster]
     set box [$inst getBBox]
     foreach keep_out $keep_outs {
       lassign $keep_out x0 y0 x1 y1 owner
@@ -486,22 +476,42 @@ if {[llength $macros]} {
         lappend intruders "[plain [$inst getName]] by [plain $owner]"
       }
     }
-    if {[physical_only $master] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
-    foreach channel $channels {
-      lassign $channel x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend channel_logic [plain [$inst getName]]
-      }
-    }
   }
   if {[llength $intruders]} {
     lappend problems "[llength $intruders] cells inside a halo: [summary $intruders]"
   }
-  if {[llength $channel_logic]} {
-    lappend problems "[llength $channel_logic] logic cells in the channels: [summary $channel_logic]"
-  }
   report keep_outs [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join $problems "; "] : "halos and channels clear"}]
+    [expr {[llength $problems] ? [join $problems "; "] : "halos clear"}]
+}
+
+# The channels between neighbouring tiles, over the height of the tile row,
+# hold only buffers, inverters, delay cells, taps and fill.
+if {[llength $tiles] > 1} {
+  set channels {}
+  for {set i 1} {$i < [llength $tiles]} {incr i} {
+    set west [[lindex $tiles [expr {$i - 1}] 1] getBBox]
+    set east [[lindex $tiles $i 1] getBBox]
+    lappend channels [list [$west xMax] [$east yMin] [$east xMin] [$east yMax] $i]
+  }
+  set channel_logic {}
+  set by_channel {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set master [$inst getMaster]
+    if {[physical_only $master] || [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1 east_lane
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend channel_logic "[plain [$inst getName]] ([$master getName])"
+        dict incr by_channel "[expr {$east_lane - 1}]-$east_lane"
+      }
+    }
+  }
+  set tallies [lmap {pair count} $by_channel {format "%d between tiles %s" $count $pair}]
+  report channels [expr {[llength $channel_logic] == 0}] \
+    [expr {[llength $channel_logic] ? "[llength $channel_logic] logic cells ([join $tallies {, }]): [summary $channel_logic 3]" \
+                                    : "[llength $channels] channels hold only buffers, inverters and physical cells"}]
 }
 
 # -----------------------------------------------------------------------------

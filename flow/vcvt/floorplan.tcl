@@ -82,6 +82,23 @@ foreach tile $tiles {
 }
 
 # -----------------------------------------------------------------------------
+# Channel blockages
+# -----------------------------------------------------------------------------
+# The channels between tiles carry only buffers and routing. Soft blockages
+# over them keep the global placer's logic out, while the legalizer may
+# still put repair buffers there.
+set tile_boxes [lsort -integer -index 0 [lmap tile $tiles {
+  set box [$tile getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+for {set lane 1} {$lane < [llength $tile_boxes]} {incr lane} {
+  lassign [lindex $tile_boxes [expr {$lane - 1}]] - - west_edge -
+  lassign [lindex $tile_boxes $lane] east_edge bottom - top
+  set blockage [odb::dbBlockage_create $block $west_edge $bottom $east_edge $top]
+  $blockage setSoft
+}
+
+# -----------------------------------------------------------------------------
 # Staging SRAMs
 # -----------------------------------------------------------------------------
 # Every pin of the SRAM is on its west edge in R0. Each SRAM stands at one
@@ -100,6 +117,8 @@ foreach sram $srams {
     set orientation MY
   }
   place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orientation
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $sram $halo $halo $halo $halo
   incr lane
 }
 check_macros
@@ -108,9 +127,8 @@ check_macros
 # Tile reset copies
 # -----------------------------------------------------------------------------
 # Each tile's reset comes from its own copy register, which must stand next
-# to the tile's rst_n pin to meet that input's budget. A region above the
-# pin holds the copy. A register that reaches several tiles is no copy and
-# is left to the placer.
+# to the tile's rst_n pin to meet that input's budget. A register that
+# reaches several tiles is no copy and is left to the placer.
 proc driving_registers {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL" || $depth == 0} {
@@ -145,23 +163,6 @@ foreach tile $tiles {
   dict set pins $lane $pin
   incr lane
 }
-dict for {register lanes} $copies {
-  if {[llength $lanes] > 1} {
-    utl::warn FLW 42 "[$register getName] drives the reset of tiles $lanes, so it is not placed as a copy"
-    continue
-  }
-  set lane [lindex $lanes 0]
-  set box [[dict get $pins $lane] getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [expr {$tile_y + $tile_height + $macro_halo}]
-  set region [odb::dbRegion_create $block "reset_copy_$lane"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round(($x - 3.0) * $dbu)}] [expr {round($y * $dbu)}] \
-    [expr {round(($x + 3.0) * $dbu)}] [expr {round(($y + 2.7) * $dbu)}]
-  set group [odb::dbGroup_create $region "reset_copy_$lane"]
-  $group addInst $register
-}
-
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
@@ -206,5 +207,58 @@ place_pins_along $scan west 0 [expr {$die_height - $plan_north_band}] $pin_layer
 # Rows stop at the halo around every macro, so no cell is placed there.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Reset copy placement
+# -----------------------------------------------------------------------------
+# Each copy is fixed on the first free sites of the lowest row above its
+# tile's rst_n pin. A placement region would not serve, because the global
+# placer counts the channel blockages against every region's free area and
+# diverges (GPL-0304).
+proc overlaps_placed {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
+    set near [$other getBBox]
+    if {[$box xMax] > [$near xMin] && [$box xMin] < [$near xMax] &&
+        [$box yMax] > [$near yMin] && [$box yMin] < [$near yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+dict for {register lanes} $copies {
+  if {[llength $lanes] > 1} {
+    utl::warn FLW 42 "[$register getName] drives the reset of tiles $lanes, so it is not placed as a copy"
+    continue
+  }
+  set lane [lindex $lanes 0]
+  set box [[dict get $pins $lane] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set floor [[[lindex $tiles $lane] getBBox] yMax]
+  set row ""
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[$row_box yMin] < $floor || [$row_box xMin] > $pin_x || [$row_box xMax] < $pin_x} continue
+    if {$row eq "" || [$row_box yMin] < [[$row getBBox] yMin]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    utl::error FLW 43 "no row above the rst_n pin of tile $lane"
+  }
+  set row_box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set x [expr {[$row_box xMin] + ($pin_x - [$row_box xMin]) / $step * $step}]
+  $register setOrient [$row getOrient]
+  $register setLocation $x [$row_box yMin]
+  while {[overlaps_placed $register]} {
+    set x [expr {$x + $step}]
+    $register setLocation $x [$row_box yMin]
+  }
+  $register setPlacementStatus FIRM
+  puts [format "floorplan: reset copy %s at %.3f %.3f um" [$register getName] [microns $x] [microns [$row_box yMin]]]
+}
 
 flow_save floorplan

@@ -7,6 +7,7 @@ set build_dir $::env(BUILD_DIR)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/checks.tcl
+source flow/common/stitch.tcl
 source flow/vcvt/setup.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
@@ -26,6 +27,7 @@ set_max_fanout $max_fanout [current_design]
 global_connect
 
 global_placement -timing_driven -density $place_density
+scan_stitch_chains {clk {32 6} apb_clk {38 1}} {rst_n apb_rst_n} [kit_cell BUFx2 LVT] $build_dir/scan_chains.rpt
 global_connect
 estimate_parasitics -placement
 
