@@ -23,6 +23,8 @@ T2     2026-12-20  vcvt_tile  placement     -2.3      -10.1      --    --       
 P1     2026-12-19  vcvt       placement     -668      -1.0e6     --    --        --   2,942       28,259  r02_top_placement.rst
 P2     2026-12-20  vcvt       placement     -55.5     -293.1     --    --        --   --          --      r02_top_placement.rst
 P3     2026-12-20  vcvt       placement     -40.8     -174.8     --    --        --   2,997       28,457  r02_top_placement.rst
+T3     2026-12-20  vcvt_tile  placement     -5.7      -39.5      --    --        --   1,746       15,464  r01_tile_placement.rst
+P4     2026-12-20  vcvt       placement     -28.2     -80.3      --    --        --   2,972       28,438  r02_top_placement.rst
 =====  ==========  =========  ============  ========  =========  ====  ========  ===  ==========  ======  =========================
 
 Cell counts at synthesis, against the plan's estimates, are listed below.

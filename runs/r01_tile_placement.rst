@@ -57,22 +57,34 @@ fanning out into the 64-bit exponent-shift multiplexers. At -2.3 ps it is
 well inside the 47 ps allowed at placement, and the clock tree and timing
 repair still follow.
 
-4 Figures
+4 Run T3
+========
+
+Run T3 adds the scan chains, stitched by location after global placement
+into four chains of 356 or 357 flops. The extra SI wire loads each QN
+net, and the placed slack moved as below.
+
+.. code-block:: text
+
+   global_place: worst setup slack -0.4 ps, total negative slack -0.4 ps, utilization 60.5%
+   place: worst setup slack -5.7 ps, total negative slack -39.5 ps, utilization 60.5%
+
+5 Figures
 =========
 
 The figures before and after are listed below.
 
-===========================  ==========  ==========
-Figure                       T1          T2
-===========================  ==========  ==========
-Worst setup slack (ps)       -24.3       -2.3
-Total negative slack (ps)    -346.3      -10.1
-Standard-cell area (um2)     1,844       1,746
-Instances with taps          16,466      15,464
-Utilization                  61%         60.5%
-===========================  ==========  ==========
+===========================  ==========  ==========  ==========
+Figure                       T1          T2          T3
+===========================  ==========  ==========  ==========
+Worst setup slack (ps)       -24.3       -2.3        -5.7
+Total negative slack (ps)    -346.3      -10.1       -39.5
+Standard-cell area (um2)     1,844       1,746       1,746
+Instances with taps          16,466      15,464      15,464
+Utilization                  61%         60.5%       60.5%
+===========================  ==========  ==========  ==========
 
-5 Not Run
+6 Not Run
 =========
 
 No clock tree, hold repair, routing or sign-off timing was run on either

@@ -64,24 +64,42 @@ lane-in pins. Tiles 0 and 7 are worst because their control copies sit
 farthest from the feeder. At -40.8 ps the top is inside the 47 ps
 allowed at placement.
 
-5 Figures
+5 Run P4
+========
+
+Run P4 adds three changes. Soft placement blockages over the seven
+channels keep the placer's logic out of them, and each SRAM gets a halo.
+The scan chains are stitched, which joins every top ``scan_in`` port to
+its tile's chain across up to 300 um of die. The flow SDC gives the paths
+from ``scan_in`` and to ``scan_out`` the 10 ns shift period, because
+chain data moves only in shift mode. Without that, those paths missed by
+80 ps at the core period. The report gave the lines below.
+
+.. code-block:: text
+
+   global_place: worst setup slack -27.7 ps, total negative slack -90.4 ps, utilization 10.1%
+   place: worst setup slack -28.2 ps, total negative slack -80.3 ps, utilization 10.2%
+   -28.2 u_core_reset_sync.stage3[3]_reg -> g_tile[3].u_tile
+
+The worst paths are now the reset copies into the tiles' ``rst_n`` pins,
+whose budget inside the tile is 637.5 ps. The unpack crossbar paths of P3
+met timing, at +36.2 ps or better, once the channels were cleared. The
+floorplan check passes all nine items, channels included.
+
+6 Figures
 =========
 
-The figures of the three runs are listed below.
+The figures of the four runs are listed below.
 
-===========================  ==========  ==========  ==========
-Figure                       P1          P2          P3
-===========================  ==========  ==========  ==========
-Worst setup slack (ps)       -668        -55.5       -40.8
-Total negative slack (ps)    about -1e6  -293.1      -174.8
-Utilization of free area     10.1%       10.3%       10.3%
-===========================  ==========  ==========  ==========
+===========================  ==========  ==========  ==========  ==========
+Figure                       P1          P2          P3          P4
+===========================  ==========  ==========  ==========  ==========
+Worst setup slack (ps)       -668        -55.5       -40.8       -28.2
+Total negative slack (ps)    about -1e6  -293.1      -174.8      -80.3
+Utilization of free area     10.1%       10.3%       10.3%       10.2%
+===========================  ==========  ==========  ==========  ==========
 
-6 Open Points
-=============
+7 Not Run
+=========
 
-The placer put flip-flops of the pack queue, the feeder's tag register
-and the reset synchronizer into the channel between tiles 3 and 4,
-where the plan allows only buffers and routing. A placement blockage over
-the channels is the next change to the floorplan. No clock tree, routing
-or sign-off timing was run.
+No clock tree, routing or sign-off timing was run on the top.

@@ -31,18 +31,18 @@ typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | slack >= 0 at sign-off; -47 ps allowed at placement | -2.3 ps at placement (estimate) | T2 |
-| Setup at SS, top | slack >= 0 at sign-off; -47 ps allowed at placement | -40.8 ps at placement (estimate) | P3 |
+| Setup at SS, tile | slack >= 0 at sign-off; -47 ps allowed at placement | -5.7 ps at placement, with scan chains (estimate) | T3 |
+| Setup at SS, top | slack >= 0 at sign-off; -47 ps allowed at placement | -28.2 ps at placement, with scan chains (estimate) | P4 |
 | Hold at FF | slack >= 0 | not run | |
 | Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (3,003 vectors in 3,003 cycles) | bench run `test=workload` |
 | Latency, last source read to port register | <= 12 cycles | 11 | every bench run |
-| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, SLOTS 4 | T2 |
-| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,250 at synthesis | P3 |
-| Tile starting utilization | 58% | core sized at 58%, 60.5% after placement | T2 |
-| Channels between tiles | at most 12 um | 9.97 um | P3 |
-| Outline | twice as wide as tall | 336.24 x 168.21 um (1.999) | P3 |
-| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | set in the flow, checked by `scripts/check_floorplan.tcl` | P3 |
-| SLVT share | at most 28% per level | 0% at synthesis (no SLVT cell mapped) | T2, P3 |
+| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, SLOTS 4 | T3 |
+| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,250 at synthesis | P4 |
+| Tile starting utilization | 58% | 57.7% at the floorplan, 60.5% after placement | T3 |
+| Channels between tiles | at most 12 um, buffers and routing only | 9.97 um, no logic (floorplan check) | P4 |
+| Outline | twice as wide as tall | 336.24 x 168.21 um (1.999) | P4 |
+| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | set in the flow, checked by `scripts/check_floorplan.tcl` | P4 |
+| SLVT share | at most 28% per level | 0% at synthesis (no SLVT cell mapped) | T3, P4 |
 | Static IR drop | 3% (tile 1.0%, top 2.0%) | not run | |
 | Idle standard-cell power | at most 15% of full load | not run | |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and coverage (100% lines, 99.2% branches) pass at the top; full run not made | CI |
@@ -78,6 +78,7 @@ under `build/` and reruns only when the content of its inputs changes.
 | `make place-tile` | tile synthesis, scan swap, floorplan, grid, placement |
 | `make abstract-tile` | tile LEF and timing views from placement (estimates) |
 | `make place-top` | top synthesis, scan swap, floorplan, grid, placement |
+| `make scan-sim` | shift simulation through every chain of the placed tile and top netlists |
 | `make ci-flow` | tile through global placement, stopping on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `python3 model/gen_cases.py` | regenerates the bench's case files in `tests/cases/` |
 
