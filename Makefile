@@ -124,9 +124,9 @@ $(TILE)/route.odb: $(TILE)/route.stamp
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp
 	$(call run_stage,$(TILE),vcvt_tile,final,FLOW_SDC=$(TILE_SDC))
 $(TILE)/final.gds: $(TILE)/final.def
-	DESIGN=vcvt_tile DEF=$< GDS=$@.tmp klayout -b -r flow/common/stream_gds.py > $(TILE)/final.gds.log 2>&1 \
+	DESIGN=vcvt_tile DEF=$< GDS=$(TILE)/final.tmp.gds klayout -b -r flow/common/stream_gds.py > $(TILE)/final.gds.log 2>&1 \
 	  || { tail -20 $(TILE)/final.gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(TILE)/final.tmp.gds $@
 	$(call image,$(TILE),final)
 
 clock-tile:        $(TILE)/cts.odb

@@ -664,9 +664,11 @@ module vcvt_tb;
         && load_next < sources.size() && load_next - sources_freed < STAGING_ENTRIES - 2)
       fail($sformatf("ld_ready low with at most %0d of %0d entries in use", load_next - sources_freed, STAGING_ENTRIES));
 
-    // Write port: held contents under freeze, then the transfer check
+    // Write port: held contents under freeze, then the transfer check. The
+    // port is judged only from the edge at which the first reset has cleared
+    // it, because a gate-level start may leave it at any value before that.
     ready_q = ready_history[0];
-    if (wp_held && !handshake_off) begin
+    if (cycle >= 4 && wp_held && !handshake_off) begin
       if (!wp_valid)
         fail("wp_valid fell without a transfer");
       else if (wp_data !== held_data || wp_tag !== held_tag || wp_index !== held_index)
@@ -675,7 +677,7 @@ module vcvt_tb;
     end
     if (wp_valid && !wp_held)
       wp_load_edge = cycle;
-    if (wp_valid && ready_q) begin
+    if (cycle >= 4 && wp_valid && ready_q) begin
       last_progress = cycle;
       check_output(wp_load_edge);
     end
