@@ -10,7 +10,8 @@ Every implementation run that decided something is listed below, newest
 last. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% OCV and
 28 ps of uncertainty, before the clock tree unless the stage says
 otherwise. Hold, overflow and DRC stay empty until a run reaches the
-clock tree, global routing and detailed routing. Area is the standard-cell
+clock tree, global routing and detailed routing. Run T4 gives sign-off's
+own figures after extraction, with hold at FF. Area is the standard-cell
 area reported by the stage, macros excluded. Top figures rest on the
 tile's placed timing view and the SRAM's typical-only view, so they are
 estimates.
@@ -25,6 +26,7 @@ P2     2026-12-20  vcvt       placement     -55.5     -293.1     --    --       
 P3     2026-12-20  vcvt       placement     -40.8     -174.8     --    --        --   2,997       28,457  r02_top_placement.rst
 T3     2026-12-20  vcvt_tile  placement     -5.7      -39.5      --    --        --   1,746       15,464  r01_tile_placement.rst
 P4     2026-12-20  vcvt       placement     -28.2     -80.3      --    --        --   2,972       28,438  r02_top_placement.rst
+T4     2026-12-20  vcvt_tile  sign-off      +1.9      0          +3.9  0         0    1,787       15,120  r03_tile_route_signoff.rst
 =====  ==========  =========  ============  ========  =========  ====  ========  ===  ==========  ======  =========================
 
 Cell counts at synthesis, against the plan's estimates, are listed below.

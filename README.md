@@ -17,8 +17,9 @@ placed eight times) and a top level (`vcvt`).
 ![Placed top level: eight tiles in one row, the SRAMs in the north band, the pack crossbar in the south band](runs/vcvt_place.png)
 
 **Status: not signed off.** Both levels are carried through placement at
-full size. Clock trees, routing, GDS and the full sign-off run have not
-been made, and the RTL is not frozen. The open items stand in
+full size, and the tile also through its clock tree, routing, GDS and a
+full sign-off run (run T4). The top has no clock tree, routing or
+sign-off run yet, and the RTL is not frozen. The open items stand in
 `signoff/pending` and in the table below.
 
 ## Targets and results
@@ -31,9 +32,9 @@ typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | slack >= 0 at sign-off; -47 ps allowed at placement | -5.7 ps at placement, with scan chains (estimate) | T3 |
+| Setup at SS, tile | slack >= 0 at sign-off | +1.9 ps after extraction (-5.7 ps at placement) | T4 (T3) |
 | Setup at SS, top | slack >= 0 at sign-off; -47 ps allowed at placement | -28.2 ps at placement, with scan chains (estimate) | P4 |
-| Hold at FF | slack >= 0 | not run | |
+| Hold at FF | slack >= 0 | tile +3.9 ps in both modes; top not run | T4 |
 | Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (3,003 vectors in 3,003 cycles) | bench run `test=workload` |
 | Latency, last source read to port register | <= 12 cycles | 11 | every bench run |
 | Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, SLOTS 4 | T3 |
@@ -43,9 +44,9 @@ typical-only view, so they are estimates.
 | Outline | twice as wide as tall | 336.24 x 168.21 um (1.999) | P4 |
 | Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | set in the flow, checked by `scripts/check_floorplan.tcl` | P4 |
 | SLVT share | at most 28% per level | 0% at synthesis (no SLVT cell mapped) | T3, P4 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | not run | |
-| Idle standard-cell power | at most 15% of full load | not run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and coverage (100% lines, 99.2% branches) pass at the top; full run not made | CI |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top not run | T4 |
+| Idle standard-cell power | at most 15% of full load | not measured; tile workload power 6.48 mW at TT | T4 |
+| Sign-off | SIGNOFF PASS at both levels | tile: every check but gatesim and record passed (T4); top: lock, design, bench, mutants and coverage (100% lines, 99.2% branches) pass, full run not made | T4, CI |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
@@ -76,6 +77,7 @@ under `build/` and reruns only when the content of its inputs changes.
 | Target | Result |
 |---|---|
 | `make place-tile` | tile synthesis, scan swap, floorplan, grid, placement |
+| `make final-tile` | tile clock tree, routing, fill, extraction, final database and GDS |
 | `make abstract-tile` | tile LEF and timing views from placement (estimates) |
 | `make place-top` | top synthesis, scan swap, floorplan, grid, placement |
 | `make scan-sim` | shift simulation through every chain of the placed tile and top netlists |
@@ -89,10 +91,10 @@ under `build/` and reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's SRAM model in `rtl/macro/` |
 | `tb/` | the self-checking top-level testbench and the tile unit bench |
 | `model/` | the Python reference model, its tests and the case generator |
-| `tests/` | generated bench cases and the four-state reset simulation |
+| `tests/` | generated bench cases, the four-state reset simulation and the scan shift simulation |
 | `constraints/` | SDCs for the `func` and `shift` modes and for the flow, per level |
-| `flow/` | the Tcl flow: synthesis, scan, floorplan, power grid, placement |
+| `flow/` | the Tcl flow: synthesis, scan, floorplan, power grid, placement, and the tile's clock tree, routing and final stages |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `scripts/` | the floorplan and scan target check, the SRAM Liberty copy |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and verification |
 | `runs/` | the run table and the records of the runs that decided something |
