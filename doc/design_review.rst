@@ -37,9 +37,9 @@ run yet.
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-3   | serious   | Stage gates opened only on valid,  | Every gate enable includes reset.  | Gate-level sign-off simulation | passed: four-    |
 |        |           | so reset never reached a gated     | Valid flags and the LFSR sit on a  | from random and all-ones       | state reset      |
-|        |           | valid flag or an LFSR. From a      | branch clocked on every unfrozen   | states. Four-state reset       | simulation;      |
-|        |           | random power-up state ``wp_valid`` | edge.                              | simulation (Icarus) with no    | gatesim not run  |
-|        |           | could be X or high after reset,    |                                    | control output unknown after   |                  |
+|        |           | valid flag or an LFSR. From a      | branch clocked on every unfrozen   | states. Four-state reset       | simulation,      |
+|        |           | random power-up state ``wp_valid`` | edge.                              | simulation (Icarus) with no    | gatesim at the   |
+|        |           | could be X or high after reset,    |                                    | control output unknown after   | tile (T5)        |
 |        |           | and a seed sent to an idle tile    |                                    | reset.                         |                  |
 |        |           | was lost.                          |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
@@ -93,10 +93,10 @@ run yet.
 |        |           | read the wrong vectors. APB        |                                    | APB write of a reserved        |                  |
 |        |           | defaults of 2 or 3 were undefined. |                                    | default.                       |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | open: shift      |
-|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | timing at FF not |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | run              |
-|        |           | through the gates, so the flow     | constraints hold them by case      |                                |                  |
+| DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | tile passed      |
+|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | (T5); top shift  |
+|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | timing at FF not |
+|        |           | through the gates, so the flow     | constraints hold them by case      |                                | run              |
 |        |           | repairs no shift hold behind them  | analysis.                          |                                |                  |
 |        |           | and sign-off finds the misses      |                                    |                                |                  |
 |        |           | first.                             |                                    |                                |                  |

@@ -119,9 +119,13 @@ them. They stay listed here as known survivors.
 4 Not Run
 ==========
 
-Gate-level simulation, the scan shift simulation through every chain,
-equivalence, crossing checks on the final netlist and every layout and
-timing check of sign-off have not been run yet. ``scan_en`` and
+At the tile level every check of sign-off has been run and passed, the
+gate-level simulation of the synthesized and routed netlists included
+(run T5). At the top, gate-level simulation, equivalence, crossing
+checks on the final netlist and every layout and timing check of
+sign-off have not been run yet. The scan shift simulation
+(``make scan-sim``) has been run on the placed netlists of both levels,
+but not in CI. ``scan_en`` and
 ``scan_mode`` are held at 0 in the testbench and ``scan_out`` is not
 checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is

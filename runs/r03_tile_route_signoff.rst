@@ -50,8 +50,9 @@ end to end since.
 4 Sign-off
 ==========
 
-``signoff run signoff/vcvt_tile.toml`` passed every check but two. The
-tile's figures from that run are listed below.
+The first ``signoff run signoff/vcvt_tile.toml`` passed every check but
+two. The tile's figures from that run are listed below. The second run
+gave the same layout figures.
 
 ==============================  ===================
 Figure                          Value
@@ -87,5 +88,9 @@ the corrected testbench and ``--record`` follows in the run table.
 5 Not Run
 =========
 
-The top has no clock tree or routing yet, so flat timing across both
-levels and the skew between them are not measured.
+The final database and GDS that passed were made by the committed stage
+scripts, except for the two steps named in section 3, which were run by
+hand with the commands that the corrected scripts now hold. A clean
+rebuild by ``make final-tile`` has not been run since. The top has no
+clock tree or routing yet, so flat timing across both levels and the
+skew between them are not measured.

@@ -16,9 +16,9 @@ placed eight times) and a top level (`vcvt`).
 
 ![Placed top level: eight tiles in one row, the SRAMs in the north band, the pack crossbar in the south band](runs/vcvt_place.png)
 
-**Status: not signed off.** Both levels are carried through placement at
-full size, and the tile also through its clock tree, routing, GDS and a
-full sign-off run (run T4). The top has no clock tree, routing or
+**Status: not signed off.** The lane tile `vcvt_tile` is routed and its
+full sign-off run ends SIGNOFF PASS (run T5). The top `vcvt` is carried
+through placement at full size. The top has no clock tree, routing or
 sign-off run yet, and the RTL is not frozen. The open items stand in
 `signoff/pending` and in the table below.
 
@@ -32,9 +32,9 @@ typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | slack >= 0 at sign-off | +1.9 ps after extraction (-5.7 ps at placement) | T4 (T3) |
+| Setup at SS, tile | slack >= 0 at sign-off | +1.9 ps after extraction (-5.7 ps at placement) | T5 (T3) |
 | Setup at SS, top | slack >= 0 at sign-off; -47 ps allowed at placement | -28.2 ps at placement, with scan chains (estimate) | P4 |
-| Hold at FF | slack >= 0 | tile +3.9 ps in both modes; top not run | T4 |
+| Hold at FF | slack >= 0 | tile +3.9 ps in both modes; top not run | T5 |
 | Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (3,003 vectors in 3,003 cycles) | bench run `test=workload` |
 | Latency, last source read to port register | <= 12 cycles | 11 | every bench run |
 | Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, SLOTS 4 | T3 |
@@ -44,9 +44,9 @@ typical-only view, so they are estimates.
 | Outline | twice as wide as tall | 336.24 x 168.21 um (1.999) | P4 |
 | Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | set in the flow, checked by `scripts/check_floorplan.tcl` | P4 |
 | SLVT share | at most 28% per level | 0% at synthesis (no SLVT cell mapped) | T3, P4 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top not run | T4 |
-| Idle standard-cell power | at most 15% of full load | not measured; tile workload power 6.48 mW at TT | T4 |
-| Sign-off | SIGNOFF PASS at both levels | tile: every check but gatesim and record passed (T4); top: lock, design, bench, mutants and coverage (100% lines, 99.2% branches) pass, full run not made | T4, CI |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top not run | T5 |
+| Idle standard-cell power | at most 15% of full load | not measured; tile workload power 6.48 mW at TT | T5 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: lock, design, bench, mutants and coverage (100% lines, 99.2% branches) pass, full run not made | T5, CI |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
