@@ -72,8 +72,6 @@ $(TILE)/global_place.stamp: $(TILE)/pdn.odb FORCE
 	$(call stamp,$(TILE)/pdn.odb flow/vcvt_tile/place.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
 $(TILE)/place.stamp: $(TILE)/pdn.odb FORCE
 	$(call stamp,$(TILE)/pdn.odb flow/vcvt_tile/place.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
-$(TILE)/abstract.stamp: $(TILE)/place.odb FORCE
-	$(call stamp,$(TILE)/place.odb flow/vcvt_tile/abstract.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
 
 $(TILE)/scan.odb: $(TILE)/scan.stamp
 	$(call run_stage,$(TILE),vcvt_tile,scan,)
@@ -86,10 +84,6 @@ $(TILE)/global_place.odb: $(TILE)/global_place.stamp
 $(TILE)/place.odb: $(TILE)/place.stamp
 	$(call run_stage,$(TILE),vcvt_tile,place,FLOW_SDC=$(TILE_SDC) STOP_AFTER=)
 	$(call image,$(TILE),place)
-$(TILE)/vcvt_tile.lef $(TILE)/vcvt_tile_ss.lib &: $(TILE)/abstract.stamp
-	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=SS,abstract_ss)
-$(TILE)/vcvt_tile_%.lib: $(TILE)/abstract.stamp
-	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=$(shell echo $* | tr a-z A-Z),abstract_$*)
 
 synth-tile:        $(TILE)/synth.v
 scan-tile:         $(TILE)/scan.odb
@@ -97,7 +91,6 @@ floorplan-tile:    $(TILE)/floorplan.odb
 pdn-tile:          $(TILE)/pdn.odb
 global-place-tile: $(TILE)/global_place.odb
 place-tile:        $(TILE)/place.odb
-abstract-tile:     $(TILE_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Lane tile clock tree, routing and final views
@@ -121,10 +114,12 @@ $(TILE)/global_route.odb: $(TILE)/global_route.stamp
 	$(call run_stage,$(TILE),vcvt_tile,global_route,FLOW_SDC=$(TILE_SDC))
 $(TILE)/route.odb: $(TILE)/route.stamp
 	$(call run_stage,$(TILE),vcvt_tile,route,)
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/final.stamp
 	$(call run_stage,$(TILE),vcvt_tile,final,FLOW_SDC=$(TILE_SDC))
-$(TILE)/final.gds: $(TILE)/final.def
-	DESIGN=vcvt_tile DEF=$< GDS=$(TILE)/final.tmp.gds klayout -b -r flow/common/stream_gds.py > $(TILE)/final.gds.log 2>&1 \
+$(TILE)/gds.stamp: $(TILE)/final.def FORCE
+	$(call stamp,$(TILE)/final.def flow/common/stream_gds.py)
+$(TILE)/final.gds: $(TILE)/gds.stamp
+	DESIGN=vcvt_tile DEF=$(TILE)/final.def GDS=$(TILE)/final.tmp.gds klayout -b -r flow/common/stream_gds.py > $(TILE)/final.gds.log 2>&1 \
 	  || { tail -20 $(TILE)/final.gds.log; exit 1; }
 	mv $(TILE)/final.tmp.gds $@
 	$(call image,$(TILE),final)
@@ -134,10 +129,22 @@ global-route-tile: $(TILE)/global_route.odb
 route-tile:        $(TILE)/route.odb
 final-tile:        $(TILE)/final.gds
 
+# Abstract and one timing model a corner, each in a session of its own, from
+# the final database and its extracted parasitics
+$(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
+	$(call stamp,$(TILE)/final.odb $(TILE)/final.spef flow/vcvt_tile/abstract.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
+$(TILE)/vcvt_tile.lef $(TILE)/vcvt_tile_ss.lib &: $(TILE)/abstract.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=SS,abstract_ss)
+$(TILE)/vcvt_tile_%.lib: $(TILE)/abstract.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=$(shell echo $* | tr a-z A-Z),abstract_$*)
+
+abstract-tile:     $(TILE_VIEWS)
+
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 TOP_SETUP := flow/vcvt/setup.tcl $(COMMON)
+TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/vcvt_tile.lef
 
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(RTL) flow/synth/synth.tcl $(TOP_SETUP),$(RTL_DIR))
@@ -163,13 +170,61 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run_stage,$(TOP),vcvt,pdn,)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,$(TOP),vcvt,place,FLOW_SDC=$(TOP_SDC) STOP_AFTER=)
-	$(call image,$(TOP),place,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/vcvt_tile.lef)
+	$(call image,$(TOP),place,$(TOP_MACRO_LEFS))
 
 synth-top:     $(TOP)/synth.v
 scan-top:      $(TOP)/scan.odb
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top:       $(TOP)/pdn.odb
 place-top:     $(TOP)/place.odb
+
+# -----------------------------------------------------------------------------
+# Top clock tree, routing and final views
+# -----------------------------------------------------------------------------
+.PHONY: clock-top global-route-top route-top final-top
+
+TOP_CLOSE := flow/vcvt/report.tcl $(TOP_SETUP)
+
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+$(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$(TOP)/cts.odb flow/vcvt/global_route.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+$(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
+	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP)/route.odb flow/vcvt/final.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_stage,$(TOP),vcvt,clock,FLOW_SDC=$(TOP_SDC))
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
+	$(call run_stage,$(TOP),vcvt,global_route,FLOW_SDC=$(TOP_SDC))
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_stage,$(TOP),vcvt,route,)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp
+	$(call run_stage,$(TOP),vcvt,final,FLOW_SDC=$(TOP_SDC))
+
+$(TOP)/gds.stamp: $(TOP)/final.def $(TILE)/final.gds FORCE
+	$(call stamp,$(TOP)/final.def $(TILE)/final.gds flow/common/stream_gds.py)
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	DESIGN=vcvt DEF=$(TOP)/final.def GDS=$(TOP)/final.tmp.gds MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_GDS=$(TILE)/final.gds \
+	  BLACK_BOXES=fakeregfile_128x64 klayout -b -r flow/common/stream_gds.py > $(TOP)/final.gds.log 2>&1 \
+	  || { tail -20 $(TOP)/final.gds.log; exit 1; }
+	mv $(TOP)/final.tmp.gds $@
+	$(call image,$(TOP),final,$(TOP_MACRO_LEFS))
+
+TOP_VIEWS := $(TOP)/vcvt.lef $(foreach corner,ss tt ff,$(TOP)/vcvt_$(corner).lib)
+$(TOP)/abstract.stamp: $(TOP)/final.odb FORCE
+	$(call stamp,$(TOP)/final.odb $(TOP)/final.spef flow/vcvt/abstract.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
+$(TOP)/vcvt.lef $(TOP)/vcvt_ss.lib &: $(TOP)/abstract.stamp
+	$(call run_stage,$(TOP),vcvt,abstract,FLOW_SDC=$(TOP_SDC) CORNER=SS,abstract_ss)
+$(TOP)/vcvt_%.lib: $(TOP)/abstract.stamp
+	$(call run_stage,$(TOP),vcvt,abstract,FLOW_SDC=$(TOP_SDC) CORNER=$(shell echo $* | tr a-z A-Z),abstract_$*)
+
+clock-top:        $(TOP)/cts.odb
+global-route-top: $(TOP)/global_route.odb
+route-top:        $(TOP)/route.odb
+final-top:        $(TOP)/final.gds
+abstract-top:     $(TOP_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Stage runner and layout picture

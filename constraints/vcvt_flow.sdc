@@ -35,7 +35,12 @@ set_multicycle_path -hold  9  -to   [get_ports {scan_out[*]}]
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports {clk apb_clk}]]
+# Timing views are written with ::timing_view set, which leaves the clocks
+# undriven, because write_timing_model adds their driver to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_clk}]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
@@ -103,9 +108,11 @@ set_output_delay {*}$peripheral -min 0    [get_ports {scan_out[38]}]
 # -----------------------------------------------------------------------------
 # The APB request and the core's acknowledge, error and defaults flags each
 # enter a two-flop synchronizer, and the payload is held while the request is
-# up. Bound every crossing to one core period.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+# up. Bound every crossing between registers to one core period. The test
+# ports are left out, because their bound would count the reference pin's
+# clock latency as input delay, and they keep the shift multicycle above.
+set_max_delay 937.5 -ignore_clock_latency -from [all_registers -clock apb_clk] -to [get_clocks clk]
+set_max_delay 937.5 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks apb_clk]
 
 # The synchronizers absorb the unrelated edges, so crossings keep no hold check.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -5,10 +5,14 @@
 include = "signoff/vcvt_tile.limits.toml"
 design  = "designs/vcvt_tile.json"
 
+# Build folder, which a check on another build can move with -D
+[vars]
+tile_build = "build/vcvt_tile"
+
 [files]
-synth = "build/vcvt_tile/synth.v"
-odb   = "build/vcvt_tile/final.odb"
-gds   = "build/vcvt_tile/final.gds"
+synth = "$tile_build/synth.v"
+odb   = "$tile_build/final.odb"
+gds   = "$tile_build/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

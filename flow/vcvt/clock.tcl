@@ -1,0 +1,256 @@
+# =============================================================================
+# clock.tcl
+# Top-level clock tree, macro trunks and timing repair
+# =============================================================================
+
+set build_dir $::env(BUILD_DIR)
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/vcvt/setup.tcl
+source flow/vcvt/report.tcl
+source [kit_dir]/liberty_suppressions.tcl
+set_thread_count $::env(THREADS)
+
+flow_open place {SS FF}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# -----------------------------------------------------------------------------
+# The builder would put the tiles and the staging SRAMs on one macro tree,
+# delay the registers behind the tiles' whole insertion delay, and clock the
+# SRAMs far from the registers around them. Their clock pins are taken off
+# here, the register tree is built alone, and each kind of macro gets a
+# trunk of its own from the clock port.
+set tile_members {}
+set sram_members {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "vcvt_tile"} {
+    set pins [list [$inst findITerm clk]]
+  } elseif {$master eq $sram} {
+    set pins [list [$inst findITerm rclk] [$inst findITerm wclk]]
+  } else {
+    continue
+  }
+  foreach iterm $pins {
+    if {[[$iterm getNet] getName] ne "clk"} {
+      utl::error FLW 60 "[$inst getName]/[[$iterm getMTerm] getName] is not on clk"
+    }
+    $iterm disconnect
+  }
+  set box [[lindex $pins 0] getBBox]
+  set member [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pins]
+  if {$master eq "vcvt_tile"} {
+    lappend tile_members $member
+  } else {
+    lappend sram_members $member
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Register tree
+# -----------------------------------------------------------------------------
+set clock_buffers [lmap size {BUFx4 BUFx8 BUFx12f} {kit_cell $size LVT}]
+clock_tree_synthesis -root_buf [kit_cell BUFx12f LVT] -buf_list $clock_buffers \
+  -dont_use_dummy_load
+flow_report $build_dir/cts.tree.rpt {
+  report_cts
+}
+
+# Leaf nets that span a wide cluster are buffered, since their routed wires
+# gave slews near 150 ps at SS.
+repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Macro trunks
+# -----------------------------------------------------------------------------
+# Each trunk is a binary tree of strong buffers: one over the middle of its
+# macros, one over each half, down to one over each pair, so every pin sees
+# the same depth and about the same wire. The tiles' pins sit in a row on
+# their north edges, and the SRAMs' on their west edges.
+proc clock_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [kit_cell BUFx12f LVT]]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc clock_trunk {name members offset input_net} {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 0]
+    incr y [lindex $member 1]
+  }
+  set count [llength $members]
+  set net [clock_buffer $name [expr {$x / $count + [lindex $offset 0]}] \
+    [expr {$y / $count + [lindex $offset 1]}] $input_net]
+  if {$count <= 2} {
+    foreach member $members {
+      foreach iterm [lindex $member 2] {
+        $iterm connect $net
+      }
+    }
+    return
+  }
+  set members [lsort -integer -index 0 $members]
+  set half [expr {$count / 2}]
+  clock_trunk ${name}_0 [lrange $members 0 [expr {$half - 1}]] $offset $net
+  clock_trunk ${name}_1 [lrange $members $half end] $offset $net
+}
+
+set clock_port_net [[$block findBTerm clk] getNet]
+clock_trunk tile_clock  $tile_members [list 0 [expr {3 * $dbu}]] $clock_port_net
+clock_trunk sram_clock  $sram_members [list [expr {-3 * $dbu}] 0] $clock_port_net
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Trunk delays
+# -----------------------------------------------------------------------------
+# Each trunk is delayed by strong buffers in series ahead of its root, until
+# its macros see the clock where the top's registers do. The tile's registers
+# follow its pin by the mean insertion delay in its SS timing model. The
+# SRAMs are aimed a little ahead of the registers, which leaves hold on their
+# inputs and setup on their read data, whose clock-to-output is long.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match {SDF*} $master] || [string match {*DFF*} $master]} {
+      if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc member_pins {members} {
+  set pins {}
+  foreach member $members {
+    foreach iterm [lindex $member 2] {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc balance_trunk {root pins target} {
+  set block [ord::get_db_block]
+  set trunk [$block findInst $root]
+  set delays 0
+  while {1} {
+    set arrival [mean_arrival $pins]
+    if {$target - $arrival < 8.0 || $delays >= 24} {
+      break
+    }
+    incr delays
+    lassign [$trunk getLocation] x y
+    set input [[$trunk findITerm A] getNet]
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect [clock_buffer ${root}_delay_$delays $x $y $input]
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $arrival $target $delays]
+}
+
+set model [open $tile_build/vcvt_tile_ss.lib r]
+set text [read $model]
+close $model
+set insertion {}
+set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+foreach kind {min max} {
+  if {![regexp $kind$pattern $text -> value]} {
+    utl::error FLW 62 "no ${kind}_clock_tree_path in the tile's SS model"
+  }
+  lappend insertion $value
+}
+set tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+set registers [register_clock_pins clk]
+set tile_pins [member_pins $tile_members]
+
+# Where the tile trunk is too slow for the register tree, the register tree
+# is delayed instead, by strong buffers between the clock port and the
+# builder's roots.
+set roots {}
+foreach iterm [$clock_port_net getITerms] {
+  if {![string match {tile_clock*} [[$iterm getInst] getName]] && ![string match {sram_clock*} [[$iterm getInst] getName]]} {
+    lappend roots $iterm
+  }
+}
+set port_box [[$block findBTerm clk] getBBox]
+set root_delays 0
+while {1} {
+  set register_mean [mean_arrival $registers]
+  set late [expr {[mean_arrival $tile_pins] + $tile_insertion - $register_mean}]
+  if {$late < 8.0 || $root_delays >= 24} {
+    break
+  }
+  incr root_delays
+  set input [[lindex $roots 0] getNet]
+  set output [clock_buffer register_clock_delay_$root_delays [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}] $input]
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  estimate_parasitics -placement
+}
+puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion %.1f ps" \
+  $register_mean $root_delays $tile_insertion]
+balance_trunk tile_clock $tile_pins [expr {$register_mean - $tile_insertion}]
+balance_trunk sram_clock [member_pins $sram_members] [expr {$register_mean - 40.0}]
+
+# -----------------------------------------------------------------------------
+# Port budgets on the built tree
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+flow_read_sdc $flow_sdc
+detailed_placement
+estimate_parasitics -placement
+top_report_corners cts_tree
+flow_save cts_tree
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "cts_tree"} {
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+repair_timing -setup_margin 5 -hold_margin 8 -repair_tns 100
+global_connect
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+top_report_corners cts
+flow_report $build_dir/cts.area.rpt {
+  report_design_area
+  report_cell_usage -verbose
+}
+flow_save cts
