@@ -106,7 +106,7 @@ $(TILE)/global_route.stamp: $(TILE)/cts.odb FORCE
 $(TILE)/route.stamp: $(TILE)/global_route.odb FORCE
 	$(call stamp,$(TILE)/global_route.odb flow/vcvt_tile/route.tcl $(TILE_SETUP))
 $(TILE)/final.stamp: $(TILE)/route.odb FORCE
-	$(call stamp,$(TILE)/route.odb flow/vcvt_tile/final.tcl flow/common/stream_gds.py $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
+	$(call stamp,$(TILE)/route.odb flow/vcvt_tile/final.tcl $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
 
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	$(call run_stage,$(TILE),vcvt_tile,clock,FLOW_SDC=$(TILE_SDC))
@@ -183,7 +183,7 @@ place-top:     $(TOP)/place.odb
 # -----------------------------------------------------------------------------
 .PHONY: clock-top global-route-top route-top final-top
 
-TOP_CLOSE := flow/vcvt/report.tcl $(TOP_SETUP)
+TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
@@ -227,6 +227,63 @@ final-top:        $(TOP)/final.gds
 abstract-top:     $(TOP_VIEWS)
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: final-tile abstract-tile final-top abstract-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/vcvt_tile $(HANDOFF)/vcvt
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_VIEWS) $(HANDOFF)/vcvt_tile/
+	cp constraints/vcvt_tile_func.sdc constraints/vcvt_tile_shift.sdc $(HANDOFF)/vcvt_tile/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_VIEWS) $(HANDOFF)/vcvt/
+	cp constraints/vcvt_func.sdc constraints/vcvt_shift.sdc $(HANDOFF)/vcvt/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels from their sources to GDS and views, then the sign-off command
+# at each level and the project's own scripts. Every check runs, even after
+# one has failed, and the target fails if any did.
+CHECKS := $(BUILD)/checks
+
+define check
+	@echo "== $(1)"
+	@if $(2) > $(CHECKS)/$(1).log 2>&1; then echo "PASS $(1)" > $(CHECKS)/$(1).result; \
+	 else echo "FAIL $(1): see $(CHECKS)/$(1).log" > $(CHECKS)/$(1).result; fi
+endef
+
+FLAT = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
+       FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TILE_SPEF=$(TILE)/final.spef \
+       FLAT_REPORT_DIR=$(CHECKS)/flat_$(1)_$(2) sh scripts/flat_timing.sh $(2) constraints/vcvt_$(1).sdc
+
+# Shift mode is left to the sign-off command: with scan_en held at 1 OpenSTA
+# passes no rising edge through the kit's clock gate, so a flat shift-mode
+# run would leave the gated registers untimed.
+.PHONY: signoff flat-test
+signoff: handoff
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/*.result
+	$(call check,signoff_vcvt_tile,signoff run signoff/vcvt_tile.toml -D tile_build=$(TILE))
+	$(call check,signoff_vcvt,signoff run signoff/vcvt.toml -D top_build=$(TOP) -D tile_build=$(TILE))
+	$(call check,flat_func_ss,$(call FLAT,func,SS))
+	$(call check,flat_func_ff,$(call FLAT,func,FF))
+	$(call check,vt_share_vcvt_tile,python3 scripts/vt_share.py $(TILE)/final.v)
+	$(call check,vt_share_vcvt,python3 scripts/vt_share.py $(TOP)/final.v)
+	$(call check,power_ratio,THREADS=$(THREADS) TILE_BUILD_DIR=$(TILE) TOP_BUILD_DIR=$(TOP) POWER_BUILD=$(CHECKS)/power bash scripts/power_ratio.sh vcvt)
+	$(call check,floorplan_vcvt_tile,LEVEL=vcvt_tile ODB=$(TILE)/final.odb $(OPENROAD) -threads $(THREADS) scripts/check_floorplan.tcl)
+	$(call check,floorplan_vcvt,LEVEL=vcvt ODB=$(TOP)/final.odb $(OPENROAD) -threads $(THREADS) scripts/check_floorplan.tcl)
+	$(call check,scan_sim,$(MAKE) scan-sim BUILD=$(BUILD))
+	$(call check,reset_xprop,bash tests/xprop/run.sh)
+	@cat $(CHECKS)/*.result
+	@! grep -q '^FAIL' $(CHECKS)/*.result
+
+# The flat timing script, seen to fail on each of three bad inputs
+flat-test: final-tile final-top
+	FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_TILE_NETLIST=$(TILE)/final.v \
+	  FLAT_TILE_SPEF=$(TILE)/final.spef bash tests/flat/run.sh
+
+# -----------------------------------------------------------------------------
 # Stage runner and layout picture
 # -----------------------------------------------------------------------------
 # $(1) build folder, $(2) level, $(3) script, $(4) settings, $(5) log name
@@ -256,7 +313,7 @@ ci-flow: $(TILE)/global_place.odb
 # Model tests, the tile unit bench at both SLOTS values and the four-state
 # reset simulation. The sign-off checks run from .ci/run.
 test:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q model/tests tests/power
 	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 4 1 6
 	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 2 1 6
 	bash tests/xprop/run.sh

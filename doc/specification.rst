@@ -523,7 +523,33 @@ flow's own constraints leave ``scan_en`` and ``scan_mode`` free, so
 placement and repair see the shift paths behind the gates. Each mode's
 sign-off constraints hold them by case analysis.
 
-8.5 Power
+8.5 Clock distribution
+----------------------
+
+In each tile the tree builder grows one subtree under each of the ten
+clock gates and balances them. The tile's timing model, written from the
+routed tile, carries the resulting insertion delay from its ``clk`` pin,
+148 to 217 ps at SS.
+
+At the top the builder makes the register tree alone, with the 40 gates
+on ``clk`` and the 16 on ``apb_clk`` as inner nodes. The tiles and the
+SRAMs are taken off ``clk`` before it runs, because it would otherwise
+put them on one macro tree and delay every register behind the tiles'
+insertion delay. Each kind of macro then gets a trunk of its own from the
+clock port, a binary tree of ``BUFx12f`` buffers: one over the middle of
+its macros, one over each half and one over each pair. The tile trunk
+runs 3 um above the tiles' north edges, where their clock pins are, and
+the SRAM trunk runs beside the SRAMs' west edges.
+
+The trunks and the register tree are then balanced by strong buffers in
+series at their roots. The tiles' pins are aimed at the top registers'
+mean arrival less the tile's mean insertion delay at SS, and the SRAMs'
+pins 40 ps ahead of the registers, which leaves hold on the SRAM inputs
+and setup on the SRAM read data. The balance is done once on placement
+estimates and again on the global routes, where the gated branches came
+out about 55 ps later than the free one.
+
+8.6 Power
 ---------
 
 Idle standard-cell power, with the clock running and no ops, is at most

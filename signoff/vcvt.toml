@@ -5,6 +5,10 @@
 include = "signoff/vcvt.limits.toml"
 design  = "design.json"
 
+# The top holds about 208,000 cells with its tiles, so every tool gets four
+# times its default time.
+patience = 4
+
 # Build folders, which a check on other views can move with -D
 [vars]
 top_build  = "build/vcvt"

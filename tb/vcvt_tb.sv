@@ -19,6 +19,8 @@ module vcvt_tb;
   localparam int          LATENCY_LIMIT   = 12;
   localparam int          OP_LEAD_EDGES   = 8;
   localparam int          STALL_LIMIT     = 4000;
+  localparam int          IDLE_LEAD       = 100;
+  localparam int          IDLE_CYCLES     = 2000;
   localparam real         APB_PERIOD_NS   = 10.0;
   localparam longint      NEVER           = 64'h3fff_ffff_ffff_ffff;
 
@@ -1888,6 +1890,36 @@ module vcvt_tb;
       $display("FIGURE cycles %0d", cycle);
     endtask
 
+    // Idle after power-on: clock running, no ops, inputs quiet
+    task test_idle();
+      int      loads_before;
+      int      ops_before;
+      int      writes_before;
+      int      busy_cycles;
+      realtime idle_start;
+      junk_inputs = 1'b0;
+      wait_cycles(IDLE_LEAD);
+      loads_before  = load_transfers;
+      ops_before    = op_transfers;
+      writes_before = wp_transfers;
+      busy_cycles   = 0;
+      idle_start    = $realtime;
+      repeat (IDLE_CYCLES) begin
+        next_cycle();
+        if (wp_valid !== 1'b0 || ld_ready !== 1'b1 || op_ready !== 1'b1)
+          busy_cycles++;
+      end
+      if (busy_cycles > 0)
+        fail($sformatf("idle: wp_valid high or ld_ready or op_ready low in %0d of %0d cycles", busy_cycles,
+                       IDLE_CYCLES));
+      if (load_transfers != loads_before || op_transfers != ops_before || wp_transfers != writes_before)
+        fail($sformatf("idle: %0d load, %0d op and %0d write transfers in the idle window",
+                       load_transfers - loads_before, op_transfers - ops_before, wp_transfers - writes_before));
+      $display("FIGURE idle_start_ns %0.3f", idle_start);
+      $display("FIGURE idle_end_ns %0.3f", $realtime);
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
   endclass
 
   bench_sequencer sequencer = new;
@@ -1936,12 +1968,13 @@ module vcvt_tb;
       "apb_reset":  sequencer.test_apb_reset();
       "apb":        sequencer.test_apb();
       "workload":   sequencer.test_workload();
+      "idle":       sequencer.test_idle();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     note($sformatf("%0d vectors checked, %0d load, %0d op and %0d write transfers, %0d APB accesses",
                    vectors_checked, load_transfers, op_transfers, wp_transfers, apb_accesses));
-    if (vectors_checked == 0 && test_name != "apb")
+    if (vectors_checked == 0 && test_name != "apb" && test_name != "idle")
       fail("no vector was checked");
     if (errors == 0)
       $display("BENCH PASS");

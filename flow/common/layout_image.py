@@ -17,7 +17,7 @@ lefdef.produce_lef_labels = False
 lefdef.produce_pin_names = False
 lefdef.lef_files = [kit + "/lef/asap7_tech_1x_201209.lef"] + [
     kit + "/lef/asap7sc7p5t_28_" + vt + "_1x_220121a.lef" for vt in ("L", "R", "SL")
-] + [path for path in os.environ.get("MACRO_LEFS", "").split() if path]
+] + [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -11,15 +11,15 @@ import pya
 kit = os.environ["FLOW_HOME"] + "/platforms/asap7"
 design = os.environ["DESIGN"]
 
-# The platform's technology gives the layer map. Its LEF path is relative,
-# so the LEFs are named here with their full paths, or the DEF's vias would
-# be lost with no more than a warning.
+# The platform's technology gives the layer map. LEF paths count from the
+# DEF's folder, so the LEFs are named here with their full paths, or the
+# DEF's vias and macros would be lost with no more than a warning.
 technology = pya.Technology()
 technology.load(kit + "/KLayout/asap7.lyt")
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [kit + "/lef/asap7_tech_1x_201209.lef"] + [
     kit + "/lef/asap7sc7p5t_28_" + vt + "_1x_220121a.lef" for vt in ("L", "R", "SL")
-] + os.environ.get("MACRO_LEFS", "").split()
+] + [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
 
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)

@@ -8,6 +8,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/vcvt/setup.tcl
 source flow/vcvt/report.tcl
+source flow/vcvt/clock_tree.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
@@ -71,19 +72,6 @@ repair_clock_nets
 # macros, one over each half, down to one over each pair, so every pin sees
 # the same depth and about the same wire. The tiles' pins sit in a row on
 # their north edges, and the SRAMs' on their west edges.
-proc clock_buffer {name x y input_net} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [kit_cell BUFx12f LVT]]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
 proc clock_trunk {name members offset input_net} {
   set x 0
   set y 0
@@ -122,27 +110,6 @@ estimate_parasitics -placement
 # follow its pin by the mean insertion delay in its SS timing model. The
 # SRAMs are aimed a little ahead of the registers, which leaves hold on their
 # inputs and setup on their read data, whose clock-to-output is long.
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match {SDF*} $master] || [string match {*DFF*} $master]} {
-      if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
 proc member_pins {members} {
   set pins {}
   foreach member $members {
@@ -153,37 +120,7 @@ proc member_pins {members} {
   return $pins
 }
 
-proc balance_trunk {root pins target} {
-  set block [ord::get_db_block]
-  set trunk [$block findInst $root]
-  set delays 0
-  while {1} {
-    set arrival [mean_arrival $pins]
-    if {$target - $arrival < 8.0 || $delays >= 24} {
-      break
-    }
-    incr delays
-    lassign [$trunk getLocation] x y
-    set input [[$trunk findITerm A] getNet]
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect [clock_buffer ${root}_delay_$delays $x $y $input]
-    estimate_parasitics -placement
-  }
-  puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $arrival $target $delays]
-}
-
-set model [open $tile_build/vcvt_tile_ss.lib r]
-set text [read $model]
-close $model
-set insertion {}
-set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
-foreach kind {min max} {
-  if {![regexp $kind$pattern $text -> value]} {
-    utl::error FLW 62 "no ${kind}_clock_tree_path in the tile's SS model"
-  }
-  lappend insertion $value
-}
-set tile_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
 set registers [register_clock_pins clk]
 set tile_pins [member_pins $tile_members]
 
@@ -215,8 +152,8 @@ while {1} {
 }
 puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion %.1f ps" \
   $register_mean $root_delays $tile_insertion]
-balance_trunk tile_clock $tile_pins [expr {$register_mean - $tile_insertion}]
-balance_trunk sram_clock [member_pins $sram_members] [expr {$register_mean - 40.0}]
+balance_trunk tile_clock tile_clock_delay $tile_pins [expr {$register_mean - $tile_insertion}] placement
+balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$register_mean - 40.0}] placement
 
 # -----------------------------------------------------------------------------
 # Port budgets on the built tree

@@ -78,8 +78,13 @@ under `build/` and reruns only when the content of its inputs changes.
 |---|---|
 | `make place-tile` | tile synthesis, scan swap, floorplan, grid, placement |
 | `make final-tile` | tile clock tree, routing, fill, extraction, final database and GDS |
-| `make abstract-tile` | tile LEF and timing views from placement (estimates) |
+| `make abstract-tile` | tile LEF, and one Liberty model a corner from the routed tile, each in a session of its own |
 | `make place-top` | top synthesis, scan swap, floorplan, grid, placement |
+| `make final-top` | top clock tree and macro trunks, global and detailed routing, fill, extraction, final database and GDS with the tile's GDS |
+| `make abstract-top` | top LEF and Liberty models (estimates, since they rest on the SRAM's typical view) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the `func` and `shift` SDCs |
+| `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/` |
+| `make flat-test` | the flat timing script on three bad inputs, each of which must fail |
 | `make scan-sim` | shift simulation through every chain of the placed tile and top netlists |
 | `make ci-flow` | tile through global placement, stopping on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `python3 model/gen_cases.py` | regenerates the bench's case files in `tests/cases/` |
