@@ -181,7 +181,7 @@ place-top:     $(TOP)/place.odb
 # -----------------------------------------------------------------------------
 # Top clock tree, routing and final views
 # -----------------------------------------------------------------------------
-.PHONY: clock-top global-route-top route-top final-top
+.PHONY: clock-top global-route-top route-top final-top abstract-top
 
 TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 

@@ -89,6 +89,17 @@ set_output_delay {*}$peripheral -max 4000 [get_ports {scan_out[38]}]
 set_output_delay {*}$peripheral -min 0    [get_ports {scan_out[38]}]
 
 # -----------------------------------------------------------------------------
+# Tile scan pins
+# -----------------------------------------------------------------------------
+# With scan_en held at 0 no scan flip-flop of a tile takes its scan input,
+# and the chain ends carry nothing that functional logic reads. The tile's
+# timing model has no scan-enable condition on these arcs, unlike the top's
+# own scan cells, so the paths through the tiles' scan pins are cut here.
+# The tile's own sign-off times the same chains in both modes.
+set_false_path -through [get_pins {g_tile[*].u_tile/scan_in[*]}] -comment "tile scan inputs are unused with scan_en low"
+set_false_path -through [get_pins {g_tile[*].u_tile/scan_out[*]}] -comment "tile chain ends are unused with scan_en low"
+
+# -----------------------------------------------------------------------------
 # Clock domain crossings
 # -----------------------------------------------------------------------------
 # The APB request and the core's acknowledge, error and defaults flags each
@@ -98,8 +109,8 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cl
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # The synchronizers absorb the unrelated edges, so crossings keep no hold check.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk] -comment "synchronizers absorb the unrelated edges"
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk] -comment "synchronizers absorb the unrelated edges"
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets
@@ -114,4 +125,4 @@ set_input_delay {*}$peripheral 0 [get_ports apb_rst_n]
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 
 # The synchronizer takes the pin at any edge, so it keeps no hold check.
-set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}] -comment "the synchronizer takes the pin at any edge"

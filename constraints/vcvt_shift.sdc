@@ -78,5 +78,5 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cl
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # The synchronizers absorb the unrelated edges, so crossings keep no hold check.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk] -comment "synchronizers absorb the unrelated edges"
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk] -comment "synchronizers absorb the unrelated edges"

@@ -827,8 +827,17 @@ Die outline                414 x 207 um  none             336.24 x 168.21 um
 
 The cell counts are those of synthesis, before the swap to scan
 flip-flops and before placement adds taps and buffers. ``SLOTS`` is at
-its largest accepted value, which comes nearest the estimate. The outline
-is not frozen yet.
+its largest accepted value, which comes nearest the estimate.
+
+12.1 RTL freeze
+---------------
+
+The RTL is frozen with the first routed pass of both levels (runs T5 and
+P5), and the outline with it. The tile is 30.78 x 98.28 um, its core
+sized for 58% utilization at the start, and the die is 336.24 x
+168.21 um, twice as wide as tall. No RTL change was needed by those runs.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and is listed in section 13 with that reason.
 
 ========================
 13 Changes From the Plan

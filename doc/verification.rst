@@ -52,7 +52,8 @@ measure 11.
 1.2 Runs
 --------
 
-The eleven runs are listed below. They take about 5 s together in
+The eleven sign-off runs, and the ``idle`` run that only the power
+script uses, are listed below. They take about 5 s together in
 Verilator.
 
 ================  ==================================================================
@@ -73,6 +74,8 @@ Run               Content
 ``apb_reset``     APB resets, one during a pending seed update
 ``apb``           register access, ``pslverr`` rules and reserved defaults
 ``workload``      sustained full-rate ops, then 2,000 idle cycles
+``idle``          2,000 cycles after power-on with no ops and quiet inputs, which
+                  fails on any transfer or on a busy ready or valid
 ================  ==================================================================
 
 The workload run prints ``FIGURE throughput_pct``, the wider-side
@@ -99,7 +102,28 @@ Test                           Content
                                every valid flag and LFSR after each reset
 ``scripts/check_floorplan``    utilization, keep-outs, pin sides, macro orientation, chains
                                and routing layers of a placed database
+``tests/scan``                 a pattern flushed through every chain of the placed netlists
+                               of both levels, which fails on a broken chain
+``scripts/flat_timing``        the top with every tile copy linked from the tile's final
+                               netlist and SPEF, one corner a run (SS for setup, FF for
+                               hold), failing on negative slack, a clock spread over 100 ps
+                               across every register and SRAM clock pin of both levels,
+                               unannotated drivers, a missing input or a link error
+``tests/flat``                 the flat timing script on a missing top SPEF, a tile copy
+                               whose SPEF stops after one net, and a 1 ps skew limit, each
+                               of which must fail
+``scripts/vt_share``           SLVT share of a level's final netlist, at most 28% of the
+                               standard cells, taps, fillers, decaps and macros left out
+``tests/power``                the Vt share script on netlists at the limit and one cell over
+``scripts/power_ratio``        idle against full-load standard-cell power at TT and SS from
+                               a gate-level simulation of the final netlist, at most 15%
 =============================  ===============================================================
+
+Flat timing is run in the ``func`` mode only. With ``scan_en`` held at 1
+OpenSTA passes no rising edge through the kit's clock gate, so a flat
+``shift`` run would leave the gated registers untimed. Shift-mode hold at
+FF (DR-11) is judged by the sign-off run of each level. Figures that
+involve the SRAMs rest on their typical-only view and are estimates.
 
 ===================
 3 Mutant Survivors
@@ -121,11 +145,14 @@ them. They stay listed here as known survivors.
 
 At the tile level every check of sign-off has been run and passed, the
 gate-level simulation of the synthesized and routed netlists included
-(run T5). At the top, gate-level simulation, equivalence, crossing
-checks on the final netlist and every layout and timing check of
-sign-off have not been run yet. The scan shift simulation
-(``make scan-sim``) has been run on the placed netlists of both levels,
-but not in CI. ``scan_en`` and
+(runs T5 and P5). At the top every check of sign-off has been run on the
+routed database of run P5, and the misses stand in ``signoff/pending``.
+Flat timing, the Vt share, the floorplan check and the idle power
+script have been run on the final views of run P5. The scan shift
+simulation (``make scan-sim``) has been run on the placed netlists of
+both levels, not on the routed ones, and not in CI. ``make signoff``
+has not yet been run as one command from a clean checkout. Its builds
+and checks were run one by one on the build of run P5. ``scan_en`` and
 ``scan_mode`` are held at 0 in the testbench and ``scan_out`` is not
 checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is

@@ -535,7 +535,13 @@ foreach net [$block getNets] {
   set limit [expr {$supply ? $supply_level : $max_level}]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set wire_layers {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      lappend wire_layers [[$decoder getLayer] getName]
+    }
+    foreach layer_name [lsort -unique $wire_layers] {
       if {[level_of $layer_name] > $limit} {
         lappend high_wires "[plain [$net getName]] on $layer_name"
       }
@@ -624,6 +630,7 @@ proc scan_flop {inst} {
 
 # Chain pins reached from a net, directly or through buffers, inverters and
 # lock-up latches: scan inputs of flip-flops and blocks, and scan_out ports.
+# After hold repair a chain link can pass through a dozen buffers.
 proc chain_loads {net {depth 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -640,7 +647,7 @@ proc chain_loads {net {depth 0}} {
       if {[string match scan_in* $name]} {
         lappend loads $iterm
       }
-    } elseif {$depth < 6 && ([llength [one_input $inst]] == 1 || ([regexp {^D[HL]L} [$master getName]] && $name eq "D"))} {
+    } elseif {$depth < 32 && ([llength [one_input $inst]] == 1 || ([regexp {^D[HL]L} [$master getName]] && $name eq "D"))} {
       set next [output_net $inst]
       if {$next ne "NULL"} {
         foreach load [chain_loads $next [expr {$depth + 1}]] {

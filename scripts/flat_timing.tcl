@@ -215,11 +215,24 @@ set handle [open $report_dir/unannotated.rpt w]
 puts $handle $annotation
 close $handle
 
+# A driver whose net has no load has no wire to annotate.
+proc dangling {name} {
+  if {[catch {set pin [get_pins $name]}] || [llength $pin] != 1} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}]
+}
+
 set parts [concat top $tiles]
 foreach part $parts {
   set missing($part) 0
   set partial($part) 0
 }
+set dangling_drivers 0
 set section ""
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated} $line]} {
@@ -227,9 +240,14 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^Found \d+ partially unannotated} $line]} {
     set section partial
   } elseif {$section ne "" && [regexp {^ (\S+)} $line -> pin]} {
-    incr ${section}([part_of $pin])
+    if {[dangling $pin]} {
+      incr dangling_drivers
+    } else {
+      incr ${section}([part_of $pin])
+    }
   }
 }
+puts "unannotated_drivers: $dangling_drivers with no load, not judged"
 foreach part $parts {
   set count $missing($part)
   if {$top_spef ne ""} {

@@ -60,7 +60,7 @@ reason = "flip-flops become scan flip-flops and the chains are stitched by locat
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "apb_rst_n"]
+from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses both reset synchronizers, and the tester holds the resets steady while it shifts"
 

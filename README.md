@@ -14,39 +14,42 @@ vector register file. It is built in ASAP7 for 1.0667 GHz (937.5 ps) at
 SS, 0.63 V, 100 C, as one lane tile (`vcvt_tile`, hardened once and
 placed eight times) and a top level (`vcvt`).
 
-![Placed top level: eight tiles in one row, the SRAMs in the north band, the pack crossbar in the south band](runs/vcvt_place.png)
+![Routed top level: eight tiles in one row and the staging SRAMs along the north edge, with fill cells between them](runs/vcvt_final.png)
 
 **Status: not signed off.** The lane tile `vcvt_tile` is routed and its
-full sign-off run ends SIGNOFF PASS (run T5). The top `vcvt` is carried
-through placement at full size. The top has no clock tree, routing or
-sign-off run yet, and the RTL is not frozen. The open items stand in
-`signoff/pending` and in the table below.
+full sign-off run ends SIGNOFF PASS (run T5, rebuilt by make in run P5
+with the same DEF and passed again). The top `vcvt` is routed with no
+router violation, streamed to GDS with the tile's GDS, and its full
+sign-off run ends SIGNOFF FAIL on hold misses at the SRAM inputs and the
+reset pin, clock-pin slew and port skew at a few registers beside the
+tiles, and slew at two input buffers (run P5). The project's flat timing
+finds a clock spread of 136 ps across both levels at SS. Every miss
+stands with its figure in `signoff/pending`, and the RTL is frozen.
 
 ## Targets and results
 
 The table below sets each target of the specification against the latest
 measured figure and the run that gave it. Run names refer to
-`runs/index.rst`. Placement figures use ideal clocks and estimated wires,
-and the top's rest on the tile's placed timing view and the SRAM's
-typical-only view, so they are estimates.
+`runs/index.rst`. Top figures rest on the tile's timing model and the
+SRAM's typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, tile | slack >= 0 at sign-off | +1.9 ps after extraction (-5.7 ps at placement) | T5 (T3) |
-| Setup at SS, top | slack >= 0 at sign-off; -47 ps allowed at placement | -28.2 ps at placement, with scan chains (estimate) | P4 |
-| Hold at FF | slack >= 0 | tile +3.9 ps in both modes; top not run | T5 |
+| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +21.6 ps; flat +1.9 ps | T5, P5 |
+| Hold at FF | slack >= 0 | tile +3.9 ps; top -28.1 ps (222 endpoints, mostly SRAM write data); flat -28.1 ps | T5, P5 |
+| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 136.0 ps at SS, 94.0 ps at FF (flat timing) | P5 |
 | Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (3,003 vectors in 3,003 cycles) | bench run `test=workload` |
 | Latency, last source read to port register | <= 12 cycles | 11 | every bench run |
-| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, SLOTS 4 | T3 |
-| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,250 at synthesis | P4 |
-| Tile starting utilization | 58% | 57.7% at the floorplan, 60.5% after placement | T3 |
-| Channels between tiles | at most 12 um, buffers and routing only | 9.97 um, no logic (floorplan check) | P4 |
-| Outline | twice as wide as tall | 336.24 x 168.21 um (1.999) | P4 |
-| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | set in the flow, checked by `scripts/check_floorplan.tcl` | P4 |
-| SLVT share | at most 28% per level | 0% at synthesis (no SLVT cell mapped) | T3, P4 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top not run | T5 |
-| Idle standard-cell power | at most 15% of full load | not measured; tile workload power 6.48 mW at TT | T5 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: lock, design, bench, mutants and coverage (100% lines, 99.2% branches) pass, full run not made | T5, CI |
+| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T5 |
+| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,250 at synthesis, 24,144 routed | P5 |
+| Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T5 |
+| Channels between tiles | at most 12 um, buffers and routing only | 9.97 um, no logic (floorplan check on the routed top) | P5 |
+| Outline | twice as wide as tall | 336.24 x 168.21 um (1.999), frozen | P5 |
+| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | P5 |
+| SLVT share | at most 28% per level | tile 1.76%, top 0.09% (routed netlists) | P5 |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top passes sign-off's limit | T5, P5 |
+| Idle standard-cell power | at most 15% of full load | tile 0.21% at TT, 2.23% at SS; top see `runs/index.rst` | P5 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, misses listed in `signoff/pending` | T5, P5 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
