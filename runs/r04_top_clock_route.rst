@@ -121,7 +121,9 @@ the flow. The database of record is therefore the one before that repair.
 
 The full sign-off run on the final database of run P5 passed 26 checks,
 DRC and LVS included, and failed on hold, clock-pin slew, port skew and
-two slew limits. Its first attempt also timed the tiles' scan pins in
+slew at 12 pins. With those misses in ``signoff/pending`` and the top's
+row in ``runs/signoff.csv`` (``--record``), the same run ends SIGNOFF
+OPEN. Its first attempt also timed the tiles' scan pins in
 ``func`` mode, because the tile's model has no scan-enable condition on
 those arcs. The top's ``func`` constraints now cut the paths through
 those pins, with the reason beside them, and the tile's own sign-off
@@ -149,7 +151,14 @@ Flat timing, func, SS           fail                    spread 136.0 ps, setup +
 Flat timing, func, FF           fail                    hold -28.1 ps, spread 94.0 ps
 Vt share, tile and top          pass                    SLVT 1.76% and 0.09%
 Floorplan check, tile and top   pass                    6 and 9 items
+Idle power, whole block, TT     pass                    4.20% (2.45 of 58.46 mW)
+Idle power, whole block, SS     pass                    6.41% (3.06 of 47.73 mW)
+Flat timing on bad inputs       each case fails         ``tests/flat``
 ==============================  ======================  =====================
+
+The idle figures come from a gate-level simulation of the top's final
+netlist with the eight tile netlists, the SRAMs left out, and rest on the
+SRAM's typical view only through the activity it returns.
 
 The flat run found eight top inverters with no load, one per tile. They
 make the true output of the ``tile_ready`` copies, whose complement alone

@@ -20,11 +20,12 @@ placed eight times) and a top level (`vcvt`).
 full sign-off run ends SIGNOFF PASS (run T5, rebuilt by make in run P5
 with the same DEF and passed again). The top `vcvt` is routed with no
 router violation, streamed to GDS with the tile's GDS, and its full
-sign-off run ends SIGNOFF FAIL on hold misses at the SRAM inputs and the
-reset pin, clock-pin slew and port skew at a few registers beside the
-tiles, and slew at two input buffers (run P5). The project's flat timing
-finds a clock spread of 136 ps across both levels at SS. Every miss
-stands with its figure in `signoff/pending`, and the RTL is frozen.
+sign-off run ends SIGNOFF OPEN (run P5). It misses hold at the SRAM
+inputs and the reset pin, clock-pin slew and port skew at a few registers
+beside the tiles, and slew at 12 input-buffer pins. The project's flat
+timing finds a clock spread of 136 ps across both levels at SS. Every
+miss stands with its figure in `signoff/pending`. The RTL and the outline
+are frozen (`doc/specification.rst`, section 12.1).
 
 ## Targets and results
 
@@ -48,8 +49,8 @@ SRAM's typical-only view, so they are estimates.
 | Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | P5 |
 | SLVT share | at most 28% per level | tile 1.76%, top 0.09% (routed netlists) | P5 |
 | Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top passes sign-off's limit | T5, P5 |
-| Idle standard-cell power | at most 15% of full load | tile 0.21% at TT, 2.23% at SS; top see `runs/index.rst` | P5 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, misses listed in `signoff/pending` | T5, P5 |
+| Idle standard-cell power | at most 15% of full load | whole block 4.20% at TT (2.45 of 58.46 mW), 6.41% at SS (3.06 of 47.73 mW); tile alone 0.21% and 2.23% | P5 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN, every miss listed in `signoff/pending` | T5, P5 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
