@@ -48,7 +48,7 @@ SRAM's typical-only view, so they are estimates.
 | Outline | twice as wide as tall | 336.24 x 168.21 um (1.999), frozen | P5 |
 | Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | P5 |
 | SLVT share | at most 28% per level | tile 1.76%, top 0.09% (routed netlists) | P5 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top passes sign-off's limit | T5, P5 |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42%; top 1.74% (12.2 mV), each tile drawing its own run's 6.48 mW | T5, P5 |
 | Idle standard-cell power | at most 15% of full load | whole block 4.20% at TT (2.45 of 58.46 mW), 6.41% at SS (3.06 of 47.73 mW); tile alone 0.21% and 2.23% | P5 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN, every miss listed in `signoff/pending` | T5, P5 |
 
