@@ -58,11 +58,11 @@ run yet.
 |        |           | ``op_ready``, ``wp_valid`` and     |                                    |                                |                  |
 |        |           | ``apb_pready`` behaved alike.      |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-6   | serious   | Each SRAM counted its Liberty      | The top's configuration names a    | Top sign-off power and IR-drop | open: top power  |
-|        |           | internal power (about 5.7 mW) on   | copy of the SRAM Liberty without   | runs, with each SRAM at 2.0 mW | and IR runs not  |
-|        |           | top of the locked 2 mW, about 7.7  | internal power, made by a          | in the instance power report.  | made             |
-|        |           | mW in all. Scaled by estimate,     | committed script, so 2 mW is each  |                                |                  |
-|        |           | this pushed the north band past    | SRAM's whole power.                |                                |                  |
+| DR-6   | serious   | Each SRAM counted its Liberty      | The top's configuration names a    | Top sign-off power and IR-drop | passed: macro    |
+|        |           | internal power (about 5.7 mW) on   | copy of the SRAM Liberty without   | runs, with each SRAM at 2.0 mW | power 69.2 mW    |
+|        |           | top of the locked 2 mW, about 7.7  | internal power, made by a          | in the macro power figure.     | holds 8 x 2.0    |
+|        |           | mW in all. Scaled by estimate,     | committed script, so 2 mW is each  |                                | mW; IR 1.74%     |
+|        |           | this pushed the north band past    | SRAM's whole power.                |                                | (P5)             |
 |        |           | the top's 2.0% IR-drop share.      |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-7   | moderate  | The freeze relied on the SRAM      | The SRAM reads the in-flight entry | ``wp_ready`` dropped at every  | passed: bench    |
@@ -95,9 +95,9 @@ run yet.
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | tile passed      |
 |        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | (T5); top shift  |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | timing at FF not |
-|        |           | through the gates, so the flow     | constraints hold them by case      |                                | run              |
-|        |           | repairs no shift hold behind them  | analysis.                          |                                |                  |
+|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | hold at FF       |
+|        |           | through the gates, so the flow     | constraints hold them by case      |                                | -28.1 ps, in     |
+|        |           | repairs no shift hold behind them  | analysis.                          |                                | pending (P5)     |
 |        |           | and sign-off finds the misses      |                                    |                                |                  |
 |        |           | first.                             |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
@@ -157,10 +157,10 @@ section 13, describes the changes.
 |        |           | flags nor the LFSRs, because they  |                                    |                                | four-state reset |
 |        |           | load only on unfrozen edges.       |                                    |                                | simulation       |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| SR-3   | moderate  | The top's IR-drop run had no       | Each tile's measured full-load     | Top sign-off IR-drop run.      | open: layout run |
-|        |           | stated current for the eight       | power is placed at its M6 supply   |                                | not yet made     |
-|        |           | tiles, which are macros there.     | pins in the top's IR-drop run, and |                                |                  |
-|        |           | Only the SRAMs had a stated 2 mW,  | the run fails when a tile has no   |                                |                  |
+| SR-3   | moderate  | The top's IR-drop run had no       | Each tile's measured full-load     | Top sign-off IR-drop run.      | passed: each     |
+|        |           | stated current for the eight       | power is placed at its M6 supply   |                                | tile draws its   |
+|        |           | tiles, which are macros there.     | pins in the top's IR-drop run, and |                                | run's 6.48 mW;   |
+|        |           | Only the SRAMs had a stated 2 mW,  | the run fails when a tile has no   |                                | IR 1.74% (P5)    |
 |        |           | so the run could pass without the  | power value.                       |                                |                  |
 |        |           | tiles' load.                       |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+

@@ -68,11 +68,11 @@ The test command is:
 
     make test
 
-It runs the reference model's tests, the tile unit bench at `SLOTS` 4 and
-2, and the four-state reset simulation. `.ci/run` calls it and adds
-`signoff run --only lock,design,bench,mutants` at both levels (with
-coverage at the top), the tile's
-flow through global placement, `signoff run --early` on both levels and
+It runs the reference model's tests, the Vt share script's tests, the
+tile unit bench at `SLOTS` 4 and 2, and the four-state reset simulation.
+`.ci/run` calls it and adds
+`signoff run --only lock,design,bench,mutants,coverage` at both levels,
+the tile's flow through global placement, `signoff run --early` on both levels and
 the floorplan target check.
 
 The implementation flow is driven by make. Each stage saves a database
@@ -87,7 +87,7 @@ under `build/` and reruns only when the content of its inputs changes.
 | `make final-top` | top clock tree and macro trunks, global and detailed routing, fill, extraction, final database and GDS with the tile's GDS |
 | `make abstract-top` | top LEF and Liberty models (estimates, since they rest on the SRAM's typical view) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the `func` and `shift` SDCs |
-| `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/` |
+| `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/`; not yet run as one command (run P5 ran its parts one by one) |
 | `make flat-test` | the flat timing script on three bad inputs, each of which must fail |
 | `make scan-sim` | shift simulation through every chain of the placed tile and top netlists |
 | `make ci-flow` | tile through global placement, stopping on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
@@ -102,8 +102,8 @@ under `build/` and reruns only when the content of its inputs changes.
 | `model/` | the Python reference model, its tests and the case generator |
 | `tests/` | generated bench cases, the four-state reset simulation and the scan shift simulation |
 | `constraints/` | SDCs for the `func` and `shift` modes and for the flow, per level |
-| `flow/` | the Tcl flow: synthesis, scan, floorplan, power grid, placement, and the tile's clock tree, routing and final stages |
+| `flow/` | the Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, final stage and views, per level |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `scripts/` | the floorplan and scan target check, the SRAM Liberty copy |
+| `scripts/` | the floorplan and scan target check, flat timing across both levels, the Vt share, the idle power ratio, the SRAM Liberty copy |
 | `doc/` | specification, interface, design review and verification |
 | `runs/` | the run table and the records of the runs that decided something |
