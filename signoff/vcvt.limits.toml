@@ -85,3 +85,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 99.9
+
+# Outline fixed at RTL freeze: 336.24 x 168.21 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max    = 56560

@@ -21,3 +21,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline fixed at RTL freeze: 30.78 x 98.28 um from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3026
