@@ -50,11 +50,14 @@ foreach module $black_boxes {
 # Registers that the RTL marks (* keep *) are copies for separate places,
 # such as one reset or ready copy per tile. Mapped to single-bit cells and
 # kept here, because width reduction and cell merging would fold them into
-# one flip-flop.
+# one flip-flop. The keep then moves from the wires to the registers alone:
+# a kept wire must have a driver, and where only the complement of a copy is
+# used, the inverter that drove the kept true output had no load.
 select -set copies a:keep w:* %i %ci1 t:\$*dff* %i
 simplemap @copies
 select -set copies a:keep w:* %i %ci1 t:\$_*DFF* %i
 setattr -set keep 1 @copies
+setattr -unset keep @copies %co1 w:* %i
 select -clear
 
 # -----------------------------------------------------------------------------
