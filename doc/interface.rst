@@ -185,15 +185,15 @@ gate enable and stage reset.
 
 Every tile input except ``freeze`` is registered at lane-in (edge 2).
 ``in_valid`` is registered there too, but it also enables the root and
-lane-in clock gates directly. Every
-every output comes from the assemble register (edge 9). Without freeze, a
+lane-in clock gates directly. Every output comes from the assemble
+register (edge 9). Without freeze, a
 beat presented before edge 2 appears at the outputs after edge 9. The
 input fields of a beat count only with ``in_valid``, and the output
 fields only with ``out_valid``.
 
 A seed beat has ``in_valid``, ``in_seed`` and the seed on ``in_data``,
-with ``in_first`` low. It loads the LFSR as it enters the align stage and gives no
-``out_valid``. For a reserved op the top sends ``in_zero`` with the op's
+with ``in_first`` low. It loads the LFSR as it enters the align stage and
+gives no ``out_valid``. For a reserved op the top sends ``in_zero`` with the op's
 format codes, with a reserved code replaced by FP64 (0) because it counts
 as 64 bits wide. The tile then gives all-zero ``out_data`` with
 ``out_valid`` and still advances its LFSR on ``in_first``.
@@ -214,8 +214,8 @@ are both high. ``ld_ready`` is registered and never depends on
 ``ld_valid``, so the sender may raise or drop ``ld_valid`` and change
 ``ld_data`` in any cycle, and only the transfer edge counts. ``ld_ready``
 is low only when the staging buffer would be full and around a core reset
-(section 8). It does not depend on freeze. Every transfer fills one entry, and
-ops take the entries in arrival order.
+(section 8). It does not depend on freeze. Every transfer fills one
+entry, and ops take the entries in arrival order.
 
 4.2 Op stream
 -------------
@@ -223,8 +223,8 @@ ops take the entries in arrival order.
 An op transfer happens at an edge where ``op_valid`` and ``op_ready``
 are both high. ``op_ready`` is registered, computed with lookahead on the
 four-entry queue, and low only when the queue would be full and around a
-core reset (section 8). It does not depend on freeze. Ops execute in the order they
-are accepted, and the results leave in that order. The op stream and the
+core reset (section 8). It does not depend on freeze. Ops execute in the
+order they are accepted, and the results leave in that order. The op stream and the
 load stream are independent of each other.
 
 4.3 Write port

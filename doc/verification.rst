@@ -46,15 +46,19 @@ vector must reach the port register at least 11 unfrozen edges after that
 bound. Where the data provably decides the read, because the op was
 accepted at least 8 unfrozen edges before and the feeder was idle, the
 count from the bound is an upper bound of the latency and must be at most
-12. Between 600 and 900 vectors per run are checked this way, and all
-measure 11.
+12. In the bench run of 2026-12-20
+(``signoff run signoff/vcvt.toml --only bench``), 606 vectors were
+checked this way, 453 in ``groups``, 102 in ``apb_reset`` and 51 in
+``freeze``, and every one measured 11. The vectors of the other runs were
+held to the lower bound only.
 
 1.2 Runs
 --------
 
 The eleven sign-off runs, and the ``idle`` run that only the power
-script uses, are listed below. They take about 5 s together in
-Verilator.
+script uses, are listed below. In the bench run of 2026-12-20 the eleven
+took 4.6 s of simulation together in Verilator (figure
+``rtl_simulation_s``), and the whole check took 116 s with the build.
 
 ================  ==================================================================
 Run               Content
@@ -82,12 +86,11 @@ The workload run prints ``FIGURE throughput_pct``, the wider-side
 vectors per cycle from the first write-port transfer, and the start and
 end times of the workload and of the idle window for power.
 
-=================
-2 Other Own Tests
-=================
+=============
+2 Other Tests
+=============
 
-The project's own tests besides the testbench are listed below. Each was
-seen to fail on a deliberately broken copy.
+The project's own tests besides the testbench are listed below.
 
 =============================  ===============================================================
 Test                           Content
@@ -125,19 +128,72 @@ OpenSTA passes no rising edge through the kit's clock gate, so a flat
 FF (DR-11) is judged by the sign-off run of each level. Figures that
 involve the SRAMs rest on their typical-only view and are estimates.
 
-===================
-3 Mutant Survivors
-===================
+2.1 Failure on a bad input
+--------------------------
 
-The sign-off mutant check at the top catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic. Three mutants survive. Each drops
-the reset term from the enable of a data clock gate, one in the pack
-crossbar (``rtl/vcvt_pack.sv``, twice in the draws) and one in the write
-port (``rtl/vcvt_write_port.sv``). The registers behind those gates hold
-data only and have no reset value. The first beat after any reset
-overwrites the pack column, and ``wp_data`` is defined only with
-``wp_valid``, so no outcome that the specification defines depends on
-them. They stay listed here as known survivors.
+Every check that the project writes must be seen to fail once on a bad
+input. Each check below was run once on a bad input and once on the good
+one on 2026-12-20, with the results listed. The good runs of the model
+tests, the tile bench and the four-state simulation are those of
+``make test`` on the same day.
+
+===========================  ====================================  ======================================  ======================================
+Check                        Bad input                             Result on the bad input                 Result on the good input
+===========================  ====================================  ======================================  ======================================
+``model/tests``              a model that rounds ties away from    10 failed, 99 passed, exit 1            115 passed, with ``tests/power``
+                             zero (A)
+``tb/unit`` (SLOTS 4)        one expected result changed from      ``FAIL vcvt_tile SLOTS=4: 1 errors in   ``PASS`` in 7,847 cycles (SLOTS 4) and
+                             7e80 to 7e81 (B)                      7847 cycles``, no ``PASS`` line, so     10,080 cycles (SLOTS 2)
+                                                                   the closing ``grep`` exits 1
+``tests/xprop``              RTL in which ``wp_valid`` has no      ``XPROP FAIL: 353 errors in 1139        ``XPROP PASS: 1139 checks``
+                             reset (C)                             checks``, exit 1
+``scripts/vt_share.py``      ``tests/cases/vt_share_slvt.v``,      ``VT SHARE FAIL: SLVT share 29.00%      ``tests/cases/vt_share_limit.v``
+                             29 of 100 cells SLVT                  exceeds 28%``, exit 1                   at 28.00%, ``VT SHARE PASS``, exit 0
+``scripts/check_floorplan``  the tile's placed database checked    3 passed, 4 failed (outline, pin        the same database as ``vcvt_tile``,
+                             as ``vcvt`` (D)                       sides, macros, chains), exit 1          6 passed, exit 0
+``scripts/flat_timing``      not shown here                        needs the final netlists and SPEF of    ``tests/flat`` holds three bad inputs,
+                                                                   both levels                             each of which failed in run P5
+``scripts/power_ratio``      not shown                             needs the final netlists of both        none
+                                                                   levels, which the build did not hold
+===========================  ====================================  ======================================  ======================================
+
+The bad inputs marked A to D were made by the commands below. A runs in
+a copy of the checkout, B replays the vectors and bench that ``sh tb/unit/run_tile_bench.sh 4 1 6``
+leaves in ``build/tile/bench_s4``, and D reads the tile's placed database
+of the current build.
+
+.. code-block:: text
+
+   # A
+   sed -i 's/remainder > Fraction(1, 2)/remainder >= Fraction(1, 2)/' model/vcvt_model.py
+   python3 -m pytest -q model/tests
+
+   # B
+   awk '$16 == "1" && !done { d = substr($21, 16, 1); $21 = substr($21, 1, 15) (d == "0" ? "1" : "0"); done = 1 } { print }' \
+     build/tile/bench_s4/vectors.txt > /tmp/vectors_bad.txt
+   build/tile/bench_s4/obj/Vvcvt_tile_tb +vectors=/tmp/vectors_bad.txt | tee /tmp/bench_bad.log
+   grep -q '^PASS' /tmp/bench_bad.log
+
+   # C
+   mkdir /tmp/xprop_bad && cp -r design.json rtl /tmp/xprop_bad
+   sed -i "s/wp_valid <= 1'b0;/wp_valid <= wp_valid;/" /tmp/xprop_bad/rtl/vcvt_write_port.sv
+   bash tests/xprop/run.sh /tmp/xprop_bad
+
+   # D, then the same with LEVEL=vcvt_tile
+   LEVEL=vcvt ODB=build/vcvt_tile/place.odb openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+=========
+3 Mutants
+=========
+
+The tile's sign-off run T4 caught 90% of its mutants over all modules
+and 90% in control logic. The top's full sign-off run in run P5 failed
+only on hold, clock-pin slew, port skew and slew, so its mutant check was
+not among the failures, but the run record keeps no mutant figure or
+survivor, and ``runs/signoff.csv`` holds no mutant figure for either
+level. A run of ``signoff run signoff/vcvt.toml --only mutants`` on
+2026-12-20 was stopped at a 10-minute limit before it ended, so the top's
+figures are not given here.
 
 ==========
 4 Not Run
@@ -148,9 +204,7 @@ gate-level simulation of the synthesized and routed netlists included
 (runs T5 and P5). At the top every check of sign-off has been run on the
 routed database of run P5, and the misses stand in ``signoff/pending``.
 Flat timing, the Vt share, the floorplan check and the idle power
-script have been run on the final views of run P5. The scan shift
-simulation (``make scan-sim``) has been run on the placed netlists of
-both levels, not on the routed ones, and not in CI. ``make signoff``
+script have been run on the final views of run P5. ``make signoff``
 has not yet been run as one command from a clean checkout. Its builds
 and checks were run one by one on the build of run P5. ``scan_en`` and
 ``scan_mode`` are held at 0 in the testbench and ``scan_out`` is not

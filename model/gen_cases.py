@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-# -----------------------------------------------------------------------------
-# gen_cases.py    Writes the testbench case files from fixed seeds
-# -----------------------------------------------------------------------------
+# =============================================================================
+# gen_cases.py
+# Writes the testbench case files from fixed seeds
+# =============================================================================
 #
 # Case file format (tests/cases/NAME.txt). Each file is one program in program
 # order from the state after a core reset, with the APB DEFAULTS register at 0.
-# One record per line, fields in hex without prefix, most significant digit first;
-# lines starting with # are comments.
+# One record per line, fields in hex without prefix, most significant digit
+# first. Lines starting with # are comments.
 #
 #   ld DATA                  source vector, 128 digits, in arrival order
 #   op WORD                  op word, 8 digits, in issue order

@@ -1,6 +1,7 @@
-# -----------------------------------------------------------------------------
-# vcvt_model.py    Bit-exact reference model of the conversion unit
-# -----------------------------------------------------------------------------
+# =============================================================================
+# vcvt_model.py
+# Bit-exact reference model of the conversion unit
+# =============================================================================
 
 from dataclasses import dataclass
 from fractions import Fraction
@@ -219,7 +220,7 @@ def round_to_grid(magnitude, ulp, stochastic, rand16):
     remainder = quotient - truncated
 
     if stochastic:
-        # only the 16 bits below the LSB take part; lower bits are dropped
+        # only the 16 bits below the LSB take part, and lower bits are dropped
         below = floor_fraction(remainder * 65536)
         up = below + (rand16 & 0xFFFF) >= 65536
     elif remainder > Fraction(1, 2):
@@ -443,7 +444,7 @@ class VcvtModel:
         self.reset()
 
     def reset(self):
-        # core reset: APB-side defaults survive and are sent again
+        # a core reset keeps the APB-side defaults, which are sent again
         self.lfsr = [LFSR_RESET] * LANES
         self.error = False
         self.sources = []

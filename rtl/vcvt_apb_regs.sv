@@ -154,7 +154,7 @@ module vcvt_apb_regs
   end
 
   // ---------------------------------------------------------------------------
-  // Seed registers, no reset: they are the payload of a pending update
+  // Seed registers, without reset because they hold an update's payload
   // ---------------------------------------------------------------------------
   for (genvar word = 0; word < 2 * LANES; word++) begin : g_seed
     logic        word_clk;

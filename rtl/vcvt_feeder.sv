@@ -88,7 +88,7 @@ module vcvt_feeder
   assign narrow_size = (src_size > dst_size) ? dst_size : src_size;
   assign head_ratio  = wide_size - narrow_size;
 
-  // Beats per wider-side vector: elements per lane over the slots
+  // Beats per wider-side vector, the elements per lane over the slots
   assign elements_log2 = 2'd3 - wide_size;
   assign subbeats_log2 = (elements_log2 > 2'(SLOTS_LOG2)) ? (elements_log2 - 2'(SLOTS_LOG2)) : 2'd0;
 
@@ -230,7 +230,7 @@ module vcvt_feeder
     end
   end
 
-  // Beat order: wider-side vector outside, sub-beat inside
+  // Beat order, sub-beats within each wider-side vector
   always_ff @(posedge clk) begin
     if (load_current) begin
       current_vec <= '0;

@@ -105,7 +105,7 @@ module vcvt_pack
   end
 
   // The head is kept in flops so that the crossbar selects start at a
-  // register
+  // register.
   always_ff @(posedge clk) begin
     if (info_pending && (info_write_index == info_read_index_next)) begin
       head_tag       <= info_pending_tag;

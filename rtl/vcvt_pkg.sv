@@ -89,8 +89,9 @@ package vcvt_pkg;
     logic [1:0] wide_size;
   } beat_control_t;
 
-  // Source element after unpacking: biased exponent of the significand's
-  // top bit (integers: width - 1) and the significand left-aligned at bit 63
+  // Source element after unpacking, with the biased exponent of the
+  // significand's top bit (width - 1 for integers) and the significand
+  // left-aligned at bit 63
   typedef struct packed {
     logic        sign;
     logic        is_zero;
@@ -157,7 +158,7 @@ package vcvt_pkg;
     return bias;
   endfunction
 
-  // Largest unbiased exponent of a finite value; integers take width - 1.
+  // Largest unbiased exponent of a finite value, width - 1 for integers
   function automatic logic signed [EXPONENT_WIDTH-1:0] format_emax(input logic [3:0] code);
     logic signed [EXPONENT_WIDTH-1:0] emax;
     case (code)
@@ -172,7 +173,8 @@ package vcvt_pkg;
     return emax;
   endfunction
 
-  // Smallest normal exponent; integers take width - 1, so every value sits on the unit grid.
+  // Smallest normal exponent. Integers take width - 1, so every value sits on
+  // the unit grid.
   function automatic logic signed [EXPONENT_WIDTH-1:0] format_emin(input logic [3:0] code);
     logic signed [EXPONENT_WIDTH-1:0] emin;
     case (code)

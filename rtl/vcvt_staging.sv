@@ -80,7 +80,8 @@ module vcvt_staging
   end
 
   // A vector may be arriving at this edge whenever ready was high, so it is
-  // counted before ready rises again: 128 entries are usable, none overrun.
+  // counted before ready rises again. All 128 entries are usable and none is
+  // overrun.
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
       ld_ready <= 1'b0;

@@ -63,7 +63,7 @@ module vcvt_tile_count
   // ---------------------------------------------------------------------------
   // Slot counts
   // ---------------------------------------------------------------------------
-  // Each slot counts on its own left-aligned significand; a zero counts its
+  // Each slot counts on its own left-aligned significand. A zero counts its
   // full width modulo 64, which leaves it unshifted.
   logic [SLOTS-1:0][5:0] count_next;
 

@@ -44,7 +44,8 @@ module vcvt_tile_normalize
   // ---------------------------------------------------------------------------
   // Partitioned left shifter
   // ---------------------------------------------------------------------------
-  // A bit may move up only movable its own partition; bits shifted across a boundary are dropped.
+  // A bit moves up only within its own partition, and bits shifted across a
+  // boundary are dropped.
   logic [63:0] stage [7];
   logic [63:0]      shifted;
   logic [63:0]      movable;

@@ -1,5 +1,5 @@
 .. ======================================================================
-   r01_tile_placement.rst   Lane tile through placement, runs T1 and T2
+   r01_tile_placement.rst   Lane tile through placement, runs T1 to T3
    ======================================================================
 
 ###########################################
@@ -9,7 +9,7 @@ Run Record r01: Lane Tile Through Placement
 1 Setup
 =======
 
-Both runs take ``vcvt_tile`` at ``SLOTS`` 4 from RTL through synthesis,
+The runs take ``vcvt_tile`` at ``SLOTS`` 4 from RTL through synthesis,
 the swap of every flip-flop to ``SDFHx1``, the floorplan, the power grid
 and timing-driven placement with ``repair_design``, using
 ``constraints/vcvt_tile_flow.sdc`` at SS with 5% OCV and 28 ps of
@@ -87,6 +87,6 @@ Utilization                  61%         60.5%       60.5%
 6 Not Run
 =========
 
-No clock tree, hold repair, routing or sign-off timing was run on either
-database. Both figures are from placement with ideal clocks and estimated
-wire parasitics.
+No clock tree, hold repair, routing or sign-off timing was run on any of
+the three databases. Their figures are from placement with ideal clocks
+and estimated wire parasitics.

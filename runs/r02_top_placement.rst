@@ -1,5 +1,5 @@
 .. ======================================================================
-   r02_top_placement.rst   Top level through placement, runs P1 to P3
+   r02_top_placement.rst   Top level through placement, runs P1 to P4
    ======================================================================
 
 ###########################################
@@ -9,7 +9,7 @@ Run Record r02: Top Level Through Placement
 1 Setup
 =======
 
-The three runs place ``vcvt`` with its eight tiles and eight SRAMs as
+The four runs place ``vcvt`` with its eight tiles and eight SRAMs as
 fixed macros on a 336.24 x 168.21 um die, using the tile's placed timing
 view at SS and the SRAM's typical-only view derated by 10%. Every figure
 here is therefore an estimate. The constraints are
@@ -50,6 +50,8 @@ other paths from ``rst_n`` get the shift period.
 
 4 Run P3
 ========
+
+Run P3 followed that change. Its report gave the lines below.
 
 .. code-block:: text
 

@@ -65,9 +65,9 @@ registers follow its pin by 148 to 217 ps at SS.
 On the global routes of C4 the gated branches under the clock gates came
 out about 55 ps later than the registers on the free branch, and the tile
 trunk 65 ps later than its estimate. The global-route stage now balances
-again on the routed wires: the free branch is delayed at its root until
-it meets the gated ones, and each trunk is delayed until its macros meet
-the registers, before timing repair.
+again on the routed wires before timing repair. The free branch is
+delayed at its root until it meets the gated ones, and each trunk is
+delayed until its macros meet the registers.
 
 A first version of that balance rerouted the edited nets incrementally,
 and repair then stopped on the parasitics state (EST-0104). The nets are

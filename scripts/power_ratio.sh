@@ -46,7 +46,7 @@ awk -v limit="$limit" 'BEGIN { exit !(limit > 0 && limit <= 15) }' \
 # Level
 # -----------------------------------------------------------------------------
 # The tile is simulated in place, every copy from its netlist, and its power
-# is that of the first copy. The top is the flat block: its own netlist with
+# is that of the first copy. The top is the flat block, its own netlist with
 # the tile netlist under every tile instance.
 case $level in
   vcvt_tile)

@@ -627,7 +627,7 @@ module vcvt_tb;
     bit handshake_off;
     bit frozen_edge;
 
-    // Unfrozen edge count: edge `cycle` holds when wp_ready was low two cycles ago
+    // Unfrozen edge count. Edge `cycle` holds when wp_ready was low two cycles ago.
     frozen_edge = !ready_history[1];
     unfrozen_count += frozen_edge ? 0 : 1;
     unfrozen_at.push_back(unfrozen_count);
@@ -666,7 +666,7 @@ module vcvt_tb;
         && load_next < sources.size() && load_next - sources_freed < STAGING_ENTRIES - 2)
       fail($sformatf("ld_ready low with at most %0d of %0d entries in use", load_next - sources_freed, STAGING_ENTRIES));
 
-    // Write port: held contents under freeze, then the transfer check. The
+    // Write port, held contents under freeze and then the transfer check. The
     // port is judged only from the edge at which the first reset has cleared
     // it, because a gate-level start may leave it at any value before that.
     ready_q = ready_history[0];
@@ -696,7 +696,7 @@ module vcvt_tb;
     op_ready_seen   = op_ready;
     ready_history   = {ready_history[0], wp_ready};
 
-    // Core reset pin: Ea and Er are the next edge
+    // Core reset pin, with Ea or Er at the next edge
     if (rst_n && core_reset_request)
       core_reset_assert = cycle + 1;
     if (!rst_n && !core_reset_request)
@@ -711,8 +711,8 @@ module vcvt_tb;
   // Like the core engine, one falling-edge process drives every APB pin. The
   // sequencer posts one access at a time and waits on apb_cycle_done, so it
   // always acts after this process within a cycle. Pins must never be written
-  // from the class below: Verilator then left the design's combinational logic
-  // on the old pin values for a cycle.
+  // from the class below, because Verilator then left the design's
+  // combinational logic on the old pin values for a cycle.
   typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS, APB_COMPLETE} apb_phase_t;
 
   event        apb_cycle_done;
@@ -1354,7 +1354,7 @@ module vcvt_tb;
       load_enable = 1'b1;
     endtask
 
-    // Power-on: both resets, then wait for the defaults handshake
+    // Power-on with both resets, then the defaults handshake
     task power_on();
       core_reset_request = 1'b1;
       apb_reset_request  = 1'b1;
@@ -1544,7 +1544,7 @@ module vcvt_tb;
       ready_percent = 50;
       finish_epoch();
 
-      // Staging full: with no ops, exactly 128 vectors are taken
+      // Staging full, where 128 vectors are taken with no ops
       core_reset_pulse(4);
       settle("after the core reset");
       set_flow(FLOW_FULL, 100, FLOW_FULL, 100, READY_ALWAYS, 100);
@@ -1563,14 +1563,14 @@ module vcvt_tb;
                        op_edge[0], load_edge[STAGING_ENTRIES]));
       finish_epoch();
 
-      // Staging empty: ops wait for trickling data
+      // Staging empty, with ops waiting for trickling data
       core_reset_pulse(4);
       settle("after the core reset");
       set_flow(FLOW_RANDOM, 8, FLOW_FULL, 100, READY_RANDOM, 70);
       run_case("reserved", HOOK_NONE);
     endtask
 
-    // Core reset in mid-traffic (DR-5, second-review cases 2 and 5)
+    // Core reset in mid-traffic (DR-5, SR-2, SR-5)
     task reset_in_traffic(input int run_cycles, input bit hold_ready_low, input bit shortest,
                           input string next_case);
       wait_cycles(run_cycles);
@@ -1637,8 +1637,8 @@ module vcvt_tb;
       join_none
       finish_epoch();
 
-      // Shortest reset at full rate: every stage holds a beat, and the next
-      // case checks stochastic results from the reset value in every lane
+      // Shortest reset at full rate, with a beat in every stage. The next case
+      // checks stochastic results from the reset value in every lane.
       core_reset_pulse(4);
       settle("after the core reset");
       set_flow(FLOW_FULL, 100, FLOW_FULL, 100, READY_ALWAYS, 100);
@@ -1650,7 +1650,8 @@ module vcvt_tb;
       join_none
       finish_epoch();
 
-      // Core reset while a seed update is pending; the hook's reset starts the case fresh
+      // Core reset while a seed update is pending. The hook's reset starts the
+      // case fresh.
       set_flow(FLOW_RANDOM, 90, FLOW_FULL, 100, READY_RANDOM, 90);
       core_fresh = 1'b1;
       run_case("stochastic", HOOK_CORE_RESET_IN_SEED);
@@ -1726,7 +1727,7 @@ module vcvt_tb;
       if (!hook_done)
         fail("defaults case has no DEFAULTS 0 record");
 
-      // APB reset held while the core leaves its own reset: ops wait at decode
+      // APB reset held while the core leaves its own reset, so ops wait at decode
       note("APB reset held across a core reset");
       apb_reset_request = 1'b1;
       apb_cycles(2);
@@ -1848,7 +1849,8 @@ module vcvt_tb;
       apb_expect(REG_DEFAULTS, 32'h1, 1'b0);
       apb_expect(REG_SEED + 12'h3C, seeds[7][63:32], 1'b0);
 
-      // Results of ops use what APB shows; the seeds applied above are undone first
+      // Results of ops use what APB shows. The seeds applied above are undone
+      // first.
       apb_write(REG_DEFAULTS, 32'h0, 1'b0);
       settle("defaults update");
       core_reset_pulse(4);
@@ -1879,7 +1881,7 @@ module vcvt_tb;
       if (rate_vectors < 1000)
         fail("workload: too few vectors for the throughput figure");
 
-      // Idle: clock running, no ops, inputs quiet
+      // Idle with the clock running, no ops and quiet inputs
       wait_cycles(100);
       idle_start = $realtime;
       wait_cycles(2000);
@@ -1890,7 +1892,7 @@ module vcvt_tb;
       $display("FIGURE cycles %0d", cycle);
     endtask
 
-    // Idle after power-on: clock running, no ops, inputs quiet
+    // Idle after power-on with the clock running, no ops and quiet inputs
     task test_idle();
       int      loads_before;
       int      ops_before;

@@ -1,6 +1,7 @@
-# -----------------------------------------------------------------------------
-# test_cases.py    Case file syntax, replay and freshness checks
-# -----------------------------------------------------------------------------
+# =============================================================================
+# test_cases.py
+# Case file syntax, replay and freshness checks
+# =============================================================================
 
 import pathlib
 import re
@@ -42,7 +43,7 @@ def read_records(name):
 
 
 def replay(records, slots):
-    """Program-order replay of one file; the reseed record is applied before op `switch`."""
+    """Program-order replay of one file, with the reseed record applied before op `switch`."""
     model = VcvtModel(slots)
     outputs = []
     for record in records:

@@ -1,6 +1,7 @@
-# -----------------------------------------------------------------------------
-# test_formats.py    Format encodings and element conversion checks
-# -----------------------------------------------------------------------------
+# =============================================================================
+# test_formats.py
+# Format encodings and element conversion checks
+# =============================================================================
 #
 # Encodings are typed in from:
 #   IEEE Std 754-2019, IEEE Standard for Floating-Point Arithmetic, clause 3.4
@@ -235,7 +236,7 @@ def test_scale_minus_128_underflows():
 # -----------------------------------------------------------------------------
 
 def test_nearest_even_ties_float():
-    # FP16 LSB at 1.0 is 2^-10; 1 + 2^-11 ties to 1.0, 1 + 3*2^-11 ties to 1 + 2^-9
+    # FP16 LSB at 1.0 is 2^-10, so 1 + 2^-11 ties to 1.0 and 1 + 3*2^-11 ties to 1 + 2^-9
     assert convert_element(FP32, FP16, 0x3F801000, 0, False, False) == 0x3C00
     assert convert_element(FP32, FP16, 0x3F803000, 0, False, False) == 0x3C02
     assert convert_element(FP32, FP16, 0x3F801001, 0, False, False) == 0x3C01

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# -----------------------------------------------------------------------------
-# gen_tile_vectors.py    Cycle vectors for the lane tile testbench
-# -----------------------------------------------------------------------------
+# =============================================================================
+# gen_tile_vectors.py
+# Cycle vectors for the lane tile testbench
+# =============================================================================
 
 import argparse
 import pathlib
@@ -151,7 +152,8 @@ def op_beats(src, dst, stochastic, saturate, scale, zero, slots, rng):
         data = 0
         for i in range(n):
             data |= element_bits(src, dst, scale, rng) << (i * ws)
-        # Bits above the elements are zero from the top; garbage checks that they are ignored.
+        # Bits above the elements are zero from the top. Noise there checks that
+        # the tile ignores them.
         if n * ws < 64 and rng.random() < 0.25:
             data |= rng.getrandbits(64) & ~model.mask(n * ws)
         for b in range(spb):
@@ -200,7 +202,7 @@ def stream(slots, rng, passes):
     configs = [(s, d, r, t) for s in DEFINED for d in DEFINED for r in (0, 1) for t in (0, 1)]
 
     # A core reset during freeze must clear the valid flags and load the LFSR
-    # reset value: seeded stochastic beats are in flight when it comes, and the
+    # reset value. Seeded stochastic beats are in flight when it comes, and the
     # stochastic beats after it must use the reset value again.
     beats = [make_beat(seed=1, data=0x0123456789ABCDEF)]
     beats += op_beats(model.FP32, model.E4M3, 1, 0, 0, 0, slots, rng)

@@ -155,7 +155,7 @@ module vcvt_tile_tb
   // ---------------------------------------------------------------------------
   // Vector replay
   // ---------------------------------------------------------------------------
-  // Inputs change on the falling edge; outputs after a rising edge are
+  // Inputs change on the falling edge. Outputs after a rising edge are
   // compared on the next falling edge, before the next inputs are applied.
   initial begin
     string path;

@@ -1,7 +1,9 @@
 #!/bin/bash
-# -----------------------------------------------------------------------------
-# run.sh    Four-state reset simulation of vcvt in Icarus
-# -----------------------------------------------------------------------------
+# =============================================================================
+# run.sh
+# Four-state reset simulation of vcvt in Icarus
+# =============================================================================
+#
 # Usage: tests/xprop/run.sh [SOURCE_ROOT]
 # SOURCE_ROOT holds design.json and the RTL it lists (default: this checkout).
 

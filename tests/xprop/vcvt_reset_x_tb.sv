@@ -104,7 +104,7 @@ module vcvt_reset_x_tb;
     };
     assign tile_lfsr[lane] = dut.g_tile[lane].u_tile.u_lfsr.state;
 
-    // All-ones start: the forced values stay until the next load
+    // All-ones start, forced until the next load
     always @(posedge deposit) begin
       force dut.g_tile[lane].u_tile.lane_valid = 1'b1;
       force dut.g_tile[lane].u_tile.classify_valid = 1'b1;
