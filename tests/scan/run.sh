@@ -1,11 +1,12 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run.sh    Scan shift simulation of the placed tile and top
+# run.sh    Scan shift simulation of the tile and top netlists
 # -----------------------------------------------------------------------------
 # Usage: tests/scan/run.sh [tile|top|all]
-# SCAN_STAGE picks the database (place or global_place). SCAN_BREAK="CHAIN
-# POSITION" disconnects one flip-flop of that chain, and the run must fail. It
-# breaks a top chain when only the top runs, else a tile chain.
+# SCAN_STAGE picks the database of both levels (final, place or any stage
+# after stitching). SCAN_BREAK="CHAIN POSITION" disconnects one flip-flop of
+# that chain, and the run must fail. It breaks a top chain when only the top
+# runs, else a tile chain.
 
 set -euo pipefail
 
@@ -31,7 +32,7 @@ case $levels in
   *) fail "no level $levels" ;;
 esac
 
-# Netlist of a level's placed database, optionally with one chain broken
+# Netlist of a level's database, optionally with one chain broken
 write_netlist() {
   local level=$1 database=$2 chains=$3
   [ -f "$database" ] || fail "$database does not exist"
@@ -39,7 +40,7 @@ write_netlist() {
   ODB=$database CHAINS=$chains NETLIST=$build/$level.v SCAN_BREAK=${4:-} \
     openroad -no_init -exit tests/scan/write_netlist.tcl > "$build/$level.netlist.log" 2>&1 \
     || { tail -20 "$build/$level.netlist.log"; fail "no netlist for $level"; }
-  grep '^write_netlist:' "$build/$level.netlist.log" || true
+  grep '^write_netlist:' "$build/$level.netlist.log" | sed "s/^write_netlist:/$level:/" || true
 }
 
 # Flip-flops of a netlist
@@ -54,8 +55,8 @@ own_lengths() {
 }
 
 simulate() {
-  local name=$1 chains=$2 wrapper=$3
-  shift 3
+  local name=$1 chains=$2 resets=$3 wrapper=$4
+  shift 4
   python3 tests/scan/liberty_models.py "$build/$name.cells.v" "$@" -- \
     "$kit_lib"/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_211120.lib.gz \
     "$kit_lib"/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_TT_nldm_220122.lib.gz \
@@ -65,13 +66,13 @@ simulate() {
   # off, because building the top's 290,000 cells takes longer than running.
   verilator --binary --timing -j "$threads" -fno-dfg -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MULTIDRIVEN --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --top-module scan_shift_tb -GCHAINS="$chains" -Mdir "$build/$name.obj" \
+    --top-module scan_shift_tb -GCHAINS="$chains" -GRESETS="$resets" -Mdir "$build/$name.obj" \
     "$build/$name.cells.v" "$@" "$wrapper" tests/scan/scan_shift_tb.sv \
     > "$build/$name.verilator.log" 2>&1 \
     || { grep -m20 '%Error' "$build/$name.verilator.log"; fail "Verilator could not build $name"; }
   "$build/$name.obj/Vscan_shift_tb" +lengths="$build/$name.lengths" +seed="$seed" \
     +verilator+rand+reset+2 +verilator+seed+"$seed" > "$build/$name.run.log" 2>&1 || true
-  grep -E '^(chain|SCAN)' "$build/$name.run.log" | grep -vE ', 0 wrong$' || true
+  grep -E '^(chain|reset|SCAN)' "$build/$name.run.log" | grep -vE ', 0 wrong$' || true
   grep -q '^SCAN PASS' "$build/$name.run.log" || fail "$name"
 }
 
@@ -86,7 +87,7 @@ if [ "$levels" = tile ] || [ "$levels" = all ]; then
   flops=$(flop_count "$build/tile.v")
   [ "$total" -eq "$flops" ] || fail "tile chains hold $total flip-flops, the netlist $flops"
   echo "tile: $(wc -l < "$build/tile.lengths") chains, $flops flip-flops"
-  simulate tile 4 tests/scan/tile_shift_dut.sv "$build/tile.v"
+  simulate tile 4 1 tests/scan/tile_shift_dut.sv "$build/tile.v"
 fi
 
 # -----------------------------------------------------------------------------
@@ -111,5 +112,5 @@ if [ "$levels" = top ] || [ "$levels" = all ]; then
   flops=$(( $(flop_count "$build/top.v") + blocks * $(flop_count "$build/tile.v") ))
   [ "$total" -eq "$flops" ] || fail "top chains hold $total flip-flops, the netlists $flops"
   echo "top: $(wc -l < "$build/top.lengths") chains, $flops flip-flops in the top and $blocks tiles"
-  simulate top 39 tests/scan/top_shift_dut.sv "$build/top.v" "$build/tile.v" rtl/macro/fakeregfile_128x64.sv
+  simulate top 39 2 tests/scan/top_shift_dut.sv "$build/top.v" "$build/tile.v" rtl/macro/fakeregfile_128x64.sv
 fi

@@ -8,15 +8,21 @@
 module scan_shift_tb;
 
   parameter int CHAINS = 4;
+  parameter int RESETS = 1;
   localparam int MAX_LENGTH = 1024;
 
   logic              clk = 1'b0;
+  logic [RESETS-1:0] reset_n = '1;
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  scan_dut #(.CHAINS(CHAINS)) dut (
+  scan_dut #(
+    .CHAINS (CHAINS),
+    .RESETS (RESETS)
+  ) dut (
     .clk      (clk),
+    .reset_n  (reset_n),
     .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
@@ -26,6 +32,7 @@ module scan_shift_tb;
   bit          pattern [CHAINS][3 * MAX_LENGTH];
   int          checked [CHAINS];
   int          errors [CHAINS];
+  int          low [RESETS];
   int          longest;
   int          cycles;
   int          failures;
@@ -66,11 +73,17 @@ module scan_shift_tb;
     // Every chain first fills with the head of its pattern, then shifts out
     // twice its length. SDFH stores and drives the inverse of its scan input,
     // so a chain of odd length returns the pattern inverted.
+    // The resets take a random value every cycle. With scan_en high they must
+    // reach no register, so every chain still returns its pattern intact.
     cycles = 3 * longest;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int c = 0; c < CHAINS; c++) begin
         pattern[c][cycle] = 1'($urandom);
         scan_in[c] = pattern[c][cycle];
+      end
+      for (int r = 0; r < RESETS; r++) begin
+        reset_n[r] = 1'($urandom);
+        low[r] += reset_n[r] ? 0 : 1;
       end
       #5 clk = 1'b1;
       #1;
@@ -97,10 +110,17 @@ module scan_shift_tb;
         failures++;
       end
     end
+    for (int r = 0; r < RESETS; r++) begin
+      $display("reset %0d: low at %0d of %0d shift edges", r, low[r], cycles);
+      if (low[r] == 0 || low[r] == cycles) begin
+        $display("SCAN FAIL: reset %0d did not toggle", r);
+        failures++;
+      end
+    end
     if (failures == 0) begin
       $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
     end else begin
-      $display("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
+      $display("SCAN FAIL: %0d of %0d chains and resets", failures, CHAINS + RESETS);
     end
     $finish;
   end

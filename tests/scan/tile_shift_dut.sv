@@ -4,9 +4,11 @@
 // =============================================================================
 
 module scan_dut #(
-  parameter int CHAINS = 4
+  parameter int CHAINS = 4,
+  parameter int RESETS = 1
 ) (
   input  logic              clk,
+  input  logic [RESETS-1:0] reset_n,
   input  logic              scan_en,
   input  logic [CHAINS-1:0] scan_in,
   output logic [CHAINS-1:0] scan_out
@@ -14,7 +16,7 @@ module scan_dut #(
 
   vcvt_tile dut (
     .clk           (clk),
-    .rst_n         (1'b1),
+    .rst_n         (reset_n[0]),
     .in_valid      (1'b0),
     .in_seed       (1'b0),
     .in_first      (1'b0),
@@ -39,5 +41,11 @@ module scan_dut #(
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  initial begin
+    if (RESETS != 1) begin
+      $fatal(1, "rst_n takes one reset bit, not %0d", RESETS);
+    end
+  end
 
 endmodule
