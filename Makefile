@@ -33,7 +33,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON  := $(wildcard flow/common/*.tcl) flow/vcvt/plan.tcl
+# The ECO procedures count only for the ECO stages.
+ECO     := flow/common/eco.tcl flow/common/extract.tcl
+COMMON  := $(filter-out $(ECO),$(wildcard flow/common/*.tcl)) flow/vcvt/plan.tcl
 RTL     := $(wildcard $(RTL_DIR)/*.sv)
 OPENROAD = openroad -no_init -exit
 
@@ -95,7 +97,7 @@ place-tile:        $(TILE)/place.odb
 # -----------------------------------------------------------------------------
 # Lane tile clock tree, routing and final views
 # -----------------------------------------------------------------------------
-.PHONY: clock-tile global-route-tile route-tile final-tile
+.PHONY: clock-tile global-route-tile route-tile eco-tile final-tile
 
 TILE_CLOSE := flow/vcvt_tile/report.tcl $(TILE_SETUP)
 
@@ -105,8 +107,10 @@ $(TILE)/global_route.stamp: $(TILE)/cts.odb FORCE
 	$(call stamp,$(TILE)/cts.odb flow/vcvt_tile/global_route.tcl $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
 $(TILE)/route.stamp: $(TILE)/global_route.odb FORCE
 	$(call stamp,$(TILE)/global_route.odb flow/vcvt_tile/route.tcl $(TILE_SETUP))
-$(TILE)/final.stamp: $(TILE)/route.odb FORCE
-	$(call stamp,$(TILE)/route.odb flow/vcvt_tile/final.tcl $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
+$(TILE)/eco.stamp: $(TILE)/route.odb FORCE
+	$(call stamp,$(TILE)/route.odb flow/vcvt_tile/eco.tcl $(ECO) $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
+$(TILE)/final.stamp: $(TILE)/eco.odb FORCE
+	$(call stamp,$(TILE)/eco.odb flow/vcvt_tile/final.tcl $(TILE_SDC) $(TILE_CLOSE),$(TILE_SDC))
 
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	$(call run_stage,$(TILE),vcvt_tile,clock,FLOW_SDC=$(TILE_SDC))
@@ -114,6 +118,8 @@ $(TILE)/global_route.odb: $(TILE)/global_route.stamp
 	$(call run_stage,$(TILE),vcvt_tile,global_route,FLOW_SDC=$(TILE_SDC))
 $(TILE)/route.odb: $(TILE)/route.stamp
 	$(call run_stage,$(TILE),vcvt_tile,route,)
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(call run_stage,$(TILE),vcvt_tile,eco,FLOW_SDC=$(TILE_SDC))
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/final.stamp
 	$(call run_stage,$(TILE),vcvt_tile,final,FLOW_SDC=$(TILE_SDC))
 $(TILE)/gds.stamp: $(TILE)/final.def FORCE
@@ -127,6 +133,7 @@ $(TILE)/final.gds: $(TILE)/gds.stamp
 clock-tile:        $(TILE)/cts.odb
 global-route-tile: $(TILE)/global_route.odb
 route-tile:        $(TILE)/route.odb
+eco-tile:          $(TILE)/eco.odb
 final-tile:        $(TILE)/final.gds
 
 # Abstract and one timing model a corner, each in a session of its own, from
@@ -181,7 +188,7 @@ place-top:     $(TOP)/place.odb
 # -----------------------------------------------------------------------------
 # Top clock tree, routing and final views
 # -----------------------------------------------------------------------------
-.PHONY: clock-top global-route-top route-top final-top abstract-top
+.PHONY: clock-top global-route-top route-top eco-top final-top abstract-top
 
 TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 
@@ -191,8 +198,10 @@ $(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
 	$(call stamp,$(TOP)/cts.odb flow/vcvt/global_route.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
-	$(call stamp,$(TOP)/route.odb flow/vcvt/final.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
+	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,$(TOP),vcvt,clock,FLOW_SDC=$(TOP_SDC))
@@ -200,6 +209,8 @@ $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run_stage,$(TOP),vcvt,global_route,FLOW_SDC=$(TOP_SDC))
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_stage,$(TOP),vcvt,route,)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_stage,$(TOP),vcvt,eco,FLOW_SDC=$(TOP_SDC))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call run_stage,$(TOP),vcvt,final,FLOW_SDC=$(TOP_SDC))
 
@@ -223,6 +234,7 @@ $(TOP)/vcvt_%.lib: $(TOP)/abstract.stamp
 clock-top:        $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top:        $(TOP)/route.odb
+eco-top:          $(TOP)/eco.odb
 final-top:        $(TOP)/final.gds
 abstract-top:     $(TOP_VIEWS)
 
@@ -331,7 +343,9 @@ FORCE:
 # -----------------------------------------------------------------------------
 # Scan shift simulation
 # -----------------------------------------------------------------------------
-# Flushes a pattern through every chain of the placed tile and top netlists.
+# Flushes a pattern through every chain of the final tile and top netlists,
+# hold buffers in the chain links included.
 .PHONY: scan-sim
-scan-sim: $(TILE)/place.odb $(TOP)/place.odb
-	THREADS=$(THREADS) TILE_BUILD_DIR=$(TILE) TOP_BUILD_DIR=$(TOP) bash tests/scan/run.sh all
+scan-sim: $(TILE)/final.odb $(TOP)/final.odb
+	THREADS=$(THREADS) SCAN_STAGE=final SCAN_BUILD=$(BUILD)/scan-sim TILE_BUILD_DIR=$(TILE) TOP_BUILD_DIR=$(TOP) \
+	  bash tests/scan/run.sh all

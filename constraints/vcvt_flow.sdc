@@ -133,8 +133,7 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] -t
 
 # Through the scan bypass rst_n reaches the logic directly, but only with
 # scan_mode high, where the clock period is 10 ns, so those paths get the
-# shift period.
+# shift period. Hold stays at the launch edge, as the shift constraints
+# check it, so that repair covers the reset pins too.
 set_multicycle_path -setup 10 -from [get_ports rst_n]
-
-# The synchronizer takes the pin at any edge, so it keeps no hold check.
-set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+set_multicycle_path -hold  9  -from [get_ports rst_n]

@@ -34,7 +34,7 @@ The names below are fixed by the sign-off limits and used throughout.
 Item                          Name
 ============================  =======================================================
 Levels                        ``vcvt`` (top), ``vcvt_tile`` (lane tile)
-Package and sizing parameter  ``vcvt_pkg``, ``SLOTS`` (4 planned, 2 to 4 accepted)
+Package and sizing parameter  ``vcvt_pkg``, ``SLOTS`` (4 planned, 2 or 4 accepted)
 Core clock and reset          ``clk``, ``rst_n``
 APB clock and reset           ``apb_clk``, ``apb_rst_n``
 Modes                         ``func``, ``shift``
@@ -134,6 +134,10 @@ larger and narrow the smaller. The ratio is r = wide / narrow (1, 2, 4 or
 otherwise. A wider-side vector holds n = 64 / wide elements per lane. A
 tile has ``SLOTS`` element slots, so a beat converts m = min(n, SLOTS)
 elements per lane, and a wider-side vector takes spb = n / m beats.
+``SLOTS`` must be 2 or 4. At 3, a 16-bit or 8-bit wider side leaves a
+remainder of elements that this beat rule does not cover, so the tile
+stops elaboration with an error on any other value and the reference
+model rejects it.
 
 A group is one vector on the narrower side and r vectors on the wider
 side. A narrowing op reads r source vectors and writes one, a widening op
@@ -206,8 +210,8 @@ head, resolves codes 2 from the core's defaults and issues one beat per
 cycle while the staging buffer holds the beat's source vector and the
 pipeline is not frozen. Every beat reads its source vector from the
 buffer, so a vector that spans several beats, as in a widening op or an
-8-bit to 8-bit op, is read once per beat. A cycle without a beat carries a bubble, which
-has no valid flag and changes no state. An op is decoded only while the
+8-bit to 8-bit op, is read once per beat. A cycle without a beat carries
+a bubble, which has no valid flag and changes no state. An op is decoded only while the
 core holds valid defaults (section 8.3).
 
 =================
@@ -537,17 +541,33 @@ SRAMs are taken off ``clk`` before it runs, because it would otherwise
 put them on one macro tree and delay every register behind the tiles'
 insertion delay. Each kind of macro then gets a trunk of its own from the
 clock port, a binary tree of ``BUFx12f`` buffers: one over the middle of
-its macros, one over each half and one over each pair. The tile trunk
-runs 3 um above the tiles' north edges, where their clock pins are, and
-the SRAM trunk runs beside the SRAMs' west edges.
+its macros, one over each half and one over each pair. Each buffer is
+aimed at the mean position of the clock pins below it, moved 3 um north
+in the tile trunk and 3 um west in the SRAM trunk. The tiles' clock pins
+lie on their north edges, so the tile trunk runs just above the tiles.
+The SRAMs' clock pins lie near the north end of each pin edge, which is
+the west edge of an even SRAM (R0) and the east edge of an odd one (MY).
+The two pins of a back-to-back pair are therefore about 20.7 um apart,
+and the pair's buffer is aimed at a point over the even SRAM. Detailed
+placement then puts every trunk buffer on a legal site.
+
+The reset copies stand on the tiles' north edges and the ready copies
+beside the ``freeze`` pins on their south edges, away from the other
+registers. After the register tree is built, every register of the
+ungated tree that lies more than 30 um from its leaf buffer is taken off
+the tree. Such registers are grouped by the nearest tile and by edge,
+and each edge gets a trunk of its own from the clock port, built like
+the macro trunks, with one leaf buffer over each pair of neighbouring
+groups.
 
 The trunks and the register tree are then balanced by strong buffers in
 series at their roots. The tiles' pins are aimed at the top registers'
 mean arrival less the tile's mean insertion delay at SS, and the SRAMs'
 pins 40 ps ahead of the registers, which leaves hold on the SRAM inputs
-and setup on the SRAM read data. The balance is done once on placement
-estimates and again on the global routes, where the gated branches came
-out about 55 ps later than the free one.
+and setup on the SRAM read data. The copy trunks are aimed at the
+registers' mean arrival. The balance is done once on placement estimates
+and again on the global routes, where the gated branches came out about
+55 ps later than the free one.
 
 8.6 Power
 ---------
@@ -587,7 +607,7 @@ tied to 0 in the RTL.
 ============
 
 The outline follows from the synthesized tile. The figures below are from
-the placement runs T2 and P3 of the run table (``runs/index.rst``).
+the placement runs T2 and P3 of the run table.
 The plan's estimate of 24,000 cells per tile gave a 42 x 137 um tile and
 a 414 x 207 um die. The complete tile at ``SLOTS`` 4 synthesizes to
 13,883 cells, so both are smaller.
@@ -614,18 +634,23 @@ Outline                30.78 x 98.28 um  on the placement grid
 
 The eight tiles stand in one row, so data flows from north to south
 without crossing a tile. The die is twice as wide as tall. With a tile
-width w and height h, the die width is 8w plus seven channels and two
-end strips of 10 um, and its height is h plus the 50 um north band and
-the 20 um south band. The tile above then gives the die below.
+width w, the die width is 8w plus seven channels between the tiles and
+one end strip at each side, all 10 um wide. The height is half the
+width, rounded to a whole number of 0.27 um rows. The north band is
+50 um high, and the south band takes what the tile and the north band
+leave, which the floorplan script requires to be at least 15 um. The
+tile above then gives the die below.
 
-============  ====================================================  ==========
-Dimension     Derivation                                            Value
-============  ====================================================  ==========
-Die width     8 tiles x 30.78 + 7 channels + 2 end strips, gridded  336.24 um
-Die height    north band 49.96 + tile 98.28 + south band 19.93      168.21 um
-Column pitch  tile 30.78 + channel                                  40.75 um
-Channel       inside the 12 um limit                                9.97 um
-============  ====================================================  ==========
+============  ==============================================  =========
+Dimension     Derivation                                      Value
+============  ==============================================  =========
+Die width     8 tiles x 30.78 + 9 x 10.0 (channels and ends)  336.24 um
+Die height    336.24 / 2 = 168.12, rounded to 623 rows        168.21 um
+North band    fixed                                           50.00 um
+South band    168.21 - 50.00 - 98.28                          19.93 um
+Column pitch  tile 30.78 + channel 10.0                       40.78 um
+Channel       inside the 12 um limit                          10.00 um
+============  ==============================================  =========
 
 The channels carry only buffers and routing, chiefly the scan chains
 that leave each tile's west edge. The end strips hold the routes from
@@ -657,24 +682,24 @@ The unpack crossbar is the band's main routing load. When each column's
 64 staging-out bits run the width of the band, at most 512 wires cross
 any column boundary. The SRAMs block only M1 to M4, so M6 offers 781
 horizontal tracks over the band and M4 another 341 above and below the
-SRAMs.
-The crossbar then needs about half of the horizontal tracks before the
-power grid takes its share.
+SRAMs. The crossbar then needs about half of the horizontal tracks before
+the power grid takes its share.
 
 10.4 SRAM placement
 -------------------
 
 Every signal pin of ``fakeregfile_128x64`` lies on M4 along one of its
 33.6 um edges. The LEF places all 210 of them on the left edge at x = 0.
-Each SRAM therefore stands upright at one side of its 40.75 um column, in R0
-at the column's east side or mirrored (MY) at its west side, so that the
-pin edge faces the rest of the column. Its address, data and staging-out
+Each SRAM therefore stands upright at one side of its 40.78 um column,
+even lanes in R0 at the column's east side and odd lanes mirrored (MY) at
+its west side, so that the pin edge faces the rest of the column and the
+SRAMs stand in back-to-back pairs. Its address, data and staging-out
 registers and its hold buffers sit along that edge.
 
 10.5 South band
 ---------------
 
-The south band is 20 um high and holds the pack crossbar, the assembly
+The south band is 19.93 um high and holds the pack crossbar, the assembly
 register, the write-port registers and the copies of the ``wp_ready``
 register. Its height is set by the pack crossbar. A narrowed result moves
 from its tile to the column of its destination bits, and only the low
@@ -685,14 +710,20 @@ of the 728 horizontal M4 and M6 tracks in 20 um.
 10.6 Pins
 ---------
 
-Pins follow the data. The top's pins are placed as listed below. The
-512 north data pins take 64 per 52 um column (0.81 um pitch), and the
-west edge holds 163 pins in 207 um.
+Pins follow the data. The top's pins are placed as listed below, on M5
+at the north and south edges and on M4 at the west edge. The 64
+``ld_data`` bits of each SRAM are spread over that SRAM's own 8.36 um
+width, about 0.13 um apart, and the 38 other north pins over the middle
+24 um of the edge. The 64 ``wp_data`` bits of each tile are spread over
+the tile's 30.78 um width, about 0.48 um apart, and the 17 other south
+pins over the middle 8 um of the channel between tiles 3 and 4. On the
+west edge the 83 APB pins take the north band's 50 um and the 80 scan
+pins the 118.21 um below it.
 
 =====  ======================================================================================================  =====
 Edge   Top pins                                                                                                Count
 =====  ======================================================================================================  =====
-North  ``ld_data`` above the SRAMs, ``ld_valid``, ``ld_ready``, and at the centre ``op_``, ``clk``, ``rst_n``  550
+North  ``ld_data`` above the SRAMs, and at the centre ``ld_valid``, ``ld_ready``, ``op_``, ``clk``, ``rst_n``  550
 South  ``wp_data`` below the tiles, and at the centre ``wp_valid``, ``wp_ready``, ``wp_tag``, ``wp_index``     529
 West   ``apb_`` pins, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                                    163
 =====  ======================================================================================================  =====
@@ -714,7 +745,11 @@ Tiles route signals on M1 to M6 and carry their grid up to M6 straps,
 which are their supply pins. The top routes signals on M1 to M7. Its grid
 has M8 and M9 straps over the whole die and drops to the tiles' M6 straps
 through M7. The top is fed at micro-bumps on M9, each rail on a 50 um
-grid, with each bump taken as its 16 um pad.
+grid, with each bump taken as its 16 um pad. VDD bumps sit on every
+other VDD strap, and VSS bumps on every other VSS strap, 25 um up from
+the VDD rows. The top's IR-drop run feeds each pad at five points over
+16 um of the strap beneath it, as generated by
+``scripts/bump_sources.tcl``.
 
 The static IR-drop limit of 3% per rail is shared out between the levels
 as listed below, because the tile's drop adds to the top's.
@@ -727,13 +762,13 @@ vcvt       2.0%            its own cells, each SRAM as 2 mW, each tile's measure
 Total      3.0%            the two drops add
 =========  ==============  ============================================================================================
 
-The top's run fails when a tile has no power value. The SRAM's Liberty
-carries internal power of its own, 1.345 pJ on each edge of ``rclk`` and
-``wclk``, which is about 5.7 mW at 1.0667 GHz. The top's sign-off
-configuration therefore names a copy of that Liberty without internal
-power, made by a committed script, so that the locked 2 mW is each
-SRAM's whole power. The SRAM has a typical Liberty view only, which
-sign-off derates by 10%, so every figure that rests on it is an estimate.
+The SRAM's Liberty carries internal power of its own, 1.345 pJ on each
+edge of ``rclk`` and ``wclk``, which is about 5.7 mW at 1.0667 GHz. The
+top's sign-off configuration therefore names a copy of that Liberty
+without internal power, made by a committed script, so that the locked
+2 mW is each SRAM's whole power. The SRAM has a typical Liberty view
+only, which sign-off derates by 10%, so every figure that rests on it is
+an estimate.
 
 =================
 11 Timing Budgets
@@ -820,7 +855,7 @@ Item                       Planned       Locked ceiling   From the runs
 =========================  ============  ===============  ====================
 vcvt_tile cells            24,000        48,000           13,883 (run T2)
 vcvt own cells             16,000        32,000           15,250 (run P3)
-SLOTS                      4             2 to 4 accepted  4
+SLOTS                      4             2 or 4 accepted  4
 Tile outline               42 x 137 um   none             30.78 x 98.28 um
 Die outline                414 x 207 um  none             336.24 x 168.21 um
 =========================  ============  ===============  ====================

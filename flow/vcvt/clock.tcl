@@ -66,12 +66,68 @@ flow_report $build_dir/cts.tree.rpt {
 repair_clock_nets
 
 # -----------------------------------------------------------------------------
+# Far registers
+# -----------------------------------------------------------------------------
+# The reset and ready copies beside each tile lie far from the other
+# registers, and in run P5 the tree reached them on long leaf wires, with
+# 225 ps of slew at TT and the latest arrivals on the die. Registers of the
+# ungated tree that lie more than 30 um from their leaf buffer are taken off
+# it, grouped by the nearest tile, and get a trunk of their own below.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc ungated_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set far_limit [expr {30 * $dbu}]
+set far_registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && ![string match *DFF* $master]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![ungated_clock_net $net]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [box_center [$iterm getBBox]] x y
+  lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+    lappend far_registers [list $x $y $iterm]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Macro trunks
 # -----------------------------------------------------------------------------
 # Each trunk is a binary tree of strong buffers: one over the middle of its
 # macros, one over each half, down to one over each pair, so every pin sees
 # the same depth and about the same wire. The tiles' pins sit in a row on
-# their north edges, and the SRAMs' on their west edges.
+# their north edges, and the SRAMs' on their pin edges, west for the even
+# lanes and east for the mirrored odd lanes.
 proc clock_trunk {name members offset input_net} {
   set x 0
   set y 0
@@ -99,6 +155,53 @@ proc clock_trunk {name members offset input_net} {
 set clock_port_net [[$block findBTerm clk] getNet]
 clock_trunk tile_clock  $tile_members [list 0 [expr {3 * $dbu}]] $clock_port_net
 clock_trunk sram_clock  $sram_members [list [expr {-3 * $dbu}] 0] $clock_port_net
+
+# One member for each tile edge that has far registers nearby, at their
+# centroid, and one trunk for each edge. The reset copies stand on the
+# tiles' north edges and the ready copies by the freeze pins on their south
+# edges, so one trunk over both would put its leaves over the tiles.
+set tile_box [[[lindex [lindex $tile_members 0] 2] getInst] getBBox]
+set row_middle [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]
+set copy_groups [dict create]
+foreach register $far_registers {
+  lassign $register x y iterm
+  set nearest 0
+  set best {}
+  foreach tile $tile_members {
+    set distance [expr {abs($x - [lindex $tile 0])}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set nearest [lindex $tile 0]
+    }
+  }
+  set edge [expr {$y > $row_middle ? "north" : "south"}]
+  dict lappend copy_groups $edge $nearest $register
+}
+set copy_trunks {}
+dict for {edge columns} $copy_groups {
+  set members {}
+  set groups [dict create]
+  foreach {column register} $columns {
+    dict lappend groups $column $register
+  }
+  dict for {column registers} $groups {
+    set x 0
+    set y 0
+    set pins {}
+    foreach register $registers {
+      lassign $register register_x register_y iterm
+      incr x $register_x
+      incr y $register_y
+      $iterm disconnect
+      lappend pins $iterm
+    }
+    set count [llength $registers]
+    lappend members [list [expr {$x / $count}] [expr {$y / $count}] $pins]
+  }
+  clock_trunk copy_clock_$edge $members {0 0} $clock_port_net
+  lappend copy_trunks copy_clock_$edge $members
+}
+puts "clock: [llength $far_registers] far registers on [expr {[llength $copy_trunks] / 2}] trunks"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -129,7 +232,7 @@ set tile_pins [member_pins $tile_members]
 # builder's roots.
 set roots {}
 foreach iterm [$clock_port_net getITerms] {
-  if {![string match {tile_clock*} [[$iterm getInst] getName]] && ![string match {sram_clock*} [[$iterm getInst] getName]]} {
+  if {![regexp {^(tile|sram|copy)_clock} [[$iterm getInst] getName]]} {
     lappend roots $iterm
   }
 }
@@ -154,6 +257,9 @@ puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion
   $register_mean $root_delays $tile_insertion]
 balance_trunk tile_clock tile_clock_delay $tile_pins [expr {$register_mean - $tile_insertion}] placement
 balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$register_mean - 40.0}] placement
+foreach {trunk members} $copy_trunks {
+  balance_trunk $trunk ${trunk}_delay [member_pins $members] $register_mean placement
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets on the built tree

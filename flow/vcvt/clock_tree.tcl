@@ -24,11 +24,19 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc register_clock_pins {clock} {
+# Register clock pins of the tree, or with a trunk named those of the far
+# registers on that trunk
+proc register_clock_pins {clock {trunk {}}} {
   set pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match {SDF*} $master] || [string match {*DFF*} $master]} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$trunk eq {}} {
+      set wanted [expr {![string match copy_clock* $net]}]
+    } else {
+      set wanted [string match ${trunk}* $net]
+    }
+    if {([string match {SDF*} $master] || [string match {*DFF*} $master]) && $wanted} {
       if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
         lappend pins $pin
       }

@@ -36,11 +36,11 @@ top_report_corners global_route_initial
 # -----------------------------------------------------------------------------
 # Clock balance on routed wires
 # -----------------------------------------------------------------------------
-# Routed, the gated branches under the clock gates came out about 55 ps
-# later than the registers on the free branch, and the tile trunk 65 ps
-# later than its estimate. The free branch is delayed at its root until it
-# meets the gated ones, and then each trunk is delayed again until its
-# macros meet the registers. Delays can only be added, so a trunk that is
+# Routed, the gated branches under the clock gates came out about 55 ps later
+# than the registers on the free branch, and the tile trunk 65 ps later than
+# its estimate. The free branch is delayed at its root until it meets the
+# gated ones, and then each trunk is delayed again until its macros or far
+# registers meet the registers. Delays can only be added, so a trunk that is
 # already late stays as it is. The nets are routed again from scratch after
 # the edits, from a placement estimate, since the routed estimate of nets
 # edited after routing left the parasitics in a state that repair refused
@@ -62,6 +62,12 @@ balance_trunk tile_clock tile_route_delay [macro_clock_pins vcvt_tile clk] \
   [expr {$register_mean - $tile_insertion}] global_routing
 balance_trunk sram_clock sram_route_delay [macro_clock_pins $sram {rclk wclk}] \
   [expr {$register_mean - 40.0}] global_routing
+foreach edge {north south} {
+  set far_registers [register_clock_pins clk copy_clock_$edge]
+  if {[llength $far_registers] > 0} {
+    balance_trunk copy_clock_$edge copy_clock_${edge}_route_delay $far_registers $register_mean global_routing
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route.congestion.rpt
@@ -71,10 +77,18 @@ top_report_corners global_route_balanced
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
+# In run P5 hold at the SRAM inputs fell by 36 ps at FF from the global
+# routes to extraction, because their routed wires came out shorter. Their
+# clock pins carry 42 ps of hold uncertainty here in place of the clock's
+# 8 ps, so that repair leaves that shift and a few ps more. Slew is repaired
+# with a fifth in hand, because routed wires gave up to 38% more slew than
+# their global routes.
+set_clock_uncertainty -hold 42 [macro_clock_pins $sram {rclk wclk}]
+
 # Hold buffers from one round lengthen wires that the next round repairs, so
 # up to three rounds are run, each with incremental rerouting.
 for {set round 1} {$round <= 3} {incr round} {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup_margin 5 -hold_margin 8 -repair_tns 100
   global_route -start_incremental
   detailed_placement

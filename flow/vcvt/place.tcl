@@ -20,9 +20,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # -----------------------------------------------------------------------------
 # Synthesis buffers go, so that placement and repair buffer on real wires.
 # A fanout limit makes repair build trees for the scan enable and the
-# stage enables, where slew repair alone strings buffers in a chain.
+# stage enables, where slew repair alone strings buffers in a chain. The
+# port buffers are BUFx4, because in run P5 the default BUFx2 on the load
+# and op inputs drove routed wires up to 440 ps of slew at SS.
 remove_buffers
-buffer_ports
+buffer_ports -buffer_cell [kit_cell BUFx4 LVT]
 set_max_fanout $max_fanout [current_design]
 global_connect
 

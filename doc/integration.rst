@@ -1,0 +1,479 @@
+.. ======================================================================
+   integration.rst   Granby-VCVT outline, pins, power and test for integration
+   ======================================================================
+
+#################################
+Granby-VCVT Integration Datasheet
+#################################
+
+========
+1 Design
+========
+
+Granby-VCVT is delivered as one hard block, ``vcvt``, for each vector
+core. It contains eight copies of the hardened lane tile ``vcvt_tile`` and
+eight ``fakeregfile_128x64`` staging SRAMs, and it is placed on the chip
+as a single macro. The chip sees only the ports, supply pins and views of
+``vcvt``. The tile's figures below are given because the top is built
+from them and because its views are handed off with the top's.
+
+Both outlines are fixed at RTL freeze (Granby-VCVT Specification, section
+12.1). They are listed below.
+
+=========  ==================  ===========  ===========  ==================================
+Level      Outline (um)        Area (um2)   Core margin  Contents
+=========  ==================  ===========  ===========  ==================================
+vcvt_tile  30.78 x 98.28       3,025.06     0.54 um      one 64-bit lane, 15,120 cells
+vcvt       336.24 x 168.21     56,558.93    1.08 um      eight tiles, eight SRAMs, top logic
+=========  ==================  ===========  ===========  ==================================
+
+The cell count is that of the routed tile in run T5. The die is twice as
+wide as tall. The tiles stand in one row at y = 19.93 um, all in R0, with
+a channel of about 10 um between neighbours and at both ends of the row.
+Above them lies the 50 um north band, which holds the SRAMs 6 um below
+the north edge, and below them the 19.93 um south band. Each SRAM stands in
+its tile's column with its pin edge facing the column's logic, the even
+lanes in R0 and the odd lanes mirrored (MY).
+
+The views of both levels are built by ``make handoff`` into
+``build/handoff/``. They are listed below.
+
+======================  ======================================  ==============================================
+View                    vcvt                                    vcvt_tile
+======================  ======================================  ==============================================
+Layout                  ``final.gds``, with the tile's GDS      ``final.gds``
+Abstract                ``vcvt.lef``                            ``vcvt_tile.lef``
+Timing models           ``vcvt_ss.lib``, ``_tt``, ``_ff``       ``vcvt_tile_ss.lib``, ``_tt``, ``_ff``
+Netlist and parasitics  ``final.v``, ``final.spef``             ``final.v``, ``final.spef``
+Constraints             ``vcvt_func.sdc``, ``vcvt_shift.sdc``   ``vcvt_tile_func.sdc``, ``vcvt_tile_shift.sdc``
+======================  ======================================  ==============================================
+
+The top's timing models carry the library names ``vcvt_ss_estimate``,
+``vcvt_tt_estimate`` and ``vcvt_ff_estimate``, because they rest on
+estimates (section 10). The SDCs take each port budget from the mean
+clock arrival at the block's registers through the sign-off command's SDC
+helper (``at_mean_arrival``), so they must be read in a session where
+that command is installed.
+
+======
+2 Pins
+======
+
+2.1 Top pins
+------------
+
+The signal pins of ``vcvt`` lie on the north, south and west edges, and
+the east edge has none. Pins on the north and south edges are on M5 and
+pins on the west edge on M4. Within a group the pins are spread evenly
+over the span given, in the order of the list and in ascending bit order
+from west to east or from south to north. The groups are listed below.
+
+=====  =======================================================================  =====  ==============================================
+Edge   Group                                                                    Pins   Span
+=====  =======================================================================  =====  ==============================================
+North  ``ld_data[64j+63:64j]``, for each j = 0 to 7                             512    64 over the width of SRAM j (8.36 um)
+North  ``ld_valid``, ``ld_ready``, ``op_valid``, ``op_ready``, ``op_word``,     38     24 um at the centre of the edge
+       ``clk``, ``rst_n``
+South  ``wp_data[64i+63:64i]``, for each i = 0 to 7                             512    64 over the width of tile i (30.78 um)
+South  ``wp_valid``, ``wp_ready``, ``wp_tag``, ``wp_index``                     17     8 um in the channel between tiles 3 and 4
+West   ``apb_clk``, ``apb_rst_n`` and the ``apb_`` signals                       83     the north band, 118.21 to 168.21 um
+West   ``scan_en``, ``scan_mode``, ``scan_in[38:0]``, ``scan_out[38:0]``        80     below the north band, 0 to 118.21 um
+=====  =======================================================================  =====  ==============================================
+
+The edges therefore hold 550 pins on the north, 529 on the south and 163
+on the west, 1,242 signal pins in all. The ports themselves are defined
+in the Granby-VCVT Interface, section 2.
+
+2.2 Tile pins
+-------------
+
+The tile's pins cover the whole length of each edge. Pins on the north
+and south edges are on M5 and pins on the west edge on M4. The groups are
+listed below in their order from west to east, or from south to north on
+the west edge.
+
+=====  ===============================================================================  =====
+Edge   Group, in order                                                                  Pins
+=====  ===============================================================================  =====
+North  ``in_data[31:0]``                                                                32
+North  ``in_valid``, ``in_seed``, ``in_first``, ``in_last``, ``in_vec``, ``in_sub``,    17
+       ``in_src_fmt``, ``in_dst_fmt``
+North  ``clk``, ``rst_n``                                                               2
+North  ``in_zero``, ``in_stochastic``, ``in_saturate``, ``in_scale``                    11
+North  ``in_data[63:32]``                                                               32
+South  ``out_data[31:0]``                                                               32
+South  ``out_valid``, ``out_last``, ``out_vec``, ``out_sub``, ``out_dst_fmt``,          12
+       ``freeze``
+South  ``out_data[63:32]``                                                              32
+West   ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_en``,   9
+       ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]``, ``scan_out[3]``
+=====  ===============================================================================  =====
+
+The tile has 94 pins on the north edge, 76 on the south and 9 on the
+west, and none on the east.
+
+=======
+3 Power
+=======
+
+3.1 Supply pins and grid
+------------------------
+
+The block has one supply domain with the nets VDD and VSS. The top's
+supply pins are its M9 straps, and the tile's supply pins are its M6
+straps. The SRAMs' supply pins are M4 bars across each macro. The straps
+of each level are listed below. Each pair holds one VDD and one VSS
+strap, one width and spacing apart.
+
+=====  =========  ==========  ==========  ============  ===========  ==========================================
+Level  Layer      Width (um)  Spacing     Pitch (um)    Offset (um)  Extent
+=====  =========  ==========  ==========  ============  ===========  ==========================================
+tile   M1, M2     0.018       rails       0.54          0            cell rows
+tile   M5         0.12        0.072       5.4           1.2          the tile's core
+tile   M6         0.288       0.096       5.4           1.2          the tile's core, supply pins
+top    M1, M2     0.018       rails       0.54          0            cell rows of both bands
+top    M5, M6     as tile     as tile     5.4           1.2          both bands, stopped at the tiles
+top    M5         0.12        0.072       2.7           1.0          over each SRAM, onto its M4 bars
+top    M7         0.544       0.128       10.8          2.0          the die, dropping onto the tiles' M6
+top    M8         1.6         0.8         25.0          5.0          the die
+top    M9         1.6         0.8         25.0          5.0          the die, supply pins
+=====  =========  ==========  ==========  ============  ===========  ==========================================
+
+M8 runs horizontally and M9 vertically. The top is fed at micro-bumps on
+its M9 straps, with each rail on a 50 um grid and each bump taken as its
+16 um pad. This is the pattern that the IR-drop shares below assume, and
+section 11 says how far it was modelled.
+
+3.2 IR drop and power
+---------------------
+
+The specification allows 3% of static IR drop per rail and shares it out
+between the levels, because the tile's drop adds to the top's. Each SRAM
+is taken as 2 mW, and the top's run places each tile's measured
+full-load power at its M6 supply pins. The shares and the figures of the
+sign-off runs are listed below.
+
+=========  =====  ===============================================  ===============  ======
+Level      Share  Load in the run                                  Measured         Run
+=========  =====  ===============================================  ===============  ======
+vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42%            T4, T5
+vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.74% (12.2 mV)  P5
+Total      3.0%   the two drops add                                2.16%            T5, P5
+=========  =====  ===============================================  ===============  ======
+
+The block draws 84.9 mW at TT in the sustained workload (top sign-off
+power in run P5, SRAMs at 2 mW each). Its idle standard-cell power is
+2.45 mW of 58.46 mW at full load at TT (4.20%) and 3.06 mW of 47.73 mW at
+SS (6.41%), from the idle power script on the final netlists of run P5.
+These two figures leave the SRAMs out.
+
+==============================
+4 Routing Layers and Blockages
+==============================
+
+The routing layers of each level are listed below. M1 carries the cells'
+own shapes and rails at both levels, and no signal or clock is routed
+above M7.
+
+=========  ==============  ========  ================  ===========  ===========
+Level      Signal routing  Clock     Supply grid       Signal pins  Supply pins
+=========  ==============  ========  ================  ===========  ===========
+vcvt_tile  M2 to M6        M4 to M6  M1, M2, M5, M6    M4, M5       M6
+vcvt       M2 to M7        M4 to M7  M1, M2, M5 to M9  M4, M5       M9
+=========  ==============  ========  ================  ===========  ===========
+
+The blockages at each level are listed below.
+
+===========================  =========  ===================================================================
+Blockage                     Level      Extent
+===========================  =========  ===================================================================
+Tile abstract                vcvt       M1 to M6 over the whole tile, so the top crosses a tile on M7 only
+SRAM obstruction             vcvt       M1 to M4 over each SRAM
+SRAM halo                    vcvt       2 um around each SRAM, kept free of standard cells
+Channel blockage             vcvt       soft placement blockage over each channel between tiles, which
+                                        keeps logic out and admits repair buffers
+Top abstract                 chip       each layer that the top uses, over the whole die
+===========================  =========  ===================================================================
+
+The abstract LEF of each level is written with each occupied layer
+blocked over the whole outline. The chip therefore routes nothing across
+``vcvt`` and connects to it only at its pins and its M9 straps.
+
+========
+5 Clocks
+========
+
+The block has two clocks, listed below. They are asynchronous to each
+other, and all crossings between them lie in the top's APB block. The
+tiles see only ``clk``.
+
+===========  =========  ========  =========  ==========================================================
+Clock        Pin        ``func``  ``shift``  Loads
+===========  =========  ========  =========  ==========================================================
+``clk``      north, M5  937.5 ps  10 ns      top registers and 40 clock gates, eight tiles, eight SRAMs
+``apb_clk``  west, M4   10 ns     10 ns      APB registers and 16 clock gates
+===========  =========  ========  =========  ==========================================================
+
+Timing uses 28 ps of setup and 8 ps of hold uncertainty on both clocks,
+with 5% OCV at every corner. Setup is closed at SS (0.63 V, 100 C) and
+hold at FF, and sign-off times both at SS, TT and FF.
+
+At the top, ``clk`` drives a register tree and one trunk for each kind of
+macro from its port. The tree builder makes the register tree, with the
+clock gates as inner nodes. The tiles and the SRAMs each get a trunk, a
+binary tree of ``BUFx12f`` buffers, and strong buffers in series at the
+roots balance the trunks against the register tree. The tiles' clock pins are aimed at the mean
+register arrival less the tile's mean insertion delay, and the SRAMs'
+pins 40 ps ahead of the registers (specification, section 8.5). In run
+P5 the flat timing found the top's registers at 331.9 to 468.0 ps and the
+tiles' registers at 367.9 to 416.0 ps at SS, a spread of 136.0 ps at SS
+and 94.0 ps at FF against the specification's 100 ps.
+
+The insertion delay at each clock port is listed below. It is the
+latency from the port to the clock pins of the registers behind it, as
+the Liberty view of each corner from run @@CLOSING_RUN@@ carries it.
+
+=========  ===========  ==============================  ==============================
+Level      Port         SS (ps)                         FF (ps)
+=========  ===========  ==============================  ==============================
+vcvt       ``clk``      @@INSERTION_clk_SS@@            @@INSERTION_clk_FF@@
+vcvt       ``apb_clk``  @@INSERTION_apb_clk_SS@@        @@INSERTION_apb_clk_FF@@
+vcvt_tile  ``clk``      @@INSERTION_tile_clk_SS@@       @@INSERTION_tile_clk_FF@@
+=========  ===========  ==============================  ==============================
+
+Every port budget of section 7 counts from the mean clock arrival at the
+block's registers, not from the edge at the clock port. The budgets hold
+as written when the chip's clock reaches the neighbouring registers at
+that arrival, which is the port's insertion delay after the edge at the
+port. Any difference must be taken into the chip's budgets.
+
+========
+6 Resets
+========
+
+The block has one reset for each clock, listed below. Both are active
+low and asynchronous at the pin. Each is sampled by a three-flop
+synchronizer in its own domain (``vcvt_reset_sync``), and is both
+asserted and released synchronously, because the kit's scan flip-flops
+have no asynchronous reset. Nothing in the block has an asynchronous
+reset, so both clocks must run while a reset is low.
+
+=============  =========  ===========  ==================================================================
+Reset          Pin        Domain       Returns to its reset value
+=============  =========  ===========  ==================================================================
+``rst_n``      north, M5  ``clk``      staging buffer, op queue, feeder, tiles, LFSRs, sticky error and
+                                       the core's default modes
+``apb_rst_n``  west, M4   ``apb_clk``  DEFAULTS, the update request and the APB port, but not the SEED
+                                       registers or the update payload
+=============  =========  ===========  ==================================================================
+
+In each domain the second synchronizer flop clears the port handshakes
+(``ld_ready``, ``op_ready`` and ``wp_valid`` for ``clk``, ``apb_pready``
+for ``apb_clk``) one edge before the third puts the logic in reset, and
+they rise again only after the reset ends. The edges below count from
+Ea, the first edge at which the synchronizer samples the pin low, and
+Er, the first at which it samples the pin high again. Er can be as early
+as Ea+1, so the pin must be low at one rising edge of its clock at least.
+
+=============  ======================================================================
+Edge           At the ports
+=============  ======================================================================
+up to Ea+2     transfers complete normally
+Ea+3 to Er+3   no transfer completes, because the port handshakes are low, and the logic
+               is in reset from Ea+3 to Er+2
+Er+4 on        transfers can complete
+=============  ======================================================================
+
+Each tile's ``rst_n`` is driven by its own copy of the third flop, fixed
+on the lowest row above the tile next to its ``rst_n`` pin, so every tile
+register takes its reset value at the same edge as the top's.
+
+At power-on both resets must be asserted with both clocks running,
+because the flip-flops start in unknown states. After that the two resets
+can be asserted and released in any order, and a reset of one domain
+leaves the other alone (Granby-VCVT Interface, sections 7 and 8). After
+either reset the APB side sends its default modes to the core by itself,
+and ops wait at decode until the core holds them. While ``apb_rst_n`` is
+held low after a core reset, ops are therefore accepted but not decoded,
+and ``op_ready`` falls once the four-entry queue is full.
+
+With ``scan_mode`` high both synchronizers are bypassed, and the reset
+pins act on the port handshakes and the logic directly.
+
+==============
+7 Port Budgets
+==============
+
+Each input and output of ``vcvt`` is registered next to its pin. The
+budgets are external input and output delays from the sign-off
+constraints of each mode, against the mean clock arrival at the
+registers of the named clock. The minimum delays are 0, the inputs are
+driven by a ``BUFx4_ASAP7_75t_R`` and the pins are loaded with 10 fF.
+The budgets of each port group in both modes are listed below.
+
+====================================================  ===========  ================  ============  ===========  ===========  ============
+Ports                                                 ``func``     Input delay       Output delay  ``shift``    Input delay  Output delay
+                                                      clock                                        clock
+====================================================  ===========  ================  ============  ===========  ===========  ============
+``ld_valid``, ``ld_data``, ``ld_ready``               ``clk``      470 ps            470 ps        ``clk``      4 ns         4 ns
+``op_valid``, ``op_word``, ``op_ready``               ``clk``      420 ps            420 ps        ``clk``      4 ns         4 ns
+``wp_ready``                                          ``clk``      375 ps            none          ``clk``      4 ns         none
+``wp_valid``, ``wp_data``, ``wp_tag``, ``wp_index``   ``clk``      none              420 ps        ``clk``      none         4 ns
+``apb_`` signals                                      ``apb_clk``  4 ns              4 ns          ``apb_clk``  4 ns         4 ns
+``scan_en``, ``scan_mode``                            ``clk``      375 ps            none          ``clk``      4 ns         none
+``scan_in[37:0]``, ``scan_out[37:0]``                 ``clk``      375 ps            375 ps        ``clk``      4 ns         4 ns
+``scan_in[38]``, ``scan_out[38]``                     ``apb_clk``  4 ns              4 ns          ``apb_clk``  4 ns         4 ns
+``rst_n``                                             ``clk``      0, max 0.9375 ns  none          ``clk``      4 ns         none
+``apb_rst_n``                                         ``apb_clk``  0, max 0.9375 ns  none          ``apb_clk``  4 ns         none
+====================================================  ===========  ================  ============  ===========  ===========  ============
+
+The ``func`` mode holds ``scan_en`` and ``scan_mode`` at 0 by case
+analysis and the ``shift`` mode holds both at 1, so their budgets time no
+path in either mode. In ``func`` each reset pin has a zero input
+delay and a maximum delay of one core period to the first flop of its
+synchronizer, with no hold check, because the synchronizer takes the pin
+at any edge. Paths between the two clocks are held to 0.9375 ns in
+both modes, with no hold check. The scan ports keep 40% of their clock's
+period in both modes, and in ``shift`` all ports have 40% of the 10 ns
+period.
+
+The tile's budgets, against the mean clock arrival at its registers,
+are listed below. In ``shift`` all tile ports have 4 ns each way.
+
+==============================  ============  =============
+Tile ports                      Input delay   Output delay
+==============================  ============  =============
+``in_`` except ``in_valid``     700 ps        none
+``in_valid``, ``freeze``        450 ps        none
+``rst_n``                       300 ps        none
+``out_``                        none          700 ps
+``scan_en``, ``scan_in``        375 ps        none
+``scan_out``                    none          375 ps
+==============================  ============  =============
+
+=================
+8 APB Programming
+=================
+
+APB is APB3 on ``apb_clk``, with the registers at word-aligned byte
+offsets. The registers that the sequences below use are listed in the
+Granby-VCVT Interface, section 5, with their fields and access rules.
+
+==========  ==========  ====================================================
+Offset      Register    Use
+==========  ==========  ====================================================
+0x000       STATUS      bit 0 busy, bit 1 error, bit 2 defaults_ready
+0x004       DEFAULTS    bits 1:0 rounding, bits 3:2 saturation, reset 0
+0x008       COMMAND     bit 0 apply_seeds, bit 1 clear_error
+0x040 + 8j  SEED_LO(j)  seed of lane j, bits 31:0
+0x044 + 8j  SEED_HI(j)  seed of lane j, bits 63:32
+==========  ==========  ====================================================
+
+A write to DEFAULTS, COMMAND or a SEED register while STATUS.busy is 1
+gets ``pslverr`` and changes nothing, so each sequence starts by reading
+STATUS.busy as 0. The sequences are listed below.
+
+=================  =====================================================================================
+Sequence           Steps
+=================  =====================================================================================
+After a reset      Poll STATUS until busy is 0 and defaults_ready is 1. The APB side has then sent
+                   DEFAULTS to the core by itself, and ops can decode.
+Default modes      Read busy as 0. Write DEFAULTS with rounding 0 (nearest even) or 1 (stochastic) and
+                   saturation 0 (off) or 1 (on). Poll until busy is 0. Ops accepted after that use the
+                   new defaults for their codes 2.
+Seeds              Read busy as 0. Write SEED_LO(j) and SEED_HI(j) for each lane to change. Write
+                   COMMAND with 0x1. Poll until busy is 0. Ops accepted after that use the new seeds.
+Error              Read STATUS.error, which a reserved op sets. To clear it, read busy as 0, write
+                   COMMAND with 0x2 and poll until busy is 0.
+=================  =====================================================================================
+
+A DEFAULTS field of 2 or 3, or a COMMAND write with bits 1:0 of 00 or
+11, gets ``pslverr`` and changes nothing. A seed update waits for the op
+in progress to finish issuing, so a long op or a held ``wp_ready`` keeps
+busy at 1. A zero seed loads the reset value 0x9E3779B97F4A7C15. A core
+reset loads that value into all eight LFSRs whatever the SEED registers
+hold, so seeds must be applied again after each core reset.
+
+======
+9 Scan
+======
+
+Scan is mux-D with ``SDFH`` cells, which the flow swaps in for all
+flip-flops. ``scan_en`` drives the SE pins of the scan flip-flops and the
+test enables of the clock gates. ``scan_mode`` bypasses both reset
+synchronizers. The chains are stitched after global placement, in a
+serpentine by location, and no chain mixes clocks. The chains are listed
+below.
+
+========  ===========  ===============================  ===================================
+Chains    Clock        Contents                         Flip-flops
+========  ===========  ===============================  ===================================
+0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T3)
+32 to 37  ``clk``      top                              @@SCAN_LENGTH_TOP_CLK@@
+38        ``apb_clk``  top, APB block                   @@SCAN_LENGTH_TOP_APB@@
+========  ===========  ===============================  ===================================
+
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on the west edge,
+and chains 0 to 31 pass through the top from the port to the tile's pin
+and back. Each stage shifts from SI to the flip-flop's inverted output
+QN, so the data inverts at each flip-flop and a chain of odd length
+returns its input inverted. No synchronizer stage stands first or last
+in a chain. The placement stage writes the chain order, one flip-flop a
+line in shift order, to ``scan_chains.rpt`` in each level's build folder,
+which is not among the hand-off views.
+
+In shift, ``clk`` and ``apb_clk`` both run at 100 MHz, with ``scan_en``
+and ``scan_mode`` held at 1 and the reset pins held steady. The
+``shift`` SDC times the chains at that rate with the budgets of section
+7. No capture mode is constrained.
+
+=============
+10 Estimates
+=============
+
+The views and figures below rest on models that are not final, so they
+are estimates.
+
+==================================  ========================================================================
+View or figure                      Reason
+==================================  ========================================================================
+Top timing figures                  The SRAM has a typical Liberty view only. The sign-off SDCs derate its
+                                    cells by 10% each way (0.90 early, 1.10 late) at all corners.
+Top Liberty views                   They rest on the SRAM's typical view at all corners and on the tile's
+                                    timing models.
+Top power and IR drop               Each SRAM is taken as 2 mW. The top's sign-off reads a copy of the
+                                    SRAM's Liberty without internal power, made by
+                                    ``scripts/sram_liberty.tcl``.
+Idle power ratio                    The gate-level simulation leaves the SRAMs out, and rests on their
+                                    typical view only through the activity that it returns.
+Top figures up to run P4            They rest on the tile's placed timing view.
+==================================  ========================================================================
+
+==========================
+11 Open Items and Not Run
+==========================
+
+The tile's full sign-off ends SIGNOFF PASS (run T5, passed again in run
+P5). The top's ends SIGNOFF OPEN in run P5, and the misses below stand
+in ``signoff/pending``.
+
+* Hold at FF misses by 28.1 ps on 222 of 9,010 endpoints, chiefly the
+  write data of SRAMs 6 and 7, and ``rst_n`` into its synchronizer misses
+  hold in ``shift`` by 18.0 ps at SS.
+* Clock-pin slew reaches 224.9 ps at TT against 60 ps on 23 clock pins,
+  and port skew is 58.5 ps against 46.9 ps at two port registers, both
+  at the reset and ready copies beside the tiles.
+* Slew misses at 12 input-buffer pins, the worst 440.5 ps at SS against
+  320 ps.
+* The flat clock spread is 136.0 ps at SS against 100 ps.
+
+The following were not run. ``make signoff`` has not been run as one
+command from a clean checkout, and run P5 ran its parts one by one. Flat
+timing was run in ``func`` only, because with ``scan_en`` at 1 OpenSTA
+passes no clock edge through the kit's clock gate. The scan shift
+simulation was run on the placed netlists of both levels, not on the
+routed ones. No ATPG patterns were made and no capture timing was
+checked. The sign-off IR-drop run names no feed points, so it feeds each
+rail over the top's M9 supply pins, and the bump pattern of section 3.1
+has not been modelled. Current density in the grid is not judged by any
+run.
