@@ -7,7 +7,8 @@
 # Usage: scripts/power_ratio.sh vcvt_tile|vcvt
 # TILE_NETLIST, TILE_SPEF, TOP_NETLIST and TOP_SPEF default to final.v and
 # final.spef in TILE_BUILD_DIR and TOP_BUILD_DIR. An empty SPEF is left out.
-# POWER_LIMIT_PCT can only tighten the specification's 15%.
+# POWER_LIMIT_PCT can only tighten the specification's 15%. The breakdown by
+# group and level goes to breakdown.txt in POWER_BUILD as well.
 
 set -euo pipefail
 
@@ -58,6 +59,7 @@ case $level in
     spef=$tile_spef
     block_spef=
     level_sram_lib=
+    sram_mw=
     ;;
   vcvt)
     netlists=(top tile)
@@ -68,6 +70,8 @@ case $level in
     spef=$top_spef
     block_spef=$tile_spef
     level_sram_lib=$sram_lib
+    sram_mw=$(python3 -c 'import tomllib; print(tomllib.load(open("signoff/vcvt.limits.toml", "rb"))["power"]["macro_mw"]["fakeregfile_128x64"])') \
+      || fail "no locked SRAM power in signoff/vcvt.limits.toml"
     ;;
   *)
     echo "usage: scripts/power_ratio.sh vcvt_tile|vcvt" >&2
@@ -174,7 +178,7 @@ status=0
 sta_jobs=()
 for run in workload idle; do
   LEVEL=$level NETLISTS="${netlist_files[*]}" SDC=$sdc SPEF=$spef BLOCK_SPEF=$block_spef \
-    SRAM_LIB=$level_sram_lib VCD=$build/$run.vcd SCOPE=$scope WINDOW=$run MIN_COVERAGE=$min_coverage \
+    SRAM_LIB=$level_sram_lib SRAM_MW=$sram_mw VCD=$build/$run.vcd SCOPE=$scope WINDOW=$run MIN_COVERAGE=$min_coverage \
     OUT=$build/$run sta -no_init -exit scripts/power/power_window.tcl > "$build/$run.sta.log" 2>&1 &
   sta_jobs+=($!)
   if [ "$threads" -lt 2 ]; then
@@ -192,6 +196,23 @@ if [ $status -ne 0 ]; then
   grep -h -m5 '^Error' "$build"/*.sta.log || true
   fail "power analysis failed"
 fi
+
+# Breakdown table
+grep -h '^breakdown ' "$build"/workload.sta.log "$build"/idle.sta.log > "$build/breakdown.log" \
+  || fail "power analysis printed no breakdown"
+cat "$build/breakdown.log"
+awk -v level="$level" '
+  BEGIN {
+    printf "Power breakdown of %s in mW\n\n", level
+    printf "%-8s  %-6s  %-16s  %-14s  %10s  %10s  %10s  %10s\n", \
+      "Window", "Corner", "Part", "Row", "Internal", "Switching", "Leakage", "Total"
+  }
+  {
+    note = ""
+    for (field = 15; field <= NF; field++)
+      note = note " " $field
+    printf "%-8s  %-6s  %-16s  %-14s  %10s  %10s  %10s  %10s%s\n", $2, $3, $4, $5, $7, $9, $11, $13, note
+  }' "$build/breakdown.log" > "$build/breakdown.txt"
 step_done sta
 
 # -----------------------------------------------------------------------------

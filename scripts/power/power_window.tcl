@@ -19,6 +19,34 @@ proc json_totals {file_name} {
   return $totals
 }
 
+# Columns of report_power summed over a list of instances
+proc instance_power {corner cells} {
+  set sum [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+  if {[llength $cells] == 0} {
+    return $sum
+  }
+  sta::redirect_string_begin
+  report_power -scene $corner -digits 6 -instances $cells -format json
+  set text [sta::redirect_string_end]
+  foreach {match column value} [regexp -all -inline {"(internal|switching|leakage|total)": ([-+0-9.eE]+)} $text] {
+    dict set sum $column [expr {[dict get $sum $column] + $value}]
+  }
+  return $sum
+}
+
+# One breakdown line, in mW
+proc breakdown {corner part row power {note ""}} {
+  set line [format "breakdown %s %s %s %s" $::env(WINDOW) $corner $part $row]
+  foreach column {internal switching leakage total} {
+    if {[dict exists $power $column]} {
+      append line [format " %s %.6f" $column [expr {1e3 * [dict get $power $column]}]]
+    } else {
+      append line " $column -"
+    }
+  }
+  puts "$line mW$note"
+}
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -105,4 +133,127 @@ foreach corner $corners {
   puts [format "power %s %s: total %.6f mW, macros %.6f mW (%d), standard cells %.6f mW" \
           $::env(WINDOW) $corner [expr {1e3 * $total}] [expr {1e3 * $macro}] [llength $macros] \
           [expr {1e3 * ($total - $macro)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Breakdown
+# -----------------------------------------------------------------------------
+# Every leaf cell is sorted as report_power sorts it: SRAMs as macros, cells
+# whose outputs are all in the clock network as clock, registers as
+# sequential, the rest as combinational. The level is the top's own cells or
+# the tiles' cells.
+set tile_names [dict create]
+foreach block $blocks {
+  dict set tile_names [get_full_name $block] $block
+}
+set macro_names [dict create]
+foreach macro $macros {
+  dict set macro_names [get_full_name $macro] 1
+}
+set register_names [dict create]
+foreach register [all_registers -cells] {
+  dict set register_names [get_full_name $register] 1
+}
+set data_drivers [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {![sta::is_clock $pin]} {
+    set name [get_full_name $pin]
+    dict set data_drivers [string range $name 0 [expr {[string last / $name] - 1}]] 1
+  }
+}
+
+set parts {top_own tiles}
+set groups {sequential combinational clock}
+foreach part $parts {
+  foreach group $groups {
+    set members($part,$group) {}
+  }
+}
+foreach cell [get_cells -hierarchical *] {
+  set name [get_full_name $cell]
+  if {[get_property $cell is_hierarchical] || [dict exists $macro_names $name]} {
+    continue
+  }
+  set part top_own
+  set slash [string first / $name]
+  if {$slash > 0 && [dict exists $tile_names [string range $name 0 [expr {$slash - 1}]]]} {
+    set part tiles
+  }
+  if {![dict exists $data_drivers $name]} {
+    set group clock
+  } elseif {[dict exists $register_names $name]} {
+    set group sequential
+  } else {
+    set group combinational
+  }
+  lappend members($part,$group) $cell
+}
+
+foreach corner $corners {
+  set handle [open $out.$corner.json r]
+  set text [read $handle]
+  close $handle
+  foreach group {Sequential Combinational Clock Macro Total} {
+    if {![regexp "\"$group\": \\{(\[^\}\]*)\\}" $text -> body]} {
+      puts "Error: no $group group in $out.$corner.json"
+      exit 1
+    }
+    set level_power([string tolower $group]) [dict create]
+    foreach {match column value} [regexp -all -inline {"(\w+)": ([-+0-9.eE]+)} $body] {
+      dict set level_power([string tolower $group]) $column $value
+    }
+  }
+  set standard [dict create]
+  foreach column {internal switching leakage total} {
+    dict set standard $column [expr {[dict get $level_power(total) $column] - [dict get $level_power(macro) $column]}]
+  }
+
+  # Whole level
+  foreach group {sequential combinational clock macro} {
+    breakdown $corner $::env(LEVEL) $group $level_power($group)
+  }
+  breakdown $corner $::env(LEVEL) standard_cells $standard
+
+  # Top's own cells and the tiles' cells
+  foreach part $parts {
+    set part_power [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+    foreach group $groups {
+      set power($part,$group) [instance_power $corner $members($part,$group)]
+      dict for {column value} $power($part,$group) {
+        dict set part_power $column [expr {[dict get $part_power $column] + $value}]
+      }
+      if {[llength $blocks] > 0} {
+        breakdown $corner $part $group $power($part,$group)
+      }
+    }
+    if {[llength $blocks] > 0} {
+      breakdown $corner $part standard_cells $part_power
+    }
+  }
+  foreach block_name [lsort -dictionary [dict keys $tile_names]] {
+    breakdown $corner $block_name standard_cells [instance_power $corner [dict get $tile_names $block_name]]
+  }
+
+  # Each group of the split must add up to the level's own, or a cell was
+  # lost or sorted unlike report_power
+  foreach group $groups {
+    set sum 0.0
+    foreach part $parts {
+      set sum [expr {$sum + [dict get $power($part,$group) total]}]
+    }
+    set expected [dict get $level_power($group) total]
+    if {abs($sum - $expected) > 1e-9 + 1e-4 * [dict get $standard total]} {
+      puts [format "Error: the %s cells of %s at %s add up to %.6f mW, not %.6f mW" $group $::env(LEVEL) \
+              $corner [expr {1e3 * $sum}] [expr {1e3 * $expected}]]
+      exit 1
+    }
+  }
+
+  # Each SRAM at its locked power
+  if {[llength $macros] > 0} {
+    set estimate [expr {[dict get $standard total] + 1e-3 * [llength $macros] * $::env(SRAM_MW)}]
+    breakdown $corner $::env(LEVEL) sram_estimate [dict create total $estimate] \
+      [format " (standard cells and %d SRAMs at %g mW, an estimate from the typical-only SRAM view)" \
+         [llength $macros] $::env(SRAM_MW)]
+  }
 }

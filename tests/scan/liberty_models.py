@@ -39,8 +39,7 @@ def attribute(body, name):
 def expression(function):
     """Liberty Boolean syntax to Verilog."""
     text = function.replace("!", "~").replace("*", "&").replace("+", "|")
-    text = re.sub(r"\b0\b", "1'b0", text)
-    text = re.sub(r"\b1\b", "1'b1", text)
+    text = re.sub(r"\b([01])\b", r"1'b\1", text)
     # Liberty also writes AND as a space between operands
     text = re.sub(r"([\w)])\s+(?=[\w(~])", r"\1 & ", text)
     return text
