@@ -153,8 +153,10 @@ Check                        Bad input                             Result on the
                              as ``vcvt`` (D)                       sides, macros, chains), exit 1          6 passed, exit 0
 ``scripts/flat_timing``      not shown here                        needs the final netlists and SPEF of    ``tests/flat`` holds three bad inputs,
                                                                    both levels                             each of which failed in run P5
-``scripts/power_ratio``      not shown                             needs the final netlists of both        none
-                                                                   levels, which the build did not hold
+``scripts/power_ratio``      a 20% limit, a missing top            ``POWER FAIL: limit 20% is not within   ``vcvt_tile`` on the tile's final
+                             netlist, and a copy whose             (0, 15]``, ``POWER FAIL: ... does not   netlist, ``POWER PASS`` at 0.21%
+                             register list is emptied              exist`` and a breakdown that does not   (TT) and 2.24% (SS)
+                                                                   add up, each exit 1
 ===========================  ====================================  ======================================  ======================================
 
 The bad inputs marked A to D were made by the commands below. A runs in
