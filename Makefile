@@ -192,6 +192,9 @@ place-top:     $(TOP)/place.odb
 
 TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 
+# TOP_ECO_SKIP=1 passes the routed top on without its hold ECO, as in run P6
+TOP_ECO_SKIP ?= 0
+
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 $(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
@@ -199,7 +202,7 @@ $(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC) $(TOP_ECO_SKIP))
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 
@@ -210,7 +213,7 @@ $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_stage,$(TOP),vcvt,route,)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	$(call run_stage,$(TOP),vcvt,eco,FLOW_SDC=$(TOP_SDC))
+	$(call run_stage,$(TOP),vcvt,eco,FLOW_SDC=$(TOP_SDC) ECO_SKIP=$(TOP_ECO_SKIP))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call run_stage,$(TOP),vcvt,final,FLOW_SDC=$(TOP_SDC))
 

@@ -27,6 +27,15 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # 5 ps at FF and SS.
 eco_extract $build_dir/route.odb $build_dir/eco.before.spef {SS FF}
 top_report_corners eco_before
+
+# In run P6 detailed routing of 22 hold buffers had not converged after two
+# iterations of 19 minutes each (292 and 247 spacing markers on M1 and M2),
+# so the routed database can be passed on unchanged with ECO_SKIP set.
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
+  puts "eco: skipped, the routed database goes on unchanged"
+  flow_save eco
+  exit
+}
 set buffers [eco_hold_buffers eco_hold {FF SS} 5.0 5.0 8]
 puts "eco: $buffers hold buffers placed"
 
