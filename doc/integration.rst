@@ -141,8 +141,11 @@ top    M9         1.6         0.8         25.0          5.0          the die, su
 
 M8 runs horizontally and M9 vertically. The top is fed at micro-bumps on
 its M9 straps, with each rail on a 50 um grid and each bump taken as its
-16 um pad. This is the pattern that the IR-drop shares below assume, and
-section 11 says how far it was modelled.
+16 um pad. VDD bumps sit on every other VDD strap, starting with the
+westmost, in rows at 34.1, 84.1 and 134.1 um. VSS bumps sit on every
+other VSS strap, starting with the second, in rows at 9.1, 59.1, 109.1
+and 159.1 um. The top's IR-drop run feeds each pad at five points over
+16 um of the strap beneath it (``scripts/bump_sources.tcl``).
 
 3.2 IR drop and power
 ---------------------
@@ -153,19 +156,40 @@ is taken as 2 mW, and the top's run places each tile's measured
 full-load power at its M6 supply pins. The shares and the figures of the
 sign-off runs are listed below.
 
-=========  =====  ===============================================  ===============  ======
-Level      Share  Load in the run                                  Measured         Run
-=========  =====  ===============================================  ===============  ======
-vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42%            T4, T5
-vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.74% (12.2 mV)  P5
-Total      3.0%   the two drops add                                2.16%            T5, P5
-=========  =====  ===============================================  ===============  ======
+=========  =====  ===============================================  ================  ======
+Level      Share  Load in the run                                  Measured          Run
+=========  =====  ===============================================  ================  ======
+vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T6
+vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   2.094% (14.7 mV)  P6
+Total      3.0%   the two drops add                                2.51%             T6, P6
+=========  =====  ===============================================  ================  ======
 
-The block draws 84.9 mW at TT in the sustained workload (top sign-off
-power in run P5, SRAMs at 2 mW each). Its idle standard-cell power is
-2.45 mW of 58.46 mW at full load at TT (4.20%) and 3.06 mW of 47.73 mW at
-SS (6.41%), from the idle power script on the final netlists of run P5.
-These two figures leave the SRAMs out.
+The top's figure is that of VDD, fed at the bumps, and misses its share
+by 0.094 points at a staging clock buffer in the north band. VSS passes.
+
+The power figures below come from the idle power script
+(``scripts/power_ratio.sh``) on the final netlists and parasitics of
+runs T6 and P6, over the sustained workload and the idle window of the
+bench. They count the SRAMs at the locked 2 mW each, which rests on the
+SRAM's typical-only view, so the totals are estimates.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure (mW)                            Full, TT    Idle, TT    Full, SS    Idle, SS
+=====================================  ==========  ==========  ==========  ==========
+Top's own standard cells               12.54       2.67        10.26       2.42
+Eight tiles' standard cells            46.74       0.10        38.15       0.94
+Standard cells, both levels            59.27       2.78        48.42       3.36
+of which clock tree                    15.83       1.73        12.67       1.53
+of which leakage                       0.10        0.13        0.93        1.21
+Eight SRAMs at 2 mW                    16.00       16.00       16.00       16.00
+Whole block                            75.27       18.78       64.42       19.36
+=====================================  ==========  ==========  ==========  ==========
+
+Idle standard-cell power is 4.69% of full load at TT and 6.94% at SS,
+against the specification's 15%. The sign-off power run of P6 reads
+86.0 mW at TT over the same workload, of which 69.2 mW is the macro
+group, the tiles and the SRAMs at 2 mW each.
+
 
 ==============================
 4 Routing Layers and Blockages
@@ -221,24 +245,29 @@ hold at FF, and sign-off times both at SS, TT and FF.
 At the top, ``clk`` drives a register tree and one trunk for each kind of
 macro from its port. The tree builder makes the register tree, with the
 clock gates as inner nodes. The tiles and the SRAMs each get a trunk, a
-binary tree of ``BUFx12f`` buffers, and strong buffers in series at the
-roots balance the trunks against the register tree. The tiles' clock pins are aimed at the mean
-register arrival less the tile's mean insertion delay, and the SRAMs'
-pins 40 ps ahead of the registers (specification, section 8.5). In run
-P5 the flat timing found the top's registers at 331.9 to 468.0 ps and the
-tiles' registers at 367.9 to 416.0 ps at SS, a spread of 136.0 ps at SS
-and 94.0 ps at FF against the specification's 100 ps.
+binary tree of ``BUFx12f`` buffers, and so do the registers that lie far
+from their leaf buffer, such as the reset and ready copies at the tiles'
+edges. Strong buffers in series at the roots balance the trunks against
+the register tree. The tiles' clock pins are aimed at the mean register
+arrival less the tile's mean insertion delay, the SRAMs' pins 40 ps ahead
+of the registers, and the far registers at the mean (specification,
+section 8.5). In run P6 the flat timing found the top's registers and
+SRAM pins at 377.2 to 474.9 ps and the tiles' registers at 495.0 to
+555.5 ps at SS, a spread of 178.3 ps at SS and 130.2 ps at FF against the
+specification's 100 ps, because the balance was made on global-route
+estimates.
 
 The insertion delay at each clock port is listed below. It is the
 latency from the port to the clock pins of the registers behind it, as
-the Liberty view of each corner from run @@CLOSING_RUN@@ carries it.
+the Liberty view of each corner from run P6 carries it in its minimum
+and maximum clock tree paths (rising edge).
 
 =========  ===========  ==============================  ==============================
 Level      Port         SS (ps)                         FF (ps)
 =========  ===========  ==============================  ==============================
-vcvt       ``clk``      @@INSERTION_clk_SS@@            @@INSERTION_clk_FF@@
-vcvt       ``apb_clk``  @@INSERTION_apb_clk_SS@@        @@INSERTION_apb_clk_FF@@
-vcvt_tile  ``clk``      @@INSERTION_tile_clk_SS@@       @@INSERTION_tile_clk_FF@@
+vcvt       ``clk``      293.2 to 300.8                  194.5 to 218.1
+vcvt       ``apb_clk``  150.4 to 224.7                  97.1 to 158.8
+vcvt_tile  ``clk``      155.5 to 206.8                  93.2 to 123.3
 =========  ===========  ==============================  ==============================
 
 Every port budget of section 7 counts from the mean clock arrival at the
@@ -409,8 +438,8 @@ below.
 Chains    Clock        Contents                         Flip-flops
 ========  ===========  ===============================  ===================================
 0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T3)
-32 to 37  ``clk``      top                              @@SCAN_LENGTH_TOP_CLK@@
-38        ``apb_clk``  top, APB block                   @@SCAN_LENGTH_TOP_APB@@
+32 to 37  ``clk``      top                              579 or 580 each (run P6)
+38        ``apb_clk``  top, APB block                   563 (run P6)
 ========  ===========  ===============================  ===================================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on the west edge,
@@ -453,27 +482,27 @@ Top figures up to run P4            They rest on the tile's placed timing view.
 11 Open Items and Not Run
 ==========================
 
-The tile's full sign-off ends SIGNOFF PASS (run T5, passed again in run
-P5). The top's ends SIGNOFF OPEN in run P5, and the misses below stand
-in ``signoff/pending``.
+The tile's full sign-off ends SIGNOFF PASS (run T6). The top's ends
+SIGNOFF OPEN in run P6, and the misses below stand in
+``signoff/pending``.
 
-* Hold at FF misses by 28.1 ps on 222 of 9,010 endpoints, chiefly the
-  write data of SRAMs 6 and 7, and ``rst_n`` into its synchronizer misses
-  hold in ``shift`` by 18.0 ps at SS.
-* Clock-pin slew reaches 224.9 ps at TT against 60 ps on 23 clock pins,
-  and port skew is 58.5 ps against 46.9 ps at two port registers, both
-  at the reset and ready copies beside the tiles.
-* Slew misses at 12 input-buffer pins, the worst 440.5 ps at SS against
-  320 ps.
-* The flat clock spread is 136.0 ps at SS against 100 ps.
+* Hold misses by 12.4 ps at FF on two scan links from staging column 1
+  to column 2. The hold ECO placed buffers there, but its detailed
+  routing did not converge, and run P6 was finished without it.
+* Clock-pin slew reaches 131.6 ps at TT against 60 ps on 50 clock pins
+  of leaves under the column gates and of the register tree.
+* ``scan_in[37]`` reaches a flip-flop with no port buffer.
+* Static IR drop on VDD is 2.094% against the top's 2.0% share.
 
-The following were not run. ``make signoff`` has not been run as one
-command from a clean checkout, and run P5 ran its parts one by one. Flat
-timing was run in ``func`` only, because with ``scan_en`` at 1 OpenSTA
-passes no clock edge through the kit's clock gate. The scan shift
-simulation was run on the placed netlists of both levels, not on the
-routed ones. No ATPG patterns were made and no capture timing was
-checked. The sign-off IR-drop run names no feed points, so it feeds each
-rail over the top's M9 supply pins, and the bump pattern of section 3.1
-has not been modelled. Current density in the grid is not judged by any
-run.
+The project's flat timing across both levels fails. The clock spread is
+178.3 ps at SS against 100 ps, setup misses by 38.1 ps at SS on four
+load-gate enables, and hold by 27.8 ps at FF on 398 paths from the
+staging registers into the tiles.
+
+The following were not run. Flat timing was run in ``func`` only,
+because with ``scan_en`` at 1 OpenSTA passes no clock edge through the
+kit's clock gate. No ATPG patterns were made and no capture timing was
+checked. Current density in the grid is not judged by any run.
+``make signoff`` has not yet run as one command from a clean checkout.
+Run P6 ran its checks one by one on a build folder that make had filled
+from empty.

@@ -580,6 +580,23 @@ clock trunk and leakage. Flip-flops and the clock tree use LVT, other
 logic RVT or LVT, and SLVT only where a path needs it, at most 28% of the
 cells at each level.
 
+The measured figures of runs T6 and P6, from the final netlists and
+parasitics over the bench's sustained workload and idle window, are
+listed below. The SRAMs count at the locked 2 mW each, which rests on
+their typical-only view, so the whole-block figures are estimates.
+
+=======================================  =========  =========  =========  =========
+Power (mW)                               Full, TT   Idle, TT   Full, SS   Idle, SS
+=======================================  =========  =========  =========  =========
+Standard cells, top's own                12.54      2.67       10.26      2.42
+Standard cells, eight tiles              46.74      0.10       38.15      0.94
+Standard cells, whole block              59.27      2.78       48.42      3.36
+Whole block with eight SRAMs at 2 mW     75.27      18.78      64.42      19.36
+=======================================  =========  =========  =========  =========
+
+Idle standard-cell power is therefore 4.69% of full load at TT and 6.94%
+at SS.
+
 ======
 9 Test
 ======

@@ -105,8 +105,10 @@ Test                           Content
                                every valid flag and LFSR after each reset
 ``scripts/check_floorplan``    utilization, keep-outs, pin sides, macro orientation, chains
                                and routing layers of a placed database
-``tests/scan``                 a pattern flushed through every chain of the placed netlists
-                               of both levels, which fails on a broken chain
+``tests/scan``                 a pattern flushed through every chain of the final netlists
+                               of both levels, buffers in chain links included, with both
+                               reset pins random in every shift cycle, which fails on a
+                               broken chain or a reset that reaches a register
 ``scripts/flat_timing``        the top with every tile copy linked from the tile's final
                                netlist and SPEF, one corner a run (SS for setup, FF for
                                hold), failing on negative slack, a clock spread over 100 ps
@@ -189,13 +191,14 @@ of the current build.
 =========
 
 The tile's sign-off run T4 caught 90% of its mutants over all modules
-and 90% in control logic. The top's full sign-off run in run P5 failed
-only on hold, clock-pin slew, port skew and slew, so its mutant check was
-not among the failures, but the run record keeps no mutant figure or
-survivor, and ``runs/signoff.csv`` holds no mutant figure for either
-level. A run of ``signoff run signoff/vcvt.toml --only mutants`` on
-2026-12-20 was stopped at a 10-minute limit before it ended, so the top's
-figures are not given here.
+and 90% in control logic. The top's sign-off run in run P6 caught 96.7%
+over all modules and 90.0% in control logic. Its survivors both drop the
+reset term from the enable of a pack column's data clock gate
+(``rtl/vcvt_pack.sv``, line 176, columns 2 and 6). The registers behind
+those gates hold data only and have no reset value, and the first beat
+after any reset overwrites the column, so no outcome that the
+specification defines depends on them. They stay listed here as known
+survivors.
 
 ==========
 4 Not Run
@@ -203,13 +206,14 @@ figures are not given here.
 
 At the tile level every check of sign-off has been run and passed, the
 gate-level simulation of the synthesized and routed netlists included
-(runs T5 and P5). At the top every check of sign-off has been run on the
-routed database of run P5, and the misses stand in ``signoff/pending``.
-Flat timing, the Vt share, the floorplan check and the idle power
-script have been run on the final views of run P5. ``make signoff``
-has not yet been run as one command from a clean checkout. Its builds
-and checks were run one by one on the build of run P5. ``scan_en`` and
-``scan_mode`` are held at 0 in the testbench and ``scan_out`` is not
-checked there. The overlap of both resets, an error clear meeting a
+(runs T5 and T6). At the top every check of sign-off has been run on the
+routed database of run P6, and the misses stand in ``signoff/pending``.
+Flat timing, the Vt share, the floorplan check, the idle power script,
+the scan shift simulation and the four-state reset simulation have been
+run on the final views of run P6. ``make signoff`` has not yet been run
+as one command from a clean checkout. Its builds were made by make from
+an empty build folder, and its checks were run one by one on that build.
+``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
+``scan_out`` is not checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is
 acknowledged are left free by the specification and are not tested.

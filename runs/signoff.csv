@@ -5,19 +5,19 @@ vcvt,bench_idle_start_ns,3191.25
 vcvt,bench_throughput_pct,100
 vcvt,bench_workload_end_ns,3008.44
 vcvt,bench_workload_start_ns,194.062
-vcvt,cell_area_um2,3198.88
+vcvt,cell_area_um2,3445.52
 vcvt,core_area_um2,55468
 vcvt,die_area_um2,56558.9
 vcvt,excepted_endpoints,2192
 vcvt,exceptions,16
-vcvt,hold_slack_ns,-0.028137
+vcvt,hold_slack_ns,-0.012355
 vcvt,max_delays_ns,0.9375
 vcvt,period_ns,0.9375
-vcvt,power_mw,84.9238
-vcvt,setup_slack_ns,0.021623
-vcvt,synth_cells,15234
+vcvt,power_mw,85.9752
+vcvt,setup_slack_ns,0.031601
+vcvt,synth_cells,15227
 vcvt,timed_endpoints,20264
-vcvt,wire_length_um,334844
+vcvt,wire_length_um,344740
 vcvt_tile,bench_cycles,5404
 vcvt_tile,bench_idle_end_ns,5066.25
 vcvt_tile,bench_idle_start_ns,3191.25
