@@ -150,7 +150,7 @@ abstract-tile:     $(TILE_VIEWS)
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
-TOP_SETUP := flow/vcvt/setup.tcl $(COMMON)
+TOP_SETUP := flow/vcvt/setup.tcl flow/vcvt/layer_rc.tcl $(COMMON)
 TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/vcvt_tile.lef
 
 $(TOP)/synth.stamp: FORCE

@@ -5,8 +5,8 @@
 
 # Usage: ODB=build/vcvt/pdn.odb openroad -no_init -exit scripts/bump_sources.tcl
 # Prints the [power] sources of signoff/vcvt.toml. Each rail has a bump on
-# every other M9 strap of its own and every 50 um up the die, VSS offset by
-# 25 um from VDD in both directions. A bump is its 16 um pad, so it feeds
+# an M9 strap of its own every 50 um across the die and every 50 um up it,
+# VSS offset by 25 um from VDD in both directions. A bump is its 16 um pad, so it feeds
 # the strap under it at five points over 16 um.
 
 read_db $::env(ODB)
@@ -37,7 +37,18 @@ foreach net {VDD VSS} {
   if {[llength $straps] == 0} {
     error "no M9 straps on $net"
   }
-  for {set index [dict get $first_strap $net]} {$index < [llength $straps]} {incr index 2} {
+  # A bump every 50 um across the die, whatever the strap pitch: VDD from
+  # the westmost VDD strap, VSS half a bump pitch further east.
+  if {[llength $straps] < 2} {
+    error "fewer than two M9 straps on $net"
+  }
+  set strap_pitch [expr {([lindex $straps 1] - [lindex $straps 0]) / double($dbu)}]
+  set stride [expr {int(round($pitch / $strap_pitch))}]
+  if {$stride < 2 || abs($stride * $strap_pitch - $pitch) > 0.5} {
+    error "M9 $net strap pitch $strap_pitch um does not divide the $pitch um bump pitch"
+  }
+  set first [expr {[dict get $first_strap $net] * $stride / 2}]
+  for {set index $first} {$index < [llength $straps]} {incr index $stride} {
     set x [expr {[lindex $straps $index] / double($dbu)}]
     for {set y [dict get $rows $net]} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
       if {$y - $pad / 2 < 0} {

@@ -13,6 +13,7 @@ source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
 flow_open place {SS FF}
+source flow/vcvt/layer_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -55,7 +56,14 @@ foreach inst [$block getInsts] {
 # Register tree
 # -----------------------------------------------------------------------------
 set clock_buffers [lmap size {BUFx4 BUFx8 BUFx12f} {kit_cell $size LVT}]
+# In run P6 the leaves and the nets into the column gates were routed
+# mostly on M2 and M3, not on the M5 that the tree was built for, and 50
+# clock pins broke the 60 ps slew limit at TT (131.6 ps on a leaf of 19
+# registers). The tree is now built for M3 wires, with leaf clusters of at
+# most 12 sinks within 30 um.
+set_wire_rc -clock -layer M3
 clock_tree_synthesis -root_buf [kit_cell BUFx12f LVT] -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load
 flow_report $build_dir/cts.tree.rpt {
   report_cts
@@ -73,14 +81,6 @@ repair_clock_nets
 # 225 ps of slew at TT and the latest arrivals on the die. Registers of the
 # ungated tree that lie more than 30 um from their leaf buffer are taken off
 # it, grouped by the nearest tile, and get a trunk of their own below.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc ungated_clock_net {net} {
   while {[llength [$net getBTerms]] == 0} {
@@ -277,6 +277,9 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "cts_tree"} {
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+# The tiles' clock pins carry the hold uncertainty of global_route.tcl,
+# which gives the reason.
+set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
 repair_timing -setup_margin 5 -hold_margin 8 -repair_tns 100
 global_connect
 

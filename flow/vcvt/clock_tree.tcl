@@ -16,6 +16,15 @@ proc clock_buffer {name x y input_net} {
   return $output
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -91,4 +100,74 @@ proc macro_clock_pins {master names} {
     }
   }
   return $pins
+}
+
+# Register clock pins grouped by the clock gate nearest above them, walking
+# back through clock buffers. Pins with no gate above them form the group
+# "free". Returns a dict of group name to pins, where a gate's group is
+# named after the gate instance.
+proc gate_groups {pins} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      utl::error FLW 63 "no clock pin [get_full_name $pin] in the database"
+    }
+    set group free
+    for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set group [$inst getName]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set iterm [$inst findITerm A]
+    }
+    dict lappend groups $group $pin
+  }
+  return $groups
+}
+
+# Strong buffers go in series right after a clock gate's output, ahead of
+# all its loads, until the pins' mean arrival comes within 8 ps of the
+# target. Returns the number of buffers.
+proc delay_gate {gate prefix pins target estimate} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set output [$inst findITerm GCLK]
+  lassign [$inst getLocation] x y
+  set delays 0
+  while {1} {
+    set arrival [mean_arrival $pins]
+    if {$target - $arrival < 8.0 || $delays >= 24} {
+      break
+    }
+    incr delays
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    set delayed [clock_buffer ${prefix}_$delays $x $y $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    estimate_parasitics -$estimate
+  }
+  return $delays
 }

@@ -13,6 +13,7 @@ source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
 flow_open route {SS FF}
+source flow/vcvt/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 flow_read_sdc $flow_sdc

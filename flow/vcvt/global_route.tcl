@@ -13,6 +13,7 @@ source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
 flow_open cts {SS FF}
+source flow/vcvt/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 flow_read_sdc $flow_sdc
@@ -36,36 +37,50 @@ top_report_corners global_route_initial
 # -----------------------------------------------------------------------------
 # Clock balance on routed wires
 # -----------------------------------------------------------------------------
-# Routed, the gated branches under the clock gates came out about 55 ps later
-# than the registers on the free branch, and the tile trunk 65 ps later than
-# its estimate. The free branch is delayed at its root until it meets the
-# gated ones, and then each trunk is delayed again until its macros or far
-# registers meet the registers. Delays can only be added, so a trunk that is
-# already late stays as it is. The nets are routed again from scratch after
-# the edits, from a placement estimate, since the routed estimate of nets
-# edited after routing left the parasitics in a state that repair refused
-# (EST-0104).
+# Routed, the branches under the clock gates came out at different times:
+# in run P6 the groups of registers under each gate had mean arrivals from
+# 410 to 490 ps at SS after extraction, each group within a few ps, and the
+# tiles' registers followed at 534 to 600 ps. The latest of the groups and
+# of the tiles' registers (their pins' mean plus the mean insertion delay
+# of the tile's SS model) sets the target. Every other group is delayed
+# right after its gate, or at its root for the registers under no gate,
+# until its mean meets the target, and then each trunk is delayed until its
+# macros or far registers meet it. Delays can only be added, so a group
+# that is already late stays as it is. The nets are routed again from
+# scratch after the edits, from a placement estimate, since the routed
+# estimate of nets edited after routing left the parasitics in a state that
+# repair refused (EST-0104).
 set registers [register_clock_pins clk]
-set free {}
-set gated {}
-foreach pin $registers {
-  if {[string match *clk_regs* [get_full_name [get_nets -of_objects $pin]]]} {
-    lappend free $pin
-  } else {
-    lappend gated $pin
-  }
-}
-balance_trunk clkbuf_regs_0_clk register_route_delay $free [mean_arrival $gated] global_routing
-set register_mean [mean_arrival $registers]
+set groups [gate_groups $registers]
 set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
-balance_trunk tile_clock tile_route_delay [macro_clock_pins vcvt_tile clk] \
-  [expr {$register_mean - $tile_insertion}] global_routing
+set tile_pins [macro_clock_pins vcvt_tile clk]
+set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+puts [format "global_route: tile registers at %.1f ps (pins and model insertion)" $target]
+dict for {group pins} $groups {
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+set index 0
+dict for {group pins} $groups {
+  set before [mean_arrival $pins]
+  if {$group eq "free"} {
+    balance_trunk clkbuf_regs_0_clk register_route_delay $pins $target global_routing
+    continue
+  }
+  incr index
+  set count [delay_gate $group gate_route_delay_$index $pins $target global_routing]
+  puts [format "global_route: %s group of %d registers from %.1f to %.1f ps, %d delay buffers" \
+    $group [llength $pins] $before [mean_arrival $pins] $count]
+}
+set register_mean [mean_arrival $registers]
+puts [format "global_route: registers at %.1f ps against a target of %.1f ps" $register_mean $target]
+balance_trunk tile_clock tile_route_delay $tile_pins \
+  [expr {$target - $tile_insertion}] global_routing
 balance_trunk sram_clock sram_route_delay [macro_clock_pins $sram {rclk wclk}] \
-  [expr {$register_mean - 40.0}] global_routing
+  [expr {$target - 40.0}] global_routing
 foreach edge {north south} {
   set far_registers [register_clock_pins clk copy_clock_$edge]
   if {[llength $far_registers] > 0} {
-    balance_trunk copy_clock_$edge copy_clock_${edge}_route_delay $far_registers $register_mean global_routing
+    balance_trunk copy_clock_$edge copy_clock_${edge}_route_delay $far_registers $target global_routing
   }
 }
 detailed_placement
@@ -84,6 +99,16 @@ top_report_corners global_route_balanced
 # with a fifth in hand, because routed wires gave up to 38% more slew than
 # their global routes.
 set_clock_uncertainty -hold 42 [macro_clock_pins $sram {rclk wclk}]
+
+# The tile's timing model reads hold at the tile's inputs more kindly than
+# flat timing does: in run P6 the top's own run found +8.9 ps at FF on a
+# staging-to-tile path where flat timing found -27.8 ps, about 16 ps from
+# the model's hold checks and the rest from the 10 fF that the model adds
+# to each input pin, which slows the top's drivers. The tiles' clock pins
+# carry 48 ps of hold uncertainty in repair, so that the 37 ps and a few ps
+# more stay after flat timing. Sign-off judges the model with the clock's
+# own 8 ps.
+set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
 
 # Hold buffers from one round lengthen wires that the next round repairs, so
 # up to three rounds are run, each with incremental rerouting.

@@ -22,7 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# M8 and M9 cover the die for the bumps. M7 runs over the tiles and drops
+# M8 and M9 cover the die for the bumps, each rail at a quarter of the
+# bump pitch: at half of it (run P6) VDD dropped 2.094% against the top's
+# 2.0%, and these layers carry no signals. M7 runs over the tiles and drops
 # onto their M6 straps. M5 and M6 serve the bands' rows and stop at the
 # tiles, which block M1 to M6.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -31,8 +33,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

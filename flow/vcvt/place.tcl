@@ -13,6 +13,7 @@ source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
 flow_open pdn SS
+source flow/vcvt/layer_rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # -----------------------------------------------------------------------------
@@ -30,6 +31,46 @@ global_connect
 
 global_placement -timing_driven -density $place_density
 scan_stitch_chains {clk {32 6} apb_clk {38 1}} {rst_n apb_rst_n} [kit_cell BUFx2 LVT] $build_dir/scan_chains.rpt
+
+# The chains are stitched after buffer_ports, so a scan_in port that feeds
+# the first flip-flop of a chain had no buffer unless repair placed one
+# (scan_in[37] in run P6). Each such port gets a port buffer like the
+# others, placed inside the core beside its pin. Ports that feed a tile's
+# chain already reach it through a port buffer.
+proc buffer_scan_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} continue
+    incr count
+    set name scan_in_buffer_[stitch_port_index [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [stitch_centre $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "place: $count scan_in ports buffered"
+}
+buffer_scan_inputs [kit_cell BUFx4 LVT]
 global_connect
 estimate_parasitics -placement
 
