@@ -93,9 +93,6 @@ proc ungated_clock_net {net} {
   return 1
 }
 
-proc box_center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set far_limit [expr {30 * $dbu}]
 set far_registers {}
@@ -202,6 +199,19 @@ dict for {edge columns} $copy_groups {
   lappend copy_trunks copy_clock_$edge $members
 }
 puts "clock: [llength $far_registers] far registers on [expr {[llength $copy_trunks] / 2}] trunks"
+
+# Trunk branches longer than 45 um get repeaters, and the clock port a
+# strong buffer of its own that drives every root (reasons in
+# clock_tree.tcl). In run P6 the port's net alone took 125 ps at SS behind
+# the kit's port driver on the global routes.
+set repeaters 0
+foreach net [lsort [lmap net [$block getNets] {$net getName}]] {
+  if {[regexp {^((tile|sram|copy)_clock\S*)_net$} $net -> stem]} {
+    incr repeaters [repeat_long_loads [$block findNet $net] 45.0 ${stem}_repeat]
+  }
+}
+set clock_port_net [buffer_clock_port clk clock_root]
+puts "clock: $repeaters trunk repeaters, clock port buffered"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -232,7 +242,7 @@ set tile_pins [member_pins $tile_members]
 # builder's roots.
 set roots {}
 foreach iterm [$clock_port_net getITerms] {
-  if {![regexp {^(tile|sram|copy)_clock} [[$iterm getInst] getName]]} {
+  if {![$iterm isOutputSignal] && ![regexp {^(tile|sram|copy)_clock} [[$iterm getInst] getName]]} {
     lappend roots $iterm
   }
 }
@@ -246,7 +256,8 @@ while {1} {
   }
   incr root_delays
   set input [[lindex $roots 0] getNet]
-  set output [clock_buffer register_clock_delay_$root_delays [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}] $input]
+  set output [clock_buffer register_clock_delay_$root_delays \
+    {*}[chain_site [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}] $root_delays] $input]
   foreach iterm $roots {
     $iterm disconnect
     $iterm connect $output
@@ -256,9 +267,14 @@ while {1} {
 puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion %.1f ps" \
   $register_mean $root_delays $tile_insertion]
 balance_trunk tile_clock tile_clock_delay $tile_pins [expr {$register_mean - $tile_insertion}] placement
-balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$register_mean - 40.0}] placement
+
+# The groups under the clock gates are then brought within 30 ps of the
+# latest, and the SRAM and copy trunks aimed at that window.
+set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 placement gate_clock_delay]
+set aim [expr {$latest - 22.0}]
+balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$aim - 40.0}] placement
 foreach {trunk members} $copy_trunks {
-  balance_trunk $trunk ${trunk}_delay [member_pins $members] $register_mean placement
+  balance_trunk $trunk ${trunk}_delay [member_pins $members] $aim placement
 }
 
 # -----------------------------------------------------------------------------

@@ -16,6 +16,16 @@ proc clock_buffer {name x y input_net} {
   return $output
 }
 
+# Location of the index-th buffer of a delay chain that starts at x y: the
+# buffers stand side by side to the west, a buffer's width apart, so that
+# legalization keeps each link short. Stacked at one point, as before run
+# P7, they were spread over several rows, and a chain of 11 came out about
+# 150 ps slower after routing than its estimate.
+proc chain_site {x y index} {
+  set width [[[ord::get_db] findMaster [kit_cell BUFx12f LVT]] getWidth]
+  return [list [expr {$x - $index * $width}] $y]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -23,6 +33,10 @@ proc net_driver {net} {
     }
   }
   return NULL
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc mean_arrival {pins} {
@@ -66,7 +80,7 @@ proc balance_trunk {root prefix pins target estimate} {
       break
     }
     incr delays
-    lassign [$trunk getLocation] x y
+    lassign [chain_site {*}[$trunk getLocation] $delays] x y
     set input [[$trunk findITerm A] getNet]
     [$trunk findITerm A] disconnect
     [$trunk findITerm A] connect [clock_buffer ${prefix}_$delays $x $y $input]
@@ -162,7 +176,7 @@ proc delay_gate {gate prefix pins target estimate} {
         lappend loads $iterm
       }
     }
-    set delayed [clock_buffer ${prefix}_$delays $x $y $net]
+    set delayed [clock_buffer ${prefix}_$delays {*}[chain_site $x $y $delays] $net]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $delayed
@@ -170,4 +184,95 @@ proc delay_gate {gate prefix pins target estimate} {
     estimate_parasitics -$estimate
   }
   return $delays
+}
+
+# A strong buffer beside a clock port takes over every load of the port's
+# net, so that the kit's port driver sees one pin and the common path of
+# every branch runs through one cell. Returns the buffer's output net.
+proc buffer_clock_port {port name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster [kit_cell BUFx12f LVT]]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set output [clock_buffer $name $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Each load of a clock net that lies more than limit um from the net's
+# driver gets strong buffers in series on a straight line between them,
+# about limit um apart, so that no wire of the trunk is longer. In run P6
+# the 82 um branches of the tile trunk's root were routed with detours and
+# gave 183 ps of slew at FF. Returns the number of buffers.
+proc repeat_long_loads {net limit prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [box_center [[$driver getInst] getBBox]] x0 y0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [box_center [[$iterm getInst] getBBox]] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set repeaters [expr {int($distance / $limit)}]
+    if {$repeaters == 0} {
+      continue
+    }
+    set input $net
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set fraction [expr {double($step) / ($repeaters + 1)}]
+      incr count
+      set input [clock_buffer ${prefix}_$count [expr {int($x0 + $fraction * ($x1 - $x0))}] \
+        [expr {int($y0 + $fraction * ($y1 - $y0))}] $input]
+    }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return $count
+}
+
+# The register groups (gate_groups) and the tiles' registers, taken as their
+# pins' mean arrival plus the mean insertion delay of the tile's SS model,
+# are brought into one window below the latest of them: each group whose
+# mean lies more than window ps below the latest is delayed until it lies
+# within it, after its gate, or at its root for the registers under no gate.
+# Returns the latest mean.
+proc balance_groups {registers tile_pins tile_insertion window estimate prefix} {
+  set groups [gate_groups $registers]
+  set latest [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+  puts [format "clock: tile registers at %.1f ps (pins and model insertion)" $latest]
+  dict for {group pins} $groups {
+    set latest [expr {max($latest, [mean_arrival $pins])}]
+  }
+  set low [expr {$latest - $window}]
+  set index 0
+  dict for {group pins} $groups {
+    set before [mean_arrival $pins]
+    if {$before >= $low} {
+      continue
+    }
+    if {$group eq "free"} {
+      balance_trunk clkbuf_regs_0_clk ${prefix}_free $pins [expr {$low + 8.0}] $estimate
+      continue
+    }
+    incr index
+    set count [delay_gate $group ${prefix}_$index $pins [expr {$low + 8.0}] $estimate]
+    puts [format "clock: %s group of %d registers from %.1f to %.1f ps, %d delay buffers" \
+      $group [llength $pins] $before [mean_arrival $pins] $count]
+  }
+  puts [format "clock: groups within %.1f ps below the latest at %.1f ps" $window $latest]
+  return $latest
 }

@@ -40,54 +40,83 @@ top_report_corners global_route_initial
 # Routed, the branches under the clock gates came out at different times:
 # in run P6 the groups of registers under each gate had mean arrivals from
 # 410 to 490 ps at SS after extraction, each group within a few ps, and the
-# tiles' registers followed at 534 to 600 ps. The latest of the groups and
-# of the tiles' registers (their pins' mean plus the mean insertion delay
-# of the tile's SS model) sets the target. Every other group is delayed
-# right after its gate, or at its root for the registers under no gate,
-# until its mean meets the target, and then each trunk is delayed until its
-# macros or far registers meet it. Delays can only be added, so a group
-# that is already late stays as it is. The nets are routed again from
-# scratch after the edits, from a placement estimate, since the routed
-# estimate of nets edited after routing left the parasitics in a state that
-# repair refused (EST-0104).
+# tiles' registers followed at 534 to 600 ps. The groups and the tiles are
+# brought within 30 ps of the latest of them (balance_groups), and the
+# trunks aimed at that window. Delays can only be added. The nets are
+# routed again from scratch after the edits, from a placement estimate,
+# since the routed estimate of nets edited after routing left the
+# parasitics in a state that repair refused (EST-0104).
+#
+# On the global routes, the estimate of a net that was edited after routing
+# keeps its old wire, and the new nets carry none, so re-estimating after
+# each buffer misjudged it: in a first try of run P7 five buffers on the tile
+# trunk moved its pins by 17 ps on the estimate and by 92 ps once rerouted.
+# Here the number of buffers follows from the delay of one strong buffer
+# driving the next, 16.5 ps late at SS on the global routes of that try, and
+# all are placed before the nets are routed again. These two procedures
+# take the place of the placement-stage ones of clock_tree.tcl.
+set delay_step 16.5
+
+proc routed_delay_count {pins target} {
+  set count [expr {int(round(($target - [mean_arrival $pins]) / $::delay_step))}]
+  return [expr {max(0, min($count, 24))}]
+}
+
+proc balance_trunk {root prefix pins target estimate} {
+  set trunk [[ord::get_db_block] findInst $root]
+  set before [mean_arrival $pins]
+  set count [routed_delay_count $pins $target]
+  for {set index 1} {$index <= $count} {incr index} {
+    set input [[$trunk findITerm A] getNet]
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect [clock_buffer ${prefix}_$index {*}[chain_site {*}[$trunk getLocation] $index] $input]
+  }
+  puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $before $target $count]
+}
+
+proc delay_gate {gate prefix pins target estimate} {
+  set inst [[ord::get_db_block] findInst $gate]
+  set output [$inst findITerm GCLK]
+  lassign [$inst getLocation] x y
+  set count [routed_delay_count $pins $target]
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    set delayed [clock_buffer ${prefix}_$index {*}[chain_site $x $y $index] $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  return $count
+}
+
 set registers [register_clock_pins clk]
-set groups [gate_groups $registers]
 set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
 set tile_pins [macro_clock_pins vcvt_tile clk]
-set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
-puts [format "global_route: tile registers at %.1f ps (pins and model insertion)" $target]
-dict for {group pins} $groups {
-  set target [expr {max($target, [mean_arrival $pins])}]
-}
-set index 0
-dict for {group pins} $groups {
-  set before [mean_arrival $pins]
-  if {$group eq "free"} {
-    balance_trunk clkbuf_regs_0_clk register_route_delay $pins $target global_routing
-    continue
+foreach pass {1} {
+  set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 global_routing gate_route${pass}_delay]
+  set aim [expr {$latest - 22.0}]
+  balance_trunk tile_clock tile_route${pass}_delay $tile_pins [expr {$aim - $tile_insertion}] global_routing
+  balance_trunk sram_clock sram_route${pass}_delay [macro_clock_pins $sram {rclk wclk}] \
+    [expr {$aim - 40.0}] global_routing
+  foreach edge {north south} {
+    set far_registers [register_clock_pins clk copy_clock_$edge]
+    if {[llength $far_registers] > 0} {
+      balance_trunk copy_clock_$edge copy_clock_${edge}_route${pass}_delay $far_registers $aim global_routing
+    }
   }
-  incr index
-  set count [delay_gate $group gate_route_delay_$index $pins $target global_routing]
-  puts [format "global_route: %s group of %d registers from %.1f to %.1f ps, %d delay buffers" \
-    $group [llength $pins] $before [mean_arrival $pins] $count]
+  detailed_placement
+  estimate_parasitics -placement
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route.congestion.rpt
+  estimate_parasitics -global_routing
+  top_report_corners global_route_balanced$pass
 }
-set register_mean [mean_arrival $registers]
-puts [format "global_route: registers at %.1f ps against a target of %.1f ps" $register_mean $target]
-balance_trunk tile_clock tile_route_delay $tile_pins \
-  [expr {$target - $tile_insertion}] global_routing
-balance_trunk sram_clock sram_route_delay [macro_clock_pins $sram {rclk wclk}] \
-  [expr {$target - 40.0}] global_routing
-foreach edge {north south} {
-  set far_registers [register_clock_pins clk copy_clock_$edge]
-  if {[llength $far_registers] > 0} {
-    balance_trunk copy_clock_$edge copy_clock_${edge}_route_delay $far_registers $target global_routing
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route.congestion.rpt
-estimate_parasitics -global_routing
-top_report_corners global_route_balanced
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
