@@ -74,48 +74,15 @@ flow_report $build_dir/cts.tree.rpt {
 repair_clock_nets
 
 # -----------------------------------------------------------------------------
-# Far registers
+# Wide and far leaves
 # -----------------------------------------------------------------------------
-# The reset and ready copies beside each tile lie far from the other
-# registers, and in run P5 the tree reached them on long leaf wires, with
-# 225 ps of slew at TT and the latest arrivals on the die. Registers of the
-# ungated tree that lie more than 30 um from their leaf buffer are taken off
-# it, grouped by the nearest tile, and get a trunk of their own below.
-
-proc ungated_clock_net {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
-
-set far_limit [expr {30 * $dbu}]
-set far_registers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDF* $master] && ![string match *DFF* $master]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![ungated_clock_net $net]} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [box_center [$iterm getBBox]] x y
-  lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
-  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-    lappend far_registers [list $x $y $iterm]
-  }
-}
+# Reasons with split_wide_leaves and hang_far_leaves in clock_tree.tcl. The
+# far leaves take the place of the copy trunks of runs P6 and P7, which ran
+# from the clock port across the die to one or two registers each, behind
+# 17 to 28 delay buffers, and came out up to 130 ps off after routing.
+set split [split_wide_leaves 35.0]
+puts "clock: $split wide leaves split"
+hang_far_leaves clkbuf_regs_0_clk 45.0
 
 # -----------------------------------------------------------------------------
 # Macro trunks
@@ -153,60 +120,13 @@ set clock_port_net [[$block findBTerm clk] getNet]
 clock_trunk tile_clock  $tile_members [list 0 [expr {3 * $dbu}]] $clock_port_net
 clock_trunk sram_clock  $sram_members [list [expr {-3 * $dbu}] 0] $clock_port_net
 
-# One member for each tile edge that has far registers nearby, at their
-# centroid, and one trunk for each edge. The reset copies stand on the
-# tiles' north edges and the ready copies by the freeze pins on their south
-# edges, so one trunk over both would put its leaves over the tiles.
-set tile_box [[[lindex [lindex $tile_members 0] 2] getInst] getBBox]
-set row_middle [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]
-set copy_groups [dict create]
-foreach register $far_registers {
-  lassign $register x y iterm
-  set nearest 0
-  set best {}
-  foreach tile $tile_members {
-    set distance [expr {abs($x - [lindex $tile 0])}]
-    if {$best eq {} || $distance < $best} {
-      set best $distance
-      set nearest [lindex $tile 0]
-    }
-  }
-  set edge [expr {$y > $row_middle ? "north" : "south"}]
-  dict lappend copy_groups $edge $nearest $register
-}
-set copy_trunks {}
-dict for {edge columns} $copy_groups {
-  set members {}
-  set groups [dict create]
-  foreach {column register} $columns {
-    dict lappend groups $column $register
-  }
-  dict for {column registers} $groups {
-    set x 0
-    set y 0
-    set pins {}
-    foreach register $registers {
-      lassign $register register_x register_y iterm
-      incr x $register_x
-      incr y $register_y
-      $iterm disconnect
-      lappend pins $iterm
-    }
-    set count [llength $registers]
-    lappend members [list [expr {$x / $count}] [expr {$y / $count}] $pins]
-  }
-  clock_trunk copy_clock_$edge $members {0 0} $clock_port_net
-  lappend copy_trunks copy_clock_$edge $members
-}
-puts "clock: [llength $far_registers] far registers on [expr {[llength $copy_trunks] / 2}] trunks"
-
 # Trunk branches longer than 45 um get repeaters, and the clock port a
 # strong buffer of its own that drives every root (reasons in
 # clock_tree.tcl). In run P6 the port's net alone took 125 ps at SS behind
 # the kit's port driver on the global routes.
 set repeaters 0
 foreach net [lsort [lmap net [$block getNets] {$net getName}]] {
-  if {[regexp {^((tile|sram|copy)_clock\S*)_net$} $net -> stem]} {
+  if {[regexp {^((tile|sram)_clock\S*)_net$} $net -> stem]} {
     incr repeaters [repeat_long_loads [$block findNet $net] 45.0 ${stem}_repeat]
   }
 }
@@ -234,7 +154,8 @@ proc member_pins {members} {
 }
 
 set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
-set registers [register_clock_pins clk]
+set far_groups [far_leaf_pins]
+set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
 set tile_pins [member_pins $tile_members]
 
 # Where the tile trunk is too slow for the register tree, the register tree
@@ -242,7 +163,7 @@ set tile_pins [member_pins $tile_members]
 # builder's roots.
 set roots {}
 foreach iterm [$clock_port_net getITerms] {
-  if {![$iterm isOutputSignal] && ![regexp {^(tile|sram|copy)_clock} [[$iterm getInst] getName]]} {
+  if {![$iterm isOutputSignal] && ![regexp {^(tile|sram)_clock} [[$iterm getInst] getName]]} {
     lappend roots $iterm
   }
 }
@@ -269,12 +190,14 @@ puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion
 balance_trunk tile_clock tile_clock_delay $tile_pins [expr {$register_mean - $tile_insertion}] placement
 
 # The groups under the clock gates are then brought within 30 ps of the
-# latest, and the SRAM and copy trunks aimed at that window.
+# latest, the SRAM trunk aimed at that window, and each far leaf at the
+# mean of the other registers under no gate.
 set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 placement gate_clock_delay]
 set aim [expr {$latest - 22.0}]
 balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$aim - 40.0}] placement
-foreach {trunk members} $copy_trunks {
-  balance_trunk $trunk ${trunk}_delay [member_pins $members] $aim placement
+set free_mean [mean_arrival [dict get [gate_groups $registers] free]]
+dict for {anchor pins} $far_groups {
+  balance_trunk $anchor ${anchor}_delay $pins $free_mean placement
 }
 
 # -----------------------------------------------------------------------------

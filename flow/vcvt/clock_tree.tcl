@@ -47,25 +47,229 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Register clock pins of the tree, or with a trunk named those of the far
-# registers on that trunk
-proc register_clock_pins {clock {trunk {}}} {
+# Register clock pins of the clock, leaving out those named in except
+proc register_clock_pins {clock {except {}}} {
+  set skip [dict create]
+  foreach pin $except {
+    dict set skip [get_full_name $pin] 1
+  }
   set pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {$trunk eq {}} {
-      set wanted [expr {![string match copy_clock* $net]}]
-    } else {
-      set wanted [string match ${trunk}* $net]
-    }
-    if {([string match {SDF*} $master] || [string match {*DFF*} $master]) && $wanted} {
+    if {([string match {SDF*} $master] || [string match {*DFF*} $master]) &&
+        ![dict exists $skip [get_full_name $pin]]} {
       if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0} {
         lappend pins $pin
       }
     }
   }
   return $pins
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match *DFF* $master]}]
+}
+
+# Register clock pins below a clock buffer, through any buffers
+proc sink_register_pins {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[is_register $load]} {
+        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# A clock buffer whose loads are all register clock pins
+proc leaf_loads {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    if {![is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Leaves whose registers span more than limit um (width plus height) are
+# split in two along the longer side: the buffer moves to the centroid of
+# one half and a copy of it, fed from the same net, drives the other. In run
+# P7 three leaves under the staging gates, with 9 to 19 registers over 40 to
+# 50 um, were routed on M2 and M3 and gave 76 to 118 ps of clock slew at TT
+# against 60 ps. Returns the number of copies.
+proc split_wide_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [llength [leaf_loads $inst]] >= 2} {
+      lappend leaves $inst
+    }
+  }
+  set count 0
+  foreach inst $leaves {
+    set loads {}
+    foreach iterm [leaf_loads $inst] {
+      lassign [box_center [[$iterm getInst] getBBox]] x y
+      lappend loads [list $x $y $iterm]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit * $dbu} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    lassign [centroid [lindex $parts 0]] x y
+    $inst setLocation $x $y
+    incr count
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    lassign [centroid [lindex $parts 1]] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block [$inst getName]_split_net]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach load [lindex $parts 1] {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return $count
+}
+
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Strong buffers in series from the driver of net to one of its loads, on
+# the path that runs first along y and then along x, at most limit um apart.
+# From the register tree's root, which stands in a channel between two
+# tiles, that path keeps to the channel and then to the band of the load.
+proc repeat_path {net iterm limit prefix} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [box_center [[[net_driver $net] getInst] getBBox]] x0 y0
+  lassign [box_center [[$iterm getInst] getBBox]] x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set repeaters [expr {int($length / ($limit * $dbu))}]
+  set input $net
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set along [expr {$length * $step / ($repeaters + 1.0)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set input [clock_buffer ${prefix}_$step [expr {int($x)}] [expr {int($y)}] $input]
+  }
+  $iterm disconnect
+  $iterm connect $input
+  return $repeaters
+}
+
+# Leaves of the ungated register tree that lie more than limit um from their
+# driver are hung on the output of the tree's root (root), each behind
+# repeaters on the path from the root and an anchor buffer, far_clock_N,
+# beside the leaf, ahead of which delays are added later. In run P7 the
+# tree reached the reset, column_valid and ready copies beside the tiles
+# from buffers in the middle of the die over 50 to 140 um of wire on M2 and
+# M3, and they were clocked 50 to 100 ps after the other registers. Returns
+# the anchors' names.
+proc hang_far_leaves {root limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set source [[[$block findInst $root] findITerm Y] getNet]
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [leaf_loads $inst]] == 0} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {![ungated_clock_net $input]} {
+      continue
+    }
+    set driver [net_driver $input]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [box_center [$inst getBBox]] x y
+    lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit * $dbu} {
+      lappend far $inst
+    }
+  }
+  set anchors {}
+  set repeaters 0
+  foreach inst $far {
+    set index [expr {[llength $anchors] + 1}]
+    set anchor far_clock_$index
+    lassign [chain_site {*}[$inst getLocation] 1] x y
+    set net [clock_buffer $anchor $x $y $source]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    incr repeaters [repeat_path $source [[$block findInst $anchor] findITerm A] $limit ${anchor}_repeat]
+    lappend anchors $anchor
+  }
+  puts "clock: [llength $anchors] far leaves hung on $root with $repeaters repeaters"
+  return $anchors
+}
+
+# Pins of the far leaves, by anchor
+proc far_leaf_pins {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^far_clock_[0-9]+$} [$inst getName]]} {
+      dict set groups [$inst getName] [sink_register_pins $inst]
+    }
+  }
+  return $groups
+}
+
+proc ungated_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
 }
 
 # Strong buffers go in series ahead of the root until the pins' mean arrival

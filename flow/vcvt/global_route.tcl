@@ -96,7 +96,8 @@ proc delay_gate {gate prefix pins target estimate} {
   return $count
 }
 
-set registers [register_clock_pins clk]
+set far_groups [far_leaf_pins]
+set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
 set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
 set tile_pins [macro_clock_pins vcvt_tile clk]
 foreach pass {1} {
@@ -105,11 +106,9 @@ foreach pass {1} {
   balance_trunk tile_clock tile_route${pass}_delay $tile_pins [expr {$aim - $tile_insertion}] global_routing
   balance_trunk sram_clock sram_route${pass}_delay [macro_clock_pins $sram {rclk wclk}] \
     [expr {$aim - 40.0}] global_routing
-  foreach edge {north south} {
-    set far_registers [register_clock_pins clk copy_clock_$edge]
-    if {[llength $far_registers] > 0} {
-      balance_trunk copy_clock_$edge copy_clock_${edge}_route${pass}_delay $far_registers $aim global_routing
-    }
+  set free_mean [mean_arrival [dict get [gate_groups $registers] free]]
+  dict for {anchor pins} $far_groups {
+    balance_trunk $anchor ${anchor}_route${pass}_delay $pins $free_mean global_routing
   }
   detailed_placement
   estimate_parasitics -placement
@@ -125,8 +124,11 @@ foreach pass {1} {
 # routes to extraction, because their routed wires came out shorter. Their
 # clock pins carry 42 ps of hold uncertainty here in place of the clock's
 # 8 ps, so that repair leaves that shift and a few ps more. Slew is repaired
-# with a fifth in hand, because routed wires gave up to 38% more slew than
-# their global routes.
+# with 30% in hand, because routed wires gave up to 38% more slew than
+# their global routes, and in run P7 one pin repaired with 20% in hand came
+# out 4% over the limit. Setup is repaired to 20 ps, since run P7 lost 15 ps
+# of setup at SS from the global routes (+1.9 ps, repaired to 5 ps) to
+# extraction (-13.8 ps), on staging-to-tile paths across the die.
 set_clock_uncertainty -hold 42 [macro_clock_pins $sram {rclk wclk}]
 
 # The tile's timing model reads hold at the tile's inputs more kindly than
@@ -142,8 +144,8 @@ set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
 # Hold buffers from one round lengthen wires that the next round repairs, so
 # up to three rounds are run, each with incremental rerouting.
 for {set round 1} {$round <= 3} {incr round} {
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup_margin 5 -hold_margin 8 -repair_tns 100
+  repair_design -slew_margin 30 -cap_margin 20
+  repair_timing -setup_margin 20 -hold_margin 8 -repair_tns 100
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/global_route.congestion.rpt

@@ -52,8 +52,17 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells vcvt_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The SRAMs' supply pins are M4 bars across the macro, crossed by M5.
+# The core grid stops at this halo. At the placement halo of 2 um, the rail
+# on the edge of the last row south of each SRAM lay just inside it, so its
+# M2-to-M5 vias were dropped along the SRAM's width, and the cells of that
+# row drew their current along 25 um of M1 and M2 rail: runs P6 and P7 had
+# their worst VDD drop there (2.094% and 2.972%, at y = 126.63 um south of
+# SRAM 4), against about 1% one row lower. The grid's halo is 1 um to the
+# south and north, so the straps reach the last rows' rails; the SRAMs' pin
+# edges keep the full halo, free of via stacks for the pin routes.
+set sram_grid_halo 1.0
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $sram_grid_halo $macro_halo $sram_grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
