@@ -27,6 +27,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # so hold is judged again on extracted parasitics. Every endpoint is held to
 # 5 ps at FF and SS.
 eco_extract $build_dir/route.odb $build_dir/eco.before.spef {SS FF}
+# The port budgets name the register nearest the mean clock arrival when the
+# constraints are read, so they are read again on the extracted wires. Read
+# before extraction, with no wires, they named in run P8 a register whose
+# clock came about 46 ps before the mean at FF, and the inputs into the
+# staging load registers read -14.7 ps of hold where the same database
+# timed after the extraction reads -6.2 ps.
+flow_read_sdc $flow_sdc
 top_report_corners eco_before
 
 # In run P6 detailed routing of 22 hold buffers had not converged after two

@@ -46,6 +46,8 @@ write_spef $build_dir/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/final.spef
 }
+# Port budgets on the extracted wires (reason in eco.tcl)
+flow_read_sdc $flow_sdc
 top_report_corners final
 flow_report $build_dir/final.area.rpt {
   report_design_area

@@ -120,6 +120,53 @@ foreach pass {1} {
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
+# The port budgets name the register nearest the mean clock arrival when the
+# constraints are read (at_mean_arrival), and until run P8 they were read
+# here before any wire was estimated. They are read again on the balanced
+# global routes, so that repair times the ports as sign-off does (the
+# reason is also given in eco.tcl).
+flow_read_sdc $flow_sdc
+
+# Clock pins of the registers of clk that an input port reaches through
+# buffers and inverters alone, at their D or scan input
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
+            dict set names [$inst getName]/CLK 1
+          } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set pin [get_pins $name]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # In run P5 hold at the SRAM inputs fell by 36 ps at FF from the global
 # routes to extraction, because their routed wires came out shorter. Their
 # clock pins carry 42 ps of hold uncertainty here in place of the clock's
@@ -140,6 +187,17 @@ set_clock_uncertainty -hold 42 [macro_clock_pins $sram {rclk wclk}]
 # more stay after flat timing. Sign-off judges the model with the clock's
 # own 8 ps.
 set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
+
+# Flat timing counts the input ports' budgets from the mean clock arrival of
+# both levels, which the tiles' registers, earlier than the top's, pull
+# forward. On run P8's extraction it read hold on the inputs into the
+# staging load registers 15.8 ps worse at FF than the top's own timing
+# (-22.0 against -6.2 ps, 363 endpoints), and -10.6 ps at SS on a scan
+# input. The clock pins of the registers that the inputs reach carry 32 ps
+# of hold uncertainty in repair, 24 ps over the clock's own.
+set port_registers [port_register_clock_pins]
+set_clock_uncertainty -hold 32 $port_registers
+puts "global_route: [llength $port_registers] registers fed from input ports"
 
 # Hold buffers from one round lengthen wires that the next round repairs, so
 # up to three rounds are run, each with incremental rerouting.
