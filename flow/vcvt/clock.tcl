@@ -76,12 +76,14 @@ repair_clock_nets
 # -----------------------------------------------------------------------------
 # Wide and far leaves
 # -----------------------------------------------------------------------------
-# Reasons with split_wide_leaves and hang_far_leaves in clock_tree.tcl. The
-# far leaves take the place of the copy trunks of runs P6 and P7, which ran
-# from the clock port across the die to one or two registers each, behind
-# 17 to 28 delay buffers, and came out up to 130 ps off after routing.
+# Reasons with center_leaves, split_wide_leaves and hang_far_leaves in
+# clock_tree.tcl. The far leaves take the place of the copy trunks of runs
+# P6 and P7, which ran from the clock port across the die to one or two
+# registers each, behind 17 to 28 delay buffers, and came out up to 130 ps
+# off after routing.
+set moved [center_leaves 10.0]
 set split [split_wide_leaves 35.0]
-puts "clock: $split wide leaves split"
+puts "clock: $moved leaves moved onto their registers, $split wide leaves split"
 hang_far_leaves clkbuf_regs_0_clk 45.0
 
 # -----------------------------------------------------------------------------

@@ -112,6 +112,34 @@ proc leaf_loads {inst} {
   return $loads
 }
 
+# Leaf buffers that stand more than limit um from the centroid of their
+# registers move onto it. In run P8 the builder had left three leaves under
+# the staging gates 40 to 75 um from their 9 to 19 registers, and their
+# routed wires gave 83 to 125 ps of clock slew at TT against 60 ps (42
+# pins). Returns the number moved.
+proc center_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads [leaf_loads $inst]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [centroid [lmap iterm $loads {box_center [[$iterm getInst] getBBox]}]] x y
+    lassign [box_center [$inst getBBox]] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $limit * $dbu} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Leaves whose registers span more than limit um (width plus height) are
 # split in two along the longer side: the buffer moves to the centroid of
 # one half and a copy of it, fed from the same net, drives the other. In run
