@@ -61,9 +61,9 @@ run yet.
 | DR-6   | serious   | Each SRAM counted its Liberty      | The top's configuration names a    | Top sign-off power and IR-drop | passed: macro    |
 |        |           | internal power (about 5.7 mW) on   | copy of the SRAM Liberty without   | runs, with each SRAM at 2.0 mW | power 69.2 mW    |
 |        |           | top of the locked 2 mW, about 7.7  | internal power, made by a          | in the macro power figure.     | holds 8 x 2.0 mW |
-|        |           | mW in all. Scaled by estimate,     | committed script, so 2 mW is each  |                                | (P6); IR 2.972%  |
-|        |           | this pushed the north band past    | SRAM's whole power.                |                                | (P7) at bumps,   |
-|        |           | the top's 2.0% IR-drop share.      |                                    |                                | in pending       |
+|        |           | mW in all. Scaled by estimate,     | committed script, so 2 mW is each  |                                | (P6); IR 1.430%  |
+|        |           | this pushed the north band past    | SRAM's whole power.                |                                | (P8) at bumps    |
+|        |           | the top's 2.0% IR-drop share.      |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-7   | moderate  | The freeze relied on the SRAM      | The SRAM reads the in-flight entry | ``wp_ready`` dropped at every  | passed: bench    |
 |        |           | holding its output with the read   | again on frozen edges, and an      | beat position of 1:1, 4:1, 1:4 | freeze           |
@@ -95,11 +95,11 @@ run yet.
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | tile passed      |
 |        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | (T6); top shift  |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | hold -18.2 ps at |
-|        |           | through the gates, so the flow     | constraints hold them by case      |                                | FF on scan links |
-|        |           | repairs no shift hold behind them  | analysis.                          |                                | into late        |
-|        |           | and sign-off finds the misses      |                                    |                                | copies, pending  |
-|        |           | first.                             |                                    |                                | (P7)             |
+|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | hold -1.3 ps at  |
+|        |           | through the gates, so the flow     | constraints hold them by case      |                                | FF on four scan  |
+|        |           | repairs no shift hold behind them  | analysis.                          |                                | links, pending   |
+|        |           | and sign-off finds the misses      |                                    |                                | (P10)            |
+|        |           | first.                             |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-12  | minor     | Port budgets existed in one mode   | The ``scan_`` ports get 40% of     | ``signoff run --early`` at     | passed: signoff  |
 |        |           | only, while ``scan_out`` switches  | their clock in both modes, and     | both levels in CI.             | --early at both  |
@@ -160,9 +160,9 @@ section 13, describes the changes.
 | SR-3   | moderate  | The top's IR-drop run had no       | Each tile's measured full-load     | Top sign-off IR-drop run.      | passed: each     |
 |        |           | stated current for the eight       | power is placed at its M6 supply   |                                | tile draws its   |
 |        |           | tiles, which are macros there.     | pins in the top's IR-drop run.     |                                | run's 6.48 mW    |
-|        |           | Only the SRAMs had a stated 2 mW,  |                                    |                                | (P6, P7); the IR |
-|        |           | so the run could pass without the  |                                    |                                | miss is in       |
-|        |           | tiles' load.                       |                                    |                                | pending          |
+|        |           | Only the SRAMs had a stated 2 mW,  |                                    |                                | (P6 to P8); IR   |
+|        |           | so the run could pass without the  |                                    |                                | 1.430% at VDD    |
+|        |           | tiles' load.                       |                                    |                                | (P8)             |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | SR-4   | moderate  | An APB reset during a seed update  | The payload registers have no      | APB reset at every phase of a  | passed: bench    |
 |        |           | could load a corrupted seed or     | reset and load only while request  | pending seed update.           | apb_reset        |

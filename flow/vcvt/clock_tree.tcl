@@ -142,10 +142,10 @@ proc center_leaves {limit} {
 
 # Leaves whose registers span more than limit um (width plus height) are
 # split in two along the longer side: the buffer moves to the centroid of
-# one half and a copy of it, fed from the same net, drives the other. In run
-# P7 three leaves under the staging gates, with 9 to 19 registers over 40 to
-# 50 um, were routed on M2 and M3 and gave 76 to 118 ps of clock slew at TT
-# against 60 ps. Returns the number of copies.
+# one half and a copy of it, fed from the same net, drives the other, so
+# that no leaf wire spans a wide group (17 leaves in run P8). The slew at
+# TT of run P7 came from leaf buffers far from their registers, which
+# center_leaves moves. Returns the number of copies.
 proc split_wide_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -18,52 +18,50 @@ placed eight times) and a top level (`vcvt`).
 
 **Status: not signed off.** The lane tile `vcvt_tile` ends its full
 sign-off run at SIGNOFF PASS (run T6, the make rebuild of run T5 with the
-same figures). The top `vcvt` of the current flow (run P7) is routed with
-no router violation and streamed to GDS with the tile's GDS, but its full
-sign-off run ends SIGNOFF FAIL (25 passed; failed: slack, clocks,
-electrical; open: ir), since it read the pending list of run P6, which
-named none of its new misses. It misses setup at SS by 13.8 ps on four
-staging-to-tile paths, hold at FF by 18.2 ps on scan links into late
-reset and ready copies, the port skew limit at one ready copy on a copy
-trunk of its own, the clock-pin slew limit at TT on 42 leaf pins (118.4 ps
-against 60 ps), the signal slew limit at SS on one pin (332.6 ps against
-320 ps), and the static IR drop limit on VDD (2.972% against the top's
-2.0%, at a cluster of clock buffers). Each miss is listed in
-`signoff/pending`. The project's flat timing also fails: the clock spread
-is 163.0 ps at SS and 113.4 ps at FF against 100 ps, set by twelve copies
-beside the tiles, with setup at -19.4 ps and hold at -18.2 ps. Run P7
-brought the tiles' registers inside the top's range and cut the flat hold
-misses from 398 to 18, but gave up the top's setup margin of run P6
-(`runs/r06_top_clock_balance.rst`). Release 1.0 rests on run P6. The RTL
-and the outline are frozen (Granby-VCVT Specification, section 12.1).
+same figures). The top `vcvt` does not. Its last full sign-off run (run
+P8, flow of commit 3a6d108) ended SIGNOFF FAIL with 25 passed: setup at
+SS (+9.0 ps), signal slew, port skew and static IR drop (VDD 1.430%)
+passed, and it missed hold at FF by 5.6 ps on 69 inputs into the staging
+load registers and the clock-pin slew limit at TT on 42 pins (127.7 ps
+against 60 ps). The current flow (run P10, commit 3fa67b5) moves each
+clock leaf buffer onto its registers and gives the inputs a hold margin
+for flat timing: its sign-off run of the slack, clocks and electrical
+classes passes clocks and electrical, misses hold by 1.3 ps on four scan
+links, and misses setup by 48.5 ps on 11 inputs into the load registers,
+which the hold margin padded. The project's flat timing meets the clock
+spread (68.9 ps at SS and 60.8 ps at FF against 100 ps) but fails on
+setup at SS (-67.6 ps on those inputs) and hold at FF (-1.3 ps). Each
+miss of P10 is listed in `signoff/pending`, and the runs are described in
+`runs/r07_top_far_leaves.rst`. Release 1.0 rests on run P6. The RTL and
+the outline are frozen (Granby-VCVT Specification, section 12.1).
 
 ## Targets and results
 
 The table below sets each target of the specification against the
-figures of the current flow: the tile of run T6 and the top of run P7,
-which make rebuilt from the top's scan netlist on the build folder of
-runs T6 and P6 with the flow of commit 07dc1d7. The figures of run P6,
-on which release 1.0 rests, follow in brackets where they differ. Run
-names refer to `runs/index.rst`. Top figures rest on the tile's timing
-model and the SRAM's typical-only view, so they are estimates.
+figures of the tile of run T6 and of the top's runs P8 (full sign-off,
+flow of commit 3a6d108) and P10 (sign-off of the slack, clocks and
+electrical classes, flat timing and Vt share, commit 3fa67b5), which
+make rebuilt on the build folder of runs T6 and P7. Run names refer to
+`runs/index.rst`. Top figures rest on the tile's timing model and the
+SRAM's typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top -13.8 ps on 4 endpoints (P6 +31.6 ps); flat -19.4 ps on 5 endpoints (P6 -38.1 ps on 4) | T6, P7 |
-| Hold at FF | slack >= 0 | tile +3.9 ps; top -18.2 ps on 12 scan links (P6 -12.4 ps on 2); flat -18.2 ps on 18 endpoints (P6 -27.8 ps on 398) | T6, P7 |
-| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 163.0 ps at SS, 113.4 ps at FF (P6 178.3 and 130.2 ps) | P7 |
-| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T6, P7 |
+| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +9.0 ps (P8), -48.5 ps on 11 inputs (P10); flat +1.9 ps (P8), -67.6 ps on 20 endpoints (P10) | T6, P8, P10 |
+| Hold at FF | slack >= 0 | tile +3.9 ps; top -5.6 ps on 69 inputs (P8), -1.3 ps on 4 scan links (P10); flat -22.0 ps on 363 endpoints (P8), -1.3 ps on 4 (P10) | T6, P8, P10 |
+| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 68.9 ps at SS, 60.8 ps at FF (P10); 75.9 and 70.6 ps (P8) | P8, P10 |
+| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T6, P8 |
 | Latency, last source read to port register | <= 12 cycles | 11 for each of the 606 vectors whose bound the bench checks | bench run of 2026-12-20 |
 | Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T6 |
-| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 25,531 routed (taps and fill not counted; P6 26,739) | P7 |
+| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 23,775 routed (P8), 26,536 (P10); taps and fill not counted | P8, P10 |
 | Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T6 |
-| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P7 |
-| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P7 |
-| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T6, P7 |
-| SLVT share | at most 28% per level | tile 1.76%, top 0.10% (routed netlists) | T6, P7 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 2.972% (20.8 mV) at a cluster of clock buffers, fed at the micro-bumps (P6 2.094%) | T6, P7 |
-| Idle standard-cell power | at most 15% of full load | whole block 5.00% at TT (2.98 of 59.66 mW), 7.21% at SS (3.51 of 48.71 mW); standard cells, SRAMs left out | P7 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, every miss now listed in `signoff/pending` | T6, P7 |
+| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P8 |
+| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P8 |
+| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T6, P8 |
+| SLVT share | at most 28% per level | tile 1.76%, top 0.29% (P8), 0.27% (P10) (routed netlists) | T6, P8, P10 |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.430% (10.0 mV), VSS 1.422%, fed at the micro-bumps (P8; P7 2.972%) | T6, P8 |
+| Idle standard-cell power | at most 15% of full load | whole block 4.98% at TT (2.96 of 59.46 mW), 7.21% at SS (3.50 of 48.56 mW); standard cells, SRAMs left out | P8 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (P8: slack and clocks, and ir and electrical on stale pending rows alone; P10's classes run: slack), every miss of P10 listed in `signoff/pending` | T6, P8, P10 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
@@ -89,13 +87,14 @@ its IR-drop share on VDD, and the project's flat timing fails on clock
 spread, setup and hold across the two levels. Each miss, its figure and
 its cause stood in `signoff/pending` and stand in
 `runs/r05_top_closure.rst`; `signoff/pending` now lists the misses of run
-P7. The integration datasheet is `doc/integration.rst`. Its power, clock
+P10. The integration datasheet is `doc/integration.rst`. Its power, clock
 and IR figures come from run P6, and every top figure that rests on the
 SRAM's typical-only view is an estimate. `make signoff` has not yet run
 as one command from a clean checkout. The builds of runs T6 and P6 were
 made by make from an empty build folder, and their checks were run one
 by one on it. Run P7 was made by make from the top's scan netlist on that
-folder, and its checks were also run one by one.
+folder, run P8 from its power grid and run P10 from P8's placement, and
+their checks were also run one by one.
 
 ## Building and testing
 
@@ -127,7 +126,7 @@ under `build/` and reruns only when the content of its inputs changes.
 | `make final-tile` | tile clock tree, global and detailed routing, hold ECO, fill, extraction, final database and GDS |
 | `make abstract-tile` | tile LEF, and one Liberty model a corner from the routed tile, each in a session of its own |
 | `make place-top` | top synthesis, scan swap, floorplan, grid, placement |
-| `make final-top` | top clock tree with a clock port buffer, macro and copy trunks with repeaters, clock-gate groups balanced on placement and on global routes, global and detailed routing, hold ECO, fill, extraction, final database and GDS with the tile's GDS |
+| `make final-top` | top clock tree with a clock port buffer, macro trunks with repeaters, leaf buffers moved onto their registers, wide leaves split, far leaves hung on the register tree's root behind repeaters, clock-gate groups and far leaves balanced on placement and on global routes, global and detailed routing, hold ECO, fill, extraction, final database and GDS with the tile's GDS |
 | `make abstract-top` | top LEF and Liberty models (estimates, since they rest on the SRAM's typical view) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the `func` and `shift` SDCs |
 | `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/` |
