@@ -194,6 +194,7 @@ TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 
 # TOP_ECO_SKIP=1 passes the routed top on without its hold ECO, as in run P6
 TOP_ECO_SKIP ?= 0
+ECO_FLAT := $(TILE)/final.v $(TILE)/final.spef scripts/flat_timing.sh scripts/flat_timing.tcl constraints/vcvt_func.sdc
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
@@ -201,8 +202,8 @@ $(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
 	$(call stamp,$(TOP)/cts.odb flow/vcvt/global_route.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
-$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC) $(TOP_ECO_SKIP))
+$(TOP)/eco.stamp: $(TOP)/route.odb $(TILE)/final.v $(TILE)/final.spef FORCE
+	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC) $(TOP_ECO_SKIP))
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 

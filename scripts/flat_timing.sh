@@ -6,7 +6,8 @@
 #
 # Usage: scripts/flat_timing.sh SS|FF [SDC]
 # Inputs by environment: FLAT_TOP_NETLIST, FLAT_TOP_SPEF (or FLAT_NO_TOP_SPEF=1),
-# FLAT_TILE_NETLIST, FLAT_TILE_SPEF, FLAT_SKEW_LIMIT, FLAT_THREADS.
+# FLAT_TILE_NETLIST, FLAT_TILE_SPEF, FLAT_SKEW_LIMIT, FLAT_THREADS, and
+# FLAT_ENDPOINTS with FLAT_ENDPOINT_SLACK for the top's ECO stage.
 
 set -e
 cd "$(dirname "$0")/.."

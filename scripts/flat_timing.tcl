@@ -313,6 +313,24 @@ foreach {side name} {max setup min hold} {
   sta::redirect_file_end
 }
 
+# Slack of every top-level endpoint within FLAT_ENDPOINT_SLACK ps, for the
+# top's ECO stage, one line per check: setup or hold, pin, slack in ps
+set endpoints_file [setting FLAT_ENDPOINTS]
+if {$endpoints_file ne ""} {
+  set handle [open $endpoints_file.tmp w]
+  foreach {side name} {max setup min hold} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max [setting FLAT_ENDPOINT_SLACK 100]] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {[part_of $pin] eq "top"} {
+        puts $handle [format "%s\t%s\t%.2f" $name $pin [get_property $path slack]]
+      }
+    }
+  }
+  close $handle
+  file rename -force $endpoints_file.tmp $endpoints_file
+}
+
 # -----------------------------------------------------------------------------
 # Clock arrival
 # -----------------------------------------------------------------------------

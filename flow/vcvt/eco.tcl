@@ -24,8 +24,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # Hold on extracted parasitics
 # -----------------------------------------------------------------------------
 # The routed wires into the SRAMs came out faster than their global routes,
-# so hold is judged again on extracted parasitics. Every endpoint is held to
-# 5 ps at FF and SS.
+# so hold is judged again on extracted parasitics.
 eco_extract $build_dir/route.odb $build_dir/eco.before.spef {SS FF}
 # The port budgets name the register nearest the mean clock arrival when the
 # constraints are read, so they are read again on the extracted wires. Read
@@ -44,10 +43,103 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
   flow_save eco
   exit
 }
-set buffers [eco_hold_buffers eco_hold {FF SS} 5.0 5.0 8]
-puts "eco: $buffers hold buffers placed"
 
-if {$buffers > 0} {
+# -----------------------------------------------------------------------------
+# Flat timing of the routed top
+# -----------------------------------------------------------------------------
+# Flat timing counts the port budgets from the mean clock arrival of both
+# levels, so an input can meet hold at the top and miss it flat (run P8:
+# -5.6 ps at the top, -22.0 ps flat, on the inputs into the staging load
+# registers). The top's endpoints are timed flat here on the same wires, and
+# each keeps the difference between its flat and its own slack as an offset
+# while buffers go in.
+write_verilog $build_dir/eco.before.v
+set flat_slack [dict create setup [dict create] hold [dict create]]
+foreach {corner check} {SS setup FF hold} {
+  set file $build_dir/eco_flat_[string tolower $corner].tsv
+  file delete -force $file
+  catch {exec env FLAT_TOP_NETLIST=$build_dir/eco.before.v FLAT_TOP_SPEF=$build_dir/eco.before.spef \
+    FLAT_TILE_NETLIST=$tile_build/final.v FLAT_TILE_SPEF=$tile_build/final.spef \
+    FLAT_REPORT_DIR=$build_dir/eco_flat_[string tolower $corner] FLAT_ENDPOINTS=$file \
+    FLAT_THREADS=$::env(THREADS) sh scripts/flat_timing.sh $corner constraints/vcvt_func.sdc >@ stdout 2>@ stderr}
+  if {![file exists $file]} {
+    utl::error FLW 54 "flat timing at $corner wrote no endpoint slacks, see $build_dir/eco_flat_[string tolower $corner]"
+  }
+  set handle [open $file r]
+  foreach line [split [read $handle] "\n"] {
+    lassign [split $line "\t"] kind pin slack
+    if {$kind eq $check} {
+      dict set flat_slack $check [string map {\\ {}} $pin] $slack
+    }
+  }
+  close $handle
+  puts "eco: [dict size [dict get $flat_slack $check]] top endpoints within 100 ps of $check flat at $corner"
+}
+
+# -----------------------------------------------------------------------------
+# Hold buffers at the endpoints
+# -----------------------------------------------------------------------------
+# Buffers go in series in front of each endpoint pin, placed at the pin,
+# until its hold slack at FF and SS, and flat at FF, meets the margin. An
+# endpoint whose setup slack at SS, at the top or flat, would fall under
+# the guard keeps what it has. The nets of the new buffers carry no
+# parasitics until the next extraction, which makes the driver look faster,
+# so the estimate errs toward more delay.
+proc flat_offset {pin check scene kind} {
+  set name [string map {\\ {}} $pin]
+  if {![dict exists $::flat_slack $check $name]} {
+    return -1e30
+  }
+  return [expr {[eco_slack $pin $scene $kind] - [dict get $::flat_slack $check $name]}]
+}
+
+set margin 5.0
+set setup_guard 5.0
+set endpoints [dict create]
+foreach pair [eco_hold_endpoints {FF SS} $margin] {
+  dict set endpoints [string map {\\ {}} [lindex $pair 0]] [lindex $pair 0]
+}
+dict for {name slack} [dict get $flat_slack hold] {
+  if {$slack < $margin && ![dict exists $endpoints $name]} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} {
+      utl::error FLW 55 "flat endpoint $name is not a pin of the top"
+    }
+    dict set endpoints $name [get_full_name $pins]
+  }
+}
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set count 0
+set skipped {}
+dict for {name pin} $endpoints {
+  set hold_offset [flat_offset $pin hold FF min]
+  set setup_offset [flat_offset $pin setup SS max]
+  for {set step 1} {$step <= 8} {incr step} {
+    set hold [expr {min([eco_slack $pin FF min], [eco_slack $pin SS min],
+                        [eco_slack $pin FF min] - max(0.0, $hold_offset))}]
+    if {$hold >= $margin} {
+      break
+    }
+    set setup [expr {[eco_slack $pin SS max] - max(0.0, $setup_offset)}]
+    if {$setup < $setup_guard + 30.0} {
+      lappend skipped [format "%s hold %.1f setup %.1f" $pin $hold $setup]
+      break
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    incr count
+    insert_buffer -buffer_cell [kit_cell BUFx2 RVT] -load_pins [get_pins $pin] \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  }
+}
+foreach line $skipped {
+  puts "eco: left for setup: $line"
+}
+puts "eco: $count hold buffers placed at [dict size $endpoints] endpoints"
+
+if {$count > 0} {
   eco_place_and_route eco_hold $build_dir/eco.congestion.rpt
   eco_detailed_route $build_dir/eco.drc.rpt
 }

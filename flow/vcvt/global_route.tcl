@@ -189,14 +189,15 @@ set_clock_uncertainty -hold 42 [macro_clock_pins $sram {rclk wclk}]
 set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
 
 # Flat timing counts the input ports' budgets from the mean clock arrival of
-# both levels, which the tiles' registers, earlier than the top's, pull
-# forward. On run P8's extraction it read hold on the inputs into the
-# staging load registers 15.8 ps worse at FF than the top's own timing
-# (-22.0 against -6.2 ps, 363 endpoints), and -10.6 ps at SS on a scan
-# input. The clock pins of the registers that the inputs reach carry 32 ps
-# of hold uncertainty in repair, 24 ps over the clock's own.
+# both levels, which moves with the tiles' registers. Run P10 gave the
+# registers fed from input ports 32 ps of hold uncertainty here, and repair
+# padded the inputs into the staging load registers with weak buffers that
+# lost 48.5 ps of setup at SS after extraction. They carry 16 ps now, which
+# covers the route-to-extraction shift that run P8 measured on them (-5.6 ps
+# after extraction against +5.8 ps here), and the ECO stage settles the
+# rest from the top's and flat timing on the extracted wires.
 set port_registers [port_register_clock_pins]
-set_clock_uncertainty -hold 32 $port_registers
+set_clock_uncertainty -hold 16 $port_registers
 puts "global_route: [llength $port_registers] registers fed from input ports"
 
 # Hold buffers from one round lengthen wires that the next round repairs, so
