@@ -56,6 +56,7 @@ proc eco_hold_endpoints {scenes margin} {
 # carry no parasitics until the next extraction, which makes the driver look
 # faster, so the estimate errs toward more delay.
 proc eco_hold_buffers {prefix scenes margin setup_guard max_buffers} {
+  global_route -start_incremental
   set count 0
   set skipped {}
   foreach pair [eco_hold_endpoints $scenes $margin] {
@@ -89,7 +90,10 @@ proc eco_hold_buffers {prefix scenes margin setup_guard max_buffers} {
 # -----------------------------------------------------------------------------
 # Only the new cells move: every other cell is locked around legalization.
 # The wires of each net whose pins changed are removed, the global router
-# routes those nets alone, and detailed routing repairs around them.
+# routes those nets alone, and detailed routing repairs around them. The
+# global router's incremental mode must be started before the edits, since
+# it routes only the nets that change while it runs: in run P11 the nets of
+# 36 buffers inserted ahead of it were left without guides or wires.
 proc eco_place_and_route {prefix report} {
   set block [ord::get_db_block]
   set locked {}
@@ -112,7 +116,6 @@ proc eco_place_and_route {prefix report} {
   }
   check_placement -verbose
 
-  global_route -start_incremental
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -130,5 +133,17 @@ proc eco_detailed_route {report} {
   puts "eco: $markers violations after detailed routing"
   if {$markers > 0} {
     utl::error FLW 52 "$markers routing violations remain, see $report"
+  }
+
+  # The router's report counts no net that it never routed
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 56 "$open signal nets have no wires after detailed routing"
   }
 }

@@ -109,6 +109,7 @@ dict for {name slack} [dict get $flat_slack hold] {
   }
 }
 
+global_route -start_incremental
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set count 0
