@@ -94,11 +94,11 @@ run yet.
 |        |           | defaults of 2 or 3 were undefined. |                                    | default.                       |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | tile passed      |
-|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | (T6); top shift  |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | hold -1.3 ps at  |
-|        |           | through the gates, so the flow     | constraints hold them by case      |                                | FF on four scan  |
-|        |           | repairs no shift hold behind them  | analysis.                          |                                | links, pending   |
-|        |           | and sign-off finds the misses      |                                    |                                | (P10)            |
+|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | (T6); top        |
+|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | passed (P11)     |
+|        |           | through the gates, so the flow     | constraints hold them by case      |                                |                  |
+|        |           | repairs no shift hold behind them  | analysis.                          |                                |                  |
+|        |           | and sign-off finds the misses      |                                    |                                |                  |
 |        |           | first.                             |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-12  | minor     | Port budgets existed in one mode   | The ``scan_`` ports get 40% of     | ``signoff run --early`` at     | passed: signoff  |

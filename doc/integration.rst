@@ -483,8 +483,9 @@ Top figures up to run P4            They rest on the tile's placed timing view.
 ==========================
 
 The tile's full sign-off ends SIGNOFF PASS (run T6). The top's ends
-SIGNOFF OPEN in run P6, and the misses below stand in
-``signoff/pending``.
+SIGNOFF OPEN in run P6, the run of release 1.0, with the misses below.
+Run P11, on a later commit, ends the top's full sign-off at SIGNOFF PASS
+with no pending item; this datasheet's figures remain those of P6.
 
 * Hold misses by 12.4 ps at FF on two scan links from staging column 1
   to column 2. The hold ECO placed buffers there, but its detailed

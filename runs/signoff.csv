@@ -5,19 +5,19 @@ vcvt,bench_idle_start_ns,3191.25
 vcvt,bench_throughput_pct,100
 vcvt,bench_workload_end_ns,3008.44
 vcvt,bench_workload_start_ns,194.062
-vcvt,cell_area_um2,3270.1
+vcvt,cell_area_um2,3397.93
 vcvt,core_area_um2,55468
 vcvt,die_area_um2,56558.9
 vcvt,excepted_endpoints,2192
 vcvt,exceptions,16
-vcvt,hold_slack_ns,-0.005619
+vcvt,hold_slack_ns,0.004313
 vcvt,max_delays_ns,0.9375
 vcvt,period_ns,0.9375
-vcvt,power_mw,85.9915
-vcvt,setup_slack_ns,0.009034
+vcvt,power_mw,86.7303
+vcvt,setup_slack_ns,0.021416
 vcvt,synth_cells,15227
 vcvt,timed_endpoints,20264
-vcvt,wire_length_um,334191
+vcvt,wire_length_um,345595
 vcvt_tile,bench_cycles,5404
 vcvt_tile,bench_idle_end_ns,5066.25
 vcvt_tile,bench_idle_start_ns,3191.25

@@ -16,52 +16,48 @@ placed eight times) and a top level (`vcvt`).
 
 ![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final.png)
 
-**Status: not signed off.** The lane tile `vcvt_tile` ends its full
-sign-off run at SIGNOFF PASS (run T6, the make rebuild of run T5 with the
-same figures). The top `vcvt` does not. Its last full sign-off run (run
-P8, flow of commit 3a6d108) ended SIGNOFF FAIL with 25 passed: setup at
-SS (+9.0 ps), signal slew, port skew and static IR drop (VDD 1.430%)
-passed, and it missed hold at FF by 5.6 ps on 69 inputs into the staging
-load registers and the clock-pin slew limit at TT on 42 pins (127.7 ps
-against 60 ps). The current flow (run P10, commit 3fa67b5) moves each
-clock leaf buffer onto its registers and gives the inputs a hold margin
-for flat timing: its sign-off run of the slack, clocks and electrical
-classes passes clocks and electrical, misses hold by 1.3 ps on four scan
-links, and misses setup by 48.5 ps on 11 inputs into the load registers,
-which the hold margin padded. The project's flat timing meets the clock
-spread (68.9 ps at SS and 60.8 ps at FF against 100 ps) but fails on
-setup at SS (-67.6 ps on those inputs) and hold at FF (-1.3 ps). Each
-miss of P10 is listed in `signoff/pending`, and the runs are described in
-`runs/r07_top_far_leaves.rst`. Release 1.0 rests on run P6. The RTL and
-the outline are frozen (Granby-VCVT Specification, section 12.1).
+**Status: not yet signed off.** Both levels end their full sign-off runs
+at SIGNOFF PASS, but not yet from one `make signoff`. The lane tile
+`vcvt_tile` passes in run T6. The top `vcvt` passes in run P11 (flow of
+commit 054df7e): setup +21.4 ps at SS, hold +4.3 ps at TT and +5.1 ps at
+FF and SS, clock-pin slew 24.4 ps at TT, port skew 43.0 ps against
+46.9 ps, static IR drop 1.504% on VDD, with `signoff/pending` empty. The
+project's flat timing passes at SS and FF (setup +1.9 ps, hold +1.2 ps at
+FF, clock spread 67.9 ps at SS and 56.7 ps at FF against 100 ps), and so
+do the Vt share, floorplan check, idle power and scan shift simulation on
+P11's final views. Run P11 was made by make on the build folder of runs
+T6 and P10 and its checks were run one by one; `make signoff` has not
+yet run as one command from a clean checkout, which the project requires
+before the block counts as signed off. The runs are described in
+`runs/r08_top_flat_eco.rst`. Release 1.0 rests on run P6. The RTL and the
+outline are frozen (Granby-VCVT Specification, section 12.1).
 
 ## Targets and results
 
 The table below sets each target of the specification against the
-figures of the tile of run T6 and of the top's runs P8 (full sign-off,
-flow of commit 3a6d108) and P10 (sign-off of the slack, clocks and
-electrical classes, flat timing and Vt share, commit 3fa67b5), which
-make rebuilt on the build folder of runs T6 and P7. Run names refer to
-`runs/index.rst`. Top figures rest on the tile's timing model and the
-SRAM's typical-only view, so they are estimates.
+figures of the tile of run T6 and of the top's run P11 (flow of commit
+054df7e), which make rebuilt from run P10's clock tree on the build
+folder of runs T6 and P10. Run names refer to `runs/index.rst`. Top
+figures rest on the tile's timing model and the SRAM's typical-only
+view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +9.0 ps (P8), -48.5 ps on 11 inputs (P10); flat +1.9 ps (P8), -67.6 ps on 20 endpoints (P10) | T6, P8, P10 |
-| Hold at FF | slack >= 0 | tile +3.9 ps; top -5.6 ps on 69 inputs (P8), -1.3 ps on 4 scan links (P10); flat -22.0 ps on 363 endpoints (P8), -1.3 ps on 4 (P10) | T6, P8, P10 |
-| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 68.9 ps at SS, 60.8 ps at FF (P10); 75.9 and 70.6 ps (P8) | P8, P10 |
-| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T6, P8 |
+| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +21.4 ps; flat +1.9 ps (inside the tiles) | T6, P11 |
+| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +4.3 ps at TT, +5.1 ps at FF and SS; flat +1.2 ps at FF, +5.1 ps at SS | T6, P11 |
+| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 56.7 ps at FF | P11 |
+| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T6, P11 |
 | Latency, last source read to port register | <= 12 cycles | 11 for each of the 606 vectors whose bound the bench checks | bench run of 2026-12-20 |
 | Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T6 |
-| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 23,775 routed (P8), 26,536 (P10); taps and fill not counted | P8, P10 |
+| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 25,407 routed; taps and fill not counted | P11 |
 | Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T6 |
-| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P8 |
-| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P8 |
-| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T6, P8 |
-| SLVT share | at most 28% per level | tile 1.76%, top 0.29% (P8), 0.27% (P10) (routed netlists) | T6, P8, P10 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.430% (10.0 mV), VSS 1.422%, fed at the micro-bumps (P8; P7 2.972%) | T6, P8 |
-| Idle standard-cell power | at most 15% of full load | whole block 4.98% at TT (2.96 of 59.46 mW), 7.21% at SS (3.50 of 48.56 mW); standard cells, SRAMs left out | P8 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (P8: slack and clocks, and ir and electrical on stale pending rows alone; P10's classes run: slack), every miss of P10 listed in `signoff/pending` | T6, P8, P10 |
+| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P11 |
+| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P11 |
+| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T6, P11 |
+| SLVT share | at most 28% per level | tile 1.76%, top 0.23% (routed netlists) | T6, P11 |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.504% (10.5 mV), VSS 1.485%, fed at the micro-bumps | T6, P11 |
+| Idle standard-cell power | at most 15% of full load | whole block 5.05% at TT (3.03 of 60.06 mW), 7.27% at SS (3.56 of 49.04 mW); standard cells, SRAMs left out | P11 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (29 passed), `signoff/pending` empty; not yet from one `make signoff` on a clean checkout | T6, P11 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
@@ -81,20 +77,19 @@ the sign-off command, `signoff run --release`, gives:
 | `vcvt_tile` | SIGNOFF PASS (T6) | SIGNOFF PASS (28 passed) |
 | `vcvt` | SIGNOFF OPEN, 25 passed (P6) | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical (the release bars fail every open item) |
 
-**The block is not signed off.** The tile is, but the top misses hold on
-two scan links, clock-pin slew at TT, a port buffer on `scan_in[37]` and
-its IR-drop share on VDD, and the project's flat timing fails on clock
-spread, setup and hold across the two levels. Each miss, its figure and
-its cause stood in `signoff/pending` and stand in
-`runs/r05_top_closure.rst`; `signoff/pending` now lists the misses of run
-P10. The integration datasheet is `doc/integration.rst`. Its power, clock
-and IR figures come from run P6, and every top figure that rests on the
-SRAM's typical-only view is an estimate. `make signoff` has not yet run
-as one command from a clean checkout. The builds of runs T6 and P6 were
-made by make from an empty build folder, and their checks were run one
-by one on it. Run P7 was made by make from the top's scan netlist on that
-folder, run P8 from its power grid and run P10 from P8's placement, and
-their checks were also run one by one.
+**Release 1.0 is not signed off.** Its tile is, but its top misses hold
+on two scan links, clock-pin slew at TT, a port buffer on `scan_in[37]`
+and its IR-drop share on VDD, and the project's flat timing fails on
+clock spread, setup and hold across the two levels. Each miss, its figure
+and its cause stand in `runs/r05_top_closure.rst`. Runs P7 to P11 close
+them on later commits (see Status). The integration datasheet is
+`doc/integration.rst`. Its power, clock and IR figures come from run P6,
+and every top figure that rests on the SRAM's typical-only view is an
+estimate. The builds of runs T6 and P6 were made by make from an empty
+build folder, and their checks were run one by one on it. Run P7 was
+made by make from the top's scan netlist on that folder, run P8 from its
+power grid, runs P10 and P11 from P8's placement and P10's clock tree,
+and their checks were also run one by one.
 
 ## Building and testing
 
@@ -126,7 +121,7 @@ under `build/` and reruns only when the content of its inputs changes.
 | `make final-tile` | tile clock tree, global and detailed routing, hold ECO, fill, extraction, final database and GDS |
 | `make abstract-tile` | tile LEF, and one Liberty model a corner from the routed tile, each in a session of its own |
 | `make place-top` | top synthesis, scan swap, floorplan, grid, placement |
-| `make final-top` | top clock tree with a clock port buffer, macro trunks with repeaters, leaf buffers moved onto their registers, wide leaves split, far leaves hung on the register tree's root behind repeaters, clock-gate groups and far leaves balanced on placement and on global routes, global and detailed routing, hold ECO, fill, extraction, final database and GDS with the tile's GDS |
+| `make final-top` | top clock tree with a clock port buffer, macro trunks with repeaters, leaf buffers moved onto their registers, wide leaves split, far leaves hung on the register tree's root behind repeaters, clock-gate groups and far leaves balanced on placement and on global routes, global and detailed routing, hold ECO timed at the top and flat on the extracted routes, fill, extraction, final database and GDS with the tile's GDS |
 | `make abstract-top` | top LEF and Liberty models (estimates, since they rest on the SRAM's typical view) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the `func` and `shift` SDCs |
 | `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/` |
