@@ -93,10 +93,10 @@ run yet.
 |        |           | read the wrong vectors. APB        |                                    | APB write of a reserved        |                  |
 |        |           | defaults of 2 or 3 were undefined. |                                    | default.                       |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | tile passed      |
-|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | (T6); top        |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | passed (P11)     |
-|        |           | through the gates, so the flow     | constraints hold them by case      |                                |                  |
+| DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | passed: make     |
+|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | signoff at both  |
+|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | levels (T7 and   |
+|        |           | through the gates, so the flow     | constraints hold them by case      |                                | P12)             |
 |        |           | repairs no shift hold behind them  | analysis.                          |                                |                  |
 |        |           | and sign-off finds the misses      |                                    |                                |                  |
 |        |           | first.                             |                                    |                                |                  |
@@ -160,9 +160,9 @@ section 13, describes the changes.
 | SR-3   | moderate  | The top's IR-drop run had no       | Each tile's measured full-load     | Top sign-off IR-drop run.      | passed: each     |
 |        |           | stated current for the eight       | power is placed at its M6 supply   |                                | tile draws its   |
 |        |           | tiles, which are macros there.     | pins in the top's IR-drop run.     |                                | run's 6.48 mW    |
-|        |           | Only the SRAMs had a stated 2 mW,  |                                    |                                | (P6 to P8); IR   |
-|        |           | so the run could pass without the  |                                    |                                | 1.430% at VDD    |
-|        |           | tiles' load.                       |                                    |                                | (P8)             |
+|        |           | Only the SRAMs had a stated 2 mW,  |                                    |                                | (T7); IR 1.504%  |
+|        |           | so the run could pass without the  |                                    |                                | at VDD (P12)     |
+|        |           | tiles' load.                       |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | SR-4   | moderate  | An APB reset during a seed update  | The payload registers have no      | APB reset at every phase of a  | passed: bench    |
 |        |           | could load a corrupted seed or     | reset and load only while request  | pending seed update.           | apb_reset        |

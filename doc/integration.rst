@@ -27,7 +27,7 @@ vcvt_tile  30.78 x 98.28       3,025.06     0.54 um      one 64-bit lane, 15,120
 vcvt       336.24 x 168.21     56,558.93    1.08 um      eight tiles, eight SRAMs, top logic
 =========  ==================  ===========  ===========  ==================================
 
-The cell count is that of the routed tile in run T5. The die is twice as
+The cell count is that of the routed tile in runs T5 to T7. The die is twice as
 wide as tall. The tiles stand in one row at y = 19.93 um, all in R0, with
 a channel of about 10 um between neighbours and at both ends of the row.
 Above them lies the 50 um north band, which holds the SRAMs 6 um below
@@ -159,36 +159,42 @@ sign-off runs are listed below.
 =========  =====  ===============================================  ================  ======
 Level      Share  Load in the run                                  Measured          Run
 =========  =====  ===============================================  ================  ======
-vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T6
-vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   2.094% (14.7 mV)  P6
-Total      3.0%   the two drops add                                2.51%             T6, P6
+vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T7
+vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.504% (10.5 mV)  P12
+Total      3.0%   the two drops add                                1.92%             T7, P12
 =========  =====  ===============================================  ================  ======
 
-The top's figure is that of VDD, fed at the bumps, and misses its share
-by 0.094 points at a staging clock buffer in the north band. VSS passes.
+Both figures are those of VDD, the worse rail. VSS reads 0.40% (2.8 mV)
+in the tile and 1.485% (10.4 mV) at the top, so both rails meet their
+shares. The top's figures rest on the SRAMs taken as 2 mW each and are
+estimates (section 10).
 
 The power figures below come from the idle power script
 (``scripts/power_ratio.sh``) on the final netlists and parasitics of
-runs T6 and P6, over the sustained workload and the idle window of the
+runs T7 and P12, over the sustained workload and the idle window of the
 bench. They count the SRAMs at the locked 2 mW each, which rests on the
 SRAM's typical-only view, so the totals are estimates.
 
 =====================================  ==========  ==========  ==========  ==========
 Figure (mW)                            Full, TT    Idle, TT    Full, SS    Idle, SS
 =====================================  ==========  ==========  ==========  ==========
-Top's own standard cells               12.54       2.67        10.26       2.42
-Eight tiles' standard cells            46.74       0.10        38.15       0.94
-Standard cells, both levels            59.27       2.78        48.42       3.36
-of which clock tree                    15.83       1.73        12.67       1.53
-of which leakage                       0.10        0.13        0.93        1.21
+Top's own standard cells               13.32       2.93        10.89       2.63
+Eight tiles' standard cells            46.74       0.10        38.16       0.94
+Standard cells, both levels            60.06       3.03        49.04       3.56
+of which clock tree                    16.54       1.99        13.25       1.75
+of which leakage                       0.10        0.13        0.92        1.20
 Eight SRAMs at 2 mW                    16.00       16.00       16.00       16.00
-Whole block                            75.27       18.78       64.42       19.36
+Whole block                            76.06       19.03       65.04       19.56
 =====================================  ==========  ==========  ==========  ==========
 
-Idle standard-cell power is 4.69% of full load at TT and 6.94% at SS,
-against the specification's 15%. The sign-off power run of P6 reads
-86.0 mW at TT over the same workload, of which 69.2 mW is the macro
-group, the tiles and the SRAMs at 2 mW each.
+Idle standard-cell power is 5.05% of full load at TT and 7.27% at SS
+(run P12), against the specification's 15%. The sign-off power run of
+P12 reads 86.7 mW at TT over the same workload, of which 69.1 mW is the
+macro group. Of that, 51.8 mW is the eight tiles, each counted with the
+6.48 mW of run T7, and 17.3 mW is the eight SRAMs, which is the locked
+2 mW each with the leakage and output switching of the SRAM's Liberty
+copy. This figure is an estimate for the same reason as the totals
+above.
 
 
 ==============================
@@ -251,24 +257,42 @@ edges. Strong buffers in series at the roots balance the trunks against
 the register tree. The tiles' clock pins are aimed at the mean register
 arrival less the tile's mean insertion delay, the SRAMs' pins 40 ps ahead
 of the registers, and the far registers at the mean (specification,
-section 8.5). In run P6 the flat timing found the top's registers and
-SRAM pins at 377.2 to 474.9 ps and the tiles' registers at 495.0 to
-555.5 ps at SS, a spread of 178.3 ps at SS and 130.2 ps at FF against the
-specification's 100 ps, because the balance was made on global-route
-estimates.
+section 8.5).
+
+The clock arrivals of ``clk`` that the flat timing of run P12 found over
+both levels are listed below. The spread is taken over every register
+and SRAM clock pin of both levels, against the specification's 100 ps.
+The figures rest on the SRAM's typical-only view and are estimates.
+
+======  ============================  ====================  ===========
+Corner  Top registers and SRAM pins   Tile registers        Spread
+======  ============================  ====================  ===========
+SS      432.6 to 500.5 ps             451.6 to 498.7 ps     67.9 ps
+FF      264.6 to 321.2 ps             273.9 to 308.4 ps     56.7 ps
+======  ============================  ====================  ===========
 
 The insertion delay at each clock port is listed below. It is the
 latency from the port to the clock pins of the registers behind it, as
-the Liberty view of each corner from run P6 carries it in its minimum
-and maximum clock tree paths (rising edge).
+the Liberty view of each corner carries it in its minimum and maximum
+clock tree paths (rising edge). The views are those of runs P12 and T7,
+and the top's rest on the SRAM's typical view, so they are estimates.
 
-=========  ===========  ==============================  ==============================
-Level      Port         SS (ps)                         FF (ps)
-=========  ===========  ==============================  ==============================
-vcvt       ``clk``      293.2 to 300.8                  194.5 to 218.1
-vcvt       ``apb_clk``  150.4 to 224.7                  97.1 to 158.8
-vcvt_tile  ``clk``      155.5 to 206.8                  93.2 to 123.3
-=========  ===========  ==============================  ==============================
+=========  ===========  ==========  ==========  ==========  ==========  ======
+Level      Port         SS min      SS max      FF min      FF max      Run
+                        (ps)        (ps)        (ps)        (ps)
+=========  ===========  ==========  ==========  ==========  ==========  ======
+vcvt       ``clk``      387.1       278.3       246.1       186.7       P12
+vcvt       ``apb_clk``  172.2       217.9       111.8       141.0       P12
+vcvt_tile  ``clk``      162.0       213.0       95.2        125.3       T7
+=========  ===========  ==========  ==========  ==========  ==========  ======
+
+For the top's ``clk`` the views of run P12 carry a maximum rising path
+that is shorter than the minimum one (278.3 against 387.1 ps at SS),
+while the maximum falling path is 512.3 ps. The table gives both as
+written. The cause in the model writer was not found, so the top's clock
+tree paths in its views should not be used for balancing. The flat
+arrivals above, measured on the extracted routes of both levels, are
+the figures to use.
 
 Every port budget of section 7 counts from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The budgets hold
@@ -437,9 +461,9 @@ below.
 ========  ===========  ===============================  ===================================
 Chains    Clock        Contents                         Flip-flops
 ========  ===========  ===============================  ===================================
-0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T3)
-32 to 37  ``clk``      top                              579 or 580 each (run P6)
-38        ``apb_clk``  top, APB block                   563 (run P6)
+0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T7)
+32 to 37  ``clk``      top                              579 or 580 each (run P12)
+38        ``apb_clk``  top, APB block                   563 (run P12)
 ========  ===========  ===============================  ===================================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on the west edge,
@@ -482,28 +506,42 @@ Top figures up to run P4            They rest on the tile's placed timing view.
 11 Open Items and Not Run
 ==========================
 
-The tile's full sign-off ends SIGNOFF PASS (run T6). The top's ends
-SIGNOFF OPEN in run P6, the run of release 1.0, with the misses below.
-Run P11, on a later commit, ends the top's full sign-off at SIGNOFF PASS
-with no pending item; this datasheet's figures remain those of P6.
+Runs T7 (tile) and P12 (top) are one ``make signoff`` from a clean
+checkout, which rebuilt both levels from the RTL and ran every check of
+the ``signoff`` target. The full sign-off ends SIGNOFF PASS at both
+levels, and no pending item remains. Their stage results are those of runs
+T6 and P11.
 
-* Hold misses by 12.4 ps at FF on two scan links from staging column 1
-  to column 2. The hold ECO placed buffers there, but its detailed
-  routing did not converge, and run P6 was finished without it.
-* Clock-pin slew reaches 131.6 ps at TT against 60 ps on 50 clock pins
-  of leaves under the column gates and of the register tree.
-* ``scan_in[37]`` reaches a flip-flop with no port buffer.
-* Static IR drop on VDD is 2.094% against the top's 2.0% share.
+The project's flat timing across both levels passes. Setup at SS has
++1.9 ps of slack, inside the tiles, and hold at FF has +1.2 ps, on a
+path from a staging column register into the classify register of
+tile 6. The clock spread is 67.9 ps at SS and 56.7 ps at FF against the
+specification's 100 ps. The flat figures rest on the SRAM's typical-only
+view and are estimates.
 
-The project's flat timing across both levels fails. The clock spread is
-178.3 ps at SS against 100 ps, setup misses by 38.1 ps at SS on four
-load-gate enables, and hold by 27.8 ps at FF on 398 paths from the
-staging registers into the tiles.
+The closest margins of both runs are listed below.
+
+=============================  ===========  ===========  ======
+Check                          Figure       Limit        Run
+=============================  ===========  ===========  ======
+Tile setup at SS               +1.9 ps      0            T7
+Tile hold at FF                +3.9 ps      0            T7
+Flat hold at FF                +1.2 ps      0            P12
+Port skew of ``clk`` at SS     43.0 ps      46.9 ps      P12
+=============================  ===========  ===========  ======
+
+The top's figures in the table rest on the SRAM's typical-only view and
+are estimates (section 10).
+
+The project's own scripts pass on the final views of both runs. They
+are the scan shift simulation (39 chains, 1,740 shift cycles), the
+four-state reset simulation, the floorplan check at both levels, the Vt
+share (SLVT 1.76% in the tile, 0.23% at the top) and the idle power
+ratio of section 3.2.
 
 The following were not run. Flat timing was run in ``func`` only,
 because with ``scan_en`` at 1 OpenSTA passes no clock edge through the
 kit's clock gate. No ATPG patterns were made and no capture timing was
-checked. Current density in the grid is not judged by any run.
-``make signoff`` has not yet run as one command from a clean checkout.
-Run P6 ran its checks one by one on a build folder that make had filled
-from empty.
+checked. Current density in the grid is not judged by any run. The
+clock means of the gate groups were not measured on run P12, and the
+flat clock spread is met with 32 ps to spare.

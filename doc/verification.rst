@@ -204,16 +204,16 @@ survivors.
 4 Not Run
 ==========
 
-At the tile level every check of sign-off has been run and passed, the
-gate-level simulation of the synthesized and routed netlists included
-(runs T5 and T6). At the top every check of sign-off has been run on the
-routed database of run P11 and passed, with no pending item. Flat timing,
-the Vt share, the floorplan check, the idle power script and the scan
-shift simulation have been run on the final views of run P11, and the
-four-state reset simulation on the RTL of the same commit; each passed.
-``make signoff`` has not yet been run as one command from a clean
-checkout. Run P11 was made by make on an existing build folder, and its
-checks were run one by one on that build.
+At both levels every check of sign-off has been run and passed, the
+gate-level simulation of the synthesized and routed netlists included,
+in one ``make signoff`` from a clean checkout of commit 0c37079 with an
+empty build folder (runs T7 and P12), with no pending item. The same run
+passed flat timing at SS and FF, the Vt share, the floorplan check, the
+idle power script, the scan shift simulation on the final netlists and
+the four-state reset simulation. Flat timing was run in ``func`` only,
+because with ``scan_en`` at 1 OpenSTA passes no clock edge through the
+kit's clock gate, and the gate groups' clock means were not measured on
+P12.
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is

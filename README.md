@@ -16,53 +16,72 @@ placed eight times) and a top level (`vcvt`).
 
 ![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final.png)
 
-**Status: not yet signed off.** Both levels end their full sign-off runs
-at SIGNOFF PASS, but not yet from one `make signoff`. The lane tile
-`vcvt_tile` passes in run T6. The top `vcvt` passes in run P11 (flow of
-commit 054df7e): setup +21.4 ps at SS, hold +4.3 ps at TT and +5.1 ps at
-FF and SS, clock-pin slew 24.4 ps at TT, port skew 43.0 ps against
-46.9 ps, static IR drop 1.504% on VDD, with `signoff/pending` empty. The
-project's flat timing passes at SS and FF (setup +1.9 ps, hold +1.2 ps at
-FF, clock spread 67.9 ps at SS and 56.7 ps at FF against 100 ps), and so
-do the Vt share, floorplan check, idle power and scan shift simulation on
-P11's final views. Run P11 was made by make on the build folder of runs
-T6 and P10 and its checks were run one by one; `make signoff` has not
-yet run as one command from a clean checkout, which the project requires
-before the block counts as signed off. The runs are described in
-`runs/r08_top_flat_eco.rst`. Release 1.0 rests on run P6. The RTL and the
-outline are frozen (Granby-VCVT Specification, section 12.1).
+**Status: signed off.** One `make signoff THREADS=14` on a clean
+checkout of commit 0c37079, with `build/` pointing at an empty folder
+(runs T7 and P12), ends SIGNOFF PASS at `vcvt_tile` and at `vcvt`, with
+`signoff/pending` empty, and passes every project script. The top has
+setup +21.4 ps at SS, hold +4.3 ps at TT and +5.1 ps at FF and SS,
+clock-pin slew 24.4 ps at TT, port skew 43.0 ps against 46.9 ps and
+static IR drop 1.504% on VDD. Flat timing across both levels passes at
+SS and FF (setup +1.9 ps, hold +1.2 ps at FF, clock spread 67.9 ps at SS
+and 56.7 ps at FF against 100 ps), and so do the Vt share, idle power,
+floorplan check, scan shift simulation on the final netlists and the
+four-state reset simulation. Top figures rest on the SRAM's typical-only
+view and are estimates. The run is described in
+`runs/r09_clean_signoff.rst`, and the closure runs before it in
+`runs/r05_top_closure.rst` to `runs/r08_top_flat_eco.rst`. Release 1.1
+rests on these runs, release 1.0 on the earlier run P6. The RTL and the outline are frozen
+(Granby-VCVT Specification, section 12.1).
 
 ## Targets and results
 
 The table below sets each target of the specification against the
-figures of the tile of run T6 and of the top's run P11 (flow of commit
-054df7e), which make rebuilt from run P10's clock tree on the build
-folder of runs T6 and P10. Run names refer to `runs/index.rst`. Top
-figures rest on the tile's timing model and the SRAM's typical-only
-view, so they are estimates.
+figures of runs T7 (tile) and P12 (top), the `make signoff` of commit
+0c37079 from a clean checkout, and of its `signoff run --record` at both
+levels. Run names refer to `runs/index.rst`. Top figures rest on the
+tile's timing model and the SRAM's typical-only view, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +21.4 ps; flat +1.9 ps (inside the tiles) | T6, P11 |
-| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +4.3 ps at TT, +5.1 ps at FF and SS; flat +1.2 ps at FF, +5.1 ps at SS | T6, P11 |
-| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 56.7 ps at FF | P11 |
-| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T6, P11 |
+| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +21.4 ps; flat +1.9 ps (inside the tiles) | T7, P12 |
+| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +4.3 ps at TT, +5.1 ps at FF and SS; flat +1.2 ps at FF, +5.1 ps at SS | T7, P12 |
+| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 56.7 ps at FF | P12 |
+| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T7, P12 |
 | Latency, last source read to port register | <= 12 cycles | 11 for each of the 606 vectors whose bound the bench checks | bench run of 2026-12-20 |
-| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T6 |
-| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 25,407 routed; taps and fill not counted | P11 |
-| Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T6 |
-| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P11 |
-| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P11 |
-| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T6, P11 |
-| SLVT share | at most 28% per level | tile 1.76%, top 0.23% (routed netlists) | T6, P11 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.504% (10.5 mV), VSS 1.485%, fed at the micro-bumps | T6, P11 |
-| Idle standard-cell power | at most 15% of full load | whole block 5.05% at TT (3.03 of 60.06 mW), 7.27% at SS (3.56 of 49.04 mW); standard cells, SRAMs left out | P11 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (29 passed), `signoff/pending` empty; not yet from one `make signoff` on a clean checkout | T6, P11 |
+| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T7 |
+| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 25,407 routed; taps and fill not counted | P12 |
+| Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T7 |
+| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P12 |
+| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P12 |
+| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T7, P12 |
+| SLVT share | at most 28% per level | tile 1.76%, top 0.23% (routed netlists) | T7, P12 |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.504% (10.5 mV), VSS 1.485%, fed at the micro-bumps | T7, P12 |
+| Idle standard-cell power | at most 15% of full load | whole block 5.05% at TT (3.03 of 60.06 mW), 7.27% at SS (3.56 of 49.04 mW); standard cells, SRAMs left out | P12 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed); top SIGNOFF PASS (29 passed), `signoff/pending` empty; from one `make signoff` on a clean checkout of commit 0c37079 | T7, P12 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
 set to 4 and the tile outline follows from the real cell area
 (30.78 x 98.28 um). No logic was added to reach the estimate.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section, tagged `v1.1`. It
+differs from commit 0c37079 only in documents and run records. Its views
+are those of runs T7 and P12, which `make signoff` builds from an empty
+build folder and `make handoff` collects in `build/handoff/`. The
+sign-off command gives:
+
+| Level | `signoff run` (make signoff) | `signoff run --release` |
+|---|---|---|
+| `vcvt_tile` | SIGNOFF PASS, 27 passed (T7) | SIGNOFF PASS, 28 passed |
+| `vcvt` | SIGNOFF PASS, 29 passed (P12) | SIGNOFF PASS, 30 passed |
+
+**Release 1.1 is signed off** at both levels, and the project's own
+scripts pass on its views. The integration datasheet is
+`doc/integration.rst`, with the figures of runs T7 and P12. Every top
+figure that rests on the SRAM's typical-only view is an estimate.
 
 ## Release 1.0
 
@@ -81,7 +100,7 @@ the sign-off command, `signoff run --release`, gives:
 on two scan links, clock-pin slew at TT, a port buffer on `scan_in[37]`
 and its IR-drop share on VDD, and the project's flat timing fails on
 clock spread, setup and hold across the two levels. Each miss, its figure
-and its cause stand in `runs/r05_top_closure.rst`. Runs P7 to P11 close
+and its cause stand in `runs/r05_top_closure.rst`. Runs P7 to P12 close
 them on later commits (see Status). The integration datasheet is
 `doc/integration.rst`. Its power, clock and IR figures come from run P6,
 and every top figure that rests on the SRAM's typical-only view is an
