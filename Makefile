@@ -33,9 +33,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The ECO procedures count only for the ECO stages.
+# The ECO and timing model procedures count only for their own stages.
 ECO     := flow/common/eco.tcl flow/common/extract.tcl
-COMMON  := $(filter-out $(ECO),$(wildcard flow/common/*.tcl)) flow/vcvt/plan.tcl
+MODEL   := flow/common/model.tcl flow/common/shift_case.tcl scripts/model_patch.py
+COMMON  := $(filter-out $(ECO) $(MODEL),$(wildcard flow/common/*.tcl)) flow/vcvt/plan.tcl
 RTL     := $(wildcard $(RTL_DIR)/*.sv)
 OPENROAD = openroad -no_init -exit
 
@@ -136,16 +137,30 @@ route-tile:        $(TILE)/route.odb
 eco-tile:          $(TILE)/eco.odb
 final-tile:        $(TILE)/final.gds
 
-# Abstract and one timing model a corner, each in a session of its own, from
-# the final database and its extracted parasitics
+# Abstract and timing models, each corner and mode in a session of its own,
+# from the final database and its extracted parasitics. The flow views,
+# written from the flow constraints as in release 1.1, are what the top's
+# flow reads. The func and shift views are corrected from STA
+# (flow/common/model.tcl) and serve the top's sign-off and the hand-off.
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(shell echo $(lastword $(subst _, ,$(1))) | tr a-z A-Z)
+TILE_MODELS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TILE)/vcvt_tile_$(mode)_$(corner).lib))
+
 $(TILE)/abstract.stamp: $(TILE)/final.odb FORCE
 	$(call stamp,$(TILE)/final.odb $(TILE)/final.spef flow/vcvt_tile/abstract.tcl $(TILE_SDC) $(TILE_SETUP),$(TILE_SDC))
 $(TILE)/vcvt_tile.lef $(TILE)/vcvt_tile_ss.lib &: $(TILE)/abstract.stamp
-	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=SS,abstract_ss)
-$(TILE)/vcvt_tile_%.lib: $(TILE)/abstract.stamp
-	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=$(shell echo $* | tr a-z A-Z),abstract_$*)
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=SS MODE=flow,abstract_ss)
+$(TILE)/vcvt_tile_tt.lib: $(TILE)/abstract.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=TT MODE=flow,abstract_tt)
+$(TILE)/vcvt_tile_ff.lib: $(TILE)/abstract.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,FLOW_SDC=$(TILE_SDC) CORNER=FF MODE=flow,abstract_ff)
 
-abstract-tile:     $(TILE_VIEWS)
+$(TILE)/model.stamp: $(TILE)/final.odb FORCE
+	$(call stamp,$(TILE)/final.odb $(TILE)/final.spef flow/vcvt_tile/abstract.tcl $(MODEL) constraints/vcvt_tile_func.sdc constraints/vcvt_tile_shift.sdc $(TILE_SETUP))
+$(TILE)/vcvt_tile_%.lib: $(TILE)/model.stamp
+	$(call run_stage,$(TILE),vcvt_tile,abstract,CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*),abstract_$*)
+
+abstract-tile:     $(TILE_VIEWS) $(TILE_MODELS)
 
 # -----------------------------------------------------------------------------
 # Top
@@ -227,13 +242,13 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	mv $(TOP)/final.tmp.gds $@
 	$(call image,$(TOP),final,$(TOP_MACRO_LEFS))
 
-TOP_VIEWS := $(TOP)/vcvt.lef $(foreach corner,ss tt ff,$(TOP)/vcvt_$(corner).lib)
-$(TOP)/abstract.stamp: $(TOP)/final.odb FORCE
-	$(call stamp,$(TOP)/final.odb $(TOP)/final.spef flow/vcvt/abstract.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
-$(TOP)/vcvt.lef $(TOP)/vcvt_ss.lib &: $(TOP)/abstract.stamp
-	$(call run_stage,$(TOP),vcvt,abstract,FLOW_SDC=$(TOP_SDC) CORNER=SS,abstract_ss)
+TOP_VIEWS := $(TOP)/vcvt.lef $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)/vcvt_$(mode)_$(corner).lib))
+$(TOP)/abstract.stamp: $(TOP)/final.odb $(TILE_MODELS) FORCE
+	$(call stamp,$(TOP)/final.odb $(TOP)/final.spef flow/vcvt/abstract.tcl $(MODEL) $(TILE_MODELS) constraints/vcvt_func.sdc constraints/vcvt_shift.sdc $(TOP_SETUP))
+$(TOP)/vcvt.lef $(TOP)/vcvt_func_ss.lib &: $(TOP)/abstract.stamp
+	$(call run_stage,$(TOP),vcvt,abstract,CORNER=SS MODE=func,abstract_func_ss)
 $(TOP)/vcvt_%.lib: $(TOP)/abstract.stamp
-	$(call run_stage,$(TOP),vcvt,abstract,FLOW_SDC=$(TOP_SDC) CORNER=$(shell echo $* | tr a-z A-Z),abstract_$*)
+	$(call run_stage,$(TOP),vcvt,abstract,CORNER=$(call view_corner,$*) MODE=$(call view_mode,$*),abstract_$*)
 
 clock-top:        $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
@@ -247,13 +262,19 @@ abstract-top:     $(TOP_VIEWS)
 # -----------------------------------------------------------------------------
 HANDOFF := $(BUILD)/handoff
 
+# Final views of both levels for the plain SDCs. The top reads the tile's
+# func views in both modes, as its sign-off does.
+HANDOFF_INPUTS = HANDOFF_TILE_BUILD=$(TILE) HANDOFF_TOP_BUILD=$(TOP) \
+                 $(foreach corner,SS TT FF,HANDOFF_TILE_LIBERTY_$(corner)=$(TILE)/vcvt_tile_func_$(shell echo $(corner) | tr A-Z a-z).lib)
+
 .PHONY: handoff
 handoff: final-tile abstract-tile final-top abstract-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/vcvt_tile $(HANDOFF)/vcvt
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_VIEWS) $(HANDOFF)/vcvt_tile/
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/vcvt_tile.lef $(TILE_MODELS) $(HANDOFF)/vcvt_tile/
 	cp constraints/vcvt_tile_func.sdc constraints/vcvt_tile_shift.sdc $(HANDOFF)/vcvt_tile/
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_VIEWS) $(HANDOFF)/vcvt/
 	cp constraints/vcvt_func.sdc constraints/vcvt_shift.sdc $(HANDOFF)/vcvt/
+	$(HANDOFF_INPUTS) HANDOFF_THREADS=$(THREADS) bash scripts/handoff_sdc.sh $(HANDOFF) $(BUILD)/handoff_sdc
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # -----------------------------------------------------------------------------
@@ -274,16 +295,42 @@ FLAT = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
        FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TILE_SPEF=$(TILE)/final.spef \
        FLAT_REPORT_DIR=$(CHECKS)/flat_$(1)_$(2) sh scripts/flat_timing.sh $(2) constraints/vcvt_$(1).sdc
 
-# Shift mode is left to the sign-off command: with scan_en held at 1 OpenSTA
-# passes no rising edge through the kit's clock gate, so a flat shift-mode
-# run would leave the gated registers untimed.
+# Each timing view against STA of its own level's final netlist and SPEF
+# under the constraints it was written from. The top's resets are bounded
+# by set_max_delay alone, which no check in a view can carry.
+MODEL_CHECK = MODEL_CHECK_DIR=$(CHECKS)/model_$(1)_$(2)_$(3) MODEL_CHECK_NETLIST=$(BUILD)/$(1)/final.v \
+  MODEL_CHECK_SPEF=$(BUILD)/$(1)/final.spef MODEL_CHECK_TILE_MODEL=$(TILE)/vcvt_tile_func_$(3).lib \
+  MODEL_CHECK_PATH_DELAY_PORTS="$(if $(filter vcvt-func,$(1)-$(2)),rst_n apb_rst_n)" MODEL_CHECK_THREADS=$(THREADS) \
+  bash scripts/model_check.sh $(1) $(shell echo $(3) | tr a-z A-Z) $(2) $(BUILD)/$(1)/$(1)_$(2)_$(3).lib
+
+# Flat timing runs both modes at every corner. In shift the case on
+# scan_en moves from the port to its loads other than the clock gates' SE
+# pins (flow/common/shift_case.tcl), because with SE held at 1 OpenSTA
+# passes no rising edge through the kit's clock gate.
 .PHONY: signoff flat-test
 signoff: handoff
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/*.result
 	$(call check,signoff_vcvt_tile,signoff run signoff/vcvt_tile.toml -D tile_build=$(TILE))
 	$(call check,signoff_vcvt,signoff run signoff/vcvt.toml -D top_build=$(TOP) -D tile_build=$(TILE))
+	$(call check,model_vcvt_tile_func_ss,$(call MODEL_CHECK,vcvt_tile,func,ss))
+	$(call check,model_vcvt_tile_func_tt,$(call MODEL_CHECK,vcvt_tile,func,tt))
+	$(call check,model_vcvt_tile_func_ff,$(call MODEL_CHECK,vcvt_tile,func,ff))
+	$(call check,model_vcvt_tile_shift_ss,$(call MODEL_CHECK,vcvt_tile,shift,ss))
+	$(call check,model_vcvt_tile_shift_tt,$(call MODEL_CHECK,vcvt_tile,shift,tt))
+	$(call check,model_vcvt_tile_shift_ff,$(call MODEL_CHECK,vcvt_tile,shift,ff))
+	$(call check,model_vcvt_func_ss,$(call MODEL_CHECK,vcvt,func,ss))
+	$(call check,model_vcvt_func_tt,$(call MODEL_CHECK,vcvt,func,tt))
+	$(call check,model_vcvt_func_ff,$(call MODEL_CHECK,vcvt,func,ff))
+	$(call check,model_vcvt_shift_ss,$(call MODEL_CHECK,vcvt,shift,ss))
+	$(call check,model_vcvt_shift_tt,$(call MODEL_CHECK,vcvt,shift,tt))
+	$(call check,model_vcvt_shift_ff,$(call MODEL_CHECK,vcvt,shift,ff))
+	$(call check,handoff_sdc,$(HANDOFF_INPUTS) HANDOFF_THREADS=$(THREADS) bash scripts/check_handoff_sdc.sh $(HANDOFF) $(CHECKS)/handoff_sdc)
 	$(call check,flat_func_ss,$(call FLAT,func,SS))
 	$(call check,flat_func_ff,$(call FLAT,func,FF))
+	$(call check,flat_func_tt,$(call FLAT,func,TT))
+	$(call check,flat_shift_ss,$(call FLAT,shift,SS))
+	$(call check,flat_shift_tt,$(call FLAT,shift,TT))
+	$(call check,flat_shift_ff,$(call FLAT,shift,FF))
 	$(call check,vt_share_vcvt_tile,python3 scripts/vt_share.py $(TILE)/final.v)
 	$(call check,vt_share_vcvt,python3 scripts/vt_share.py $(TOP)/final.v)
 	$(call check,power_ratio,THREADS=$(THREADS) TILE_BUILD_DIR=$(TILE) TOP_BUILD_DIR=$(TOP) POWER_BUILD=$(CHECKS)/power bash scripts/power_ratio.sh vcvt)
@@ -291,13 +338,44 @@ signoff: handoff
 	$(call check,floorplan_vcvt,LEVEL=vcvt ODB=$(TOP)/final.odb $(OPENROAD) -threads $(THREADS) scripts/check_floorplan.tcl)
 	$(call check,scan_sim,$(MAKE) scan-sim BUILD=$(BUILD))
 	$(call check,reset_xprop,bash tests/xprop/run.sh)
+	$(call check,datasheet_tables,python3 scripts/datasheet_tables.py check --out $(CHECKS)/tables --committed doc/tables --build $(BUILD) --threads $(THREADS))
 	@cat $(CHECKS)/*.result
 	@! grep -q '^FAIL' $(CHECKS)/*.result
 
-# The flat timing script, seen to fail on each of three bad inputs
+# The model check, seen to fail on bad views
+.PHONY: model-test
+model-test: $(TILE_VIEWS) $(TILE_MODELS) final-tile
+	MODEL_CHECK_NETLIST=$(TILE)/final.v MODEL_CHECK_SPEF=$(TILE)/final.spef \
+	  MODEL_TEST_VIEW=$(TILE)/vcvt_tile_ff.lib MODEL_TEST_GOOD=$(TILE)/vcvt_tile_func_ff.lib bash tests/model/run.sh
+
+# The flat timing script, seen to fail on each of seven bad inputs
 flat-test: final-tile final-top
 	FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_TILE_NETLIST=$(TILE)/final.v \
 	  FLAT_TILE_SPEF=$(TILE)/final.spef bash tests/flat/run.sh
+
+# -----------------------------------------------------------------------------
+# Datasheet tables
+# -----------------------------------------------------------------------------
+# Read from the final databases and views already in the build folder, so
+# that no stage is rerun. The committed tables in doc/tables must match them.
+.PHONY: tables tables-test
+tables:
+	python3 scripts/datasheet_tables.py generate --out $(BUILD)/tables --build $(BUILD) --threads $(THREADS)
+
+tables-test: tables
+	bash tests/tables/run.sh $(BUILD)/tables
+
+# Port budgets from the clock port, from plain SDCs generated on the final
+# databases already in the build folder
+PORT_BUDGETS ?= $(BUILD)/port_budgets
+.PHONY: port-budgets handoff-test
+port-budgets:
+	$(HANDOFF_INPUTS) HANDOFF_THREADS=$(THREADS) bash scripts/handoff_sdc.sh $(PORT_BUDGETS)/sdc $(PORT_BUDGETS)
+	python3 scripts/port_budgets.py $(PORT_BUDGETS)/generate doc/tables/port_budgets.rst
+
+# The plain SDC check, seen to fail on each of seven bad inputs
+handoff-test:
+	$(HANDOFF_INPUTS) bash tests/handoff/run.sh $(BUILD)/handoff_test
 
 # -----------------------------------------------------------------------------
 # Stage runner and layout picture

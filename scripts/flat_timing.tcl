@@ -65,8 +65,8 @@ set skew_limit   [setting FLAT_SKEW_LIMIT 100]
 set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 0]
 set path_count   [setting FLAT_PATH_COUNT 50]
 
-if {$corner ni {SS FF}} {
-  error "FLAT_CORNER must be SS or FF, not '$corner'"
+if {$corner ni {SS TT FF}} {
+  error "FLAT_CORNER must be SS, TT or FF, not '$corner'"
 }
 need_file FLAT_SDC $sdc
 need_file FLAT_TOP_NETLIST $top_netlist
@@ -92,6 +92,7 @@ if {$top_spef ne ""} {
 }
 
 set mode [file rootname [file tail $sdc]]
+set shift_enable [setting FLAT_SHIFT_ENABLE [expr {[string match *_shift $mode] ? "scan_en" : ""}]]
 set report_dir [setting FLAT_REPORT_DIR build/flat/${mode}_[string tolower $corner]]
 file mkdir $report_dir
 sta::set_thread_count [setting FLAT_THREADS 3]
@@ -187,11 +188,24 @@ foreach tile $tiles file $tile_spefs {
 # The SDC sees a built tree, so its port budgets count from the mean clock
 # arrival. In a flat session that mean takes in the tiles' registers too.
 set ::clock_tree_built 1
+
+# In shift the scan enable's case moves from the port to its loads other
+# than the clock gates' SE pins (flow/common/shift_case.tcl). Held at the
+# port it disables the kit ICG's rising-edge arc in OpenSTA and leaves
+# every gated register without a clock.
+source flow/common/shift_case.tcl
 sta::redirect_string_begin
-set read_failed [catch {read_sdc $sdc} message]
+if {$shift_enable ne ""} {
+  set read_failed [catch {read_shift_sdc $sdc $shift_enable} message]
+} else {
+  set read_failed [catch {read_sdc $sdc} message]
+}
 set sdc_log [sta::redirect_string_end]
 if {$read_failed} {
   error "$sdc: $message"
+}
+foreach line [regexp -all -inline -line {^shift_case:.*$} $sdc_log] {
+  puts "flat_timing: $line"
 }
 set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_log]
 foreach line $sdc_warnings {
@@ -263,6 +277,72 @@ foreach part $parts {
 }
 
 # -----------------------------------------------------------------------------
+# Unclocked and unconstrained pins
+# -----------------------------------------------------------------------------
+# Counted by check_setup. Every register clock pin must see a clock and
+# every endpoint must be constrained. An endpoint may be left unconstrained
+# only in the fanout of the pins listed here for its mode, with the reason.
+set unconstrained_allowed {
+  *_func {g_tile[*].u_tile/scan_in[*] g_tile[*].u_tile/scan_out[*]}
+  "the func SDC cuts the paths through the tile scan pins, which carry nothing with scan_en low"
+}
+
+proc check_setup_list {option} {
+  sta::redirect_string_begin
+  check_setup -verbose $option
+  set text [sta::redirect_string_end]
+  set names {}
+  set expected 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) } $line -> count]} {
+      set expected $count
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      lappend names $name
+    } else {
+      error "check_setup $option: unparsed line '$line'"
+    }
+  }
+  if {[llength $names] != $expected} {
+    error "check_setup $option: [llength $names] names listed for a count of $expected"
+  }
+  return $names
+}
+
+set unclocked_pins [check_setup_list -no_clock]
+puts "unclocked_pins: [llength $unclocked_pins] (check_setup -no_clock)"
+if {[llength $unclocked_pins]} {
+  fail "[llength $unclocked_pins] register clock pins have no clock, first [lindex $unclocked_pins 0]"
+}
+
+set exempt [dict create]
+foreach {allowed_mode through reason} $unconstrained_allowed {
+  if {![string match $allowed_mode $mode]} continue
+  set pins [get_pins $through]
+  foreach endpoint [get_fanout -from $pins -endpoints_only -flat] {
+    dict set exempt [get_full_name $endpoint] $reason
+  }
+  puts "unconstrained_endpoints: [dict size $exempt] allowed in the fanout of $through, $reason"
+}
+
+set unconstrained {}
+set allowed 0
+foreach name [check_setup_list -unconstrained_endpoints] {
+  if {[dict exists $exempt $name]} {
+    incr allowed
+  } else {
+    lappend unconstrained $name
+  }
+}
+set handle [open $report_dir/unconstrained.rpt w]
+puts $handle [join $unconstrained "\n"]
+close $handle
+puts "unconstrained_endpoints: [llength $unconstrained], $allowed allowed by list"
+if {[llength $unconstrained]} {
+  fail "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+}
+
+# -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
 set setup_slack [sta::worst_slack -max]
@@ -272,12 +352,11 @@ set hold_failing  [sta::endpoint_violation_count min]
 puts "setup_slack_ps: [ps $setup_slack], $setup_failing failing endpoints"
 puts "hold_slack_ps: [ps $hold_slack], $hold_failing failing endpoints"
 
-# Setup is judged at SS and hold at FF
-if {$corner eq "SS" && $setup_slack < 0} {
-  fail "setup slack [ps $setup_slack] ps at SS, $setup_failing failing endpoints"
+if {$setup_slack < 0} {
+  fail "setup slack [ps $setup_slack] ps at $corner, $setup_failing failing endpoints"
 }
-if {$corner eq "FF" && $hold_slack < 0} {
-  fail "hold slack [ps $hold_slack] ps at FF, $hold_failing failing endpoints"
+if {$hold_slack < 0} {
+  fail "hold slack [ps $hold_slack] ps at $corner, $hold_failing failing endpoints"
 }
 
 # Paths that start and end in one tile, the part of flat timing that the
@@ -336,9 +415,9 @@ if {$endpoints_file ne ""} {
 # -----------------------------------------------------------------------------
 # Every register clock pin and every SRAM clock pin of both levels. The
 # arrival of each is the mean of its early and late rising arrivals, so the
-# 5% derates cancel and the spread is the tree's own skew. With scan_en
-# held at 1 the kit's ICG passes no rising edge in OpenSTA, so in shift mode
-# the registers behind the gates show no arrival and are counted here.
+# 5% derates cancel and the spread is the tree's own skew. check_setup
+# takes a pin that sees only the falling edge as clocked, so a clock gate
+# that passes no rising edge is caught here only.
 set sinks [sta::all_registers -clock_pins]
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
   foreach pin [get_pins -of_objects $sram -filter "is_clock == 1"] {

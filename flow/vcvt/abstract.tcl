@@ -11,20 +11,46 @@ source flow/vcvt/setup.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
-# One corner a session, as for the tile. The model rests on the SRAM's
-# typical view at every corner and on the tiles' models, so it is an
-# estimate.
+# One corner and mode a session, as for the tile, with the mode's
+# constraints read while the clocks are still ideal. The model rests on
+# the SRAM's typical view at every corner and on the tiles' models, so it
+# is an estimate. The tiles are timed by their sign-off views, not by the
+# flow views that the top's flow reads.
+set mode   $::env(MODE)
+set flow_sdc constraints/vcvt_$mode.sdc
 set ::timing_view 1
+dict for {view_corner files} $macro_liberty {
+  dict set macro_liberty $view_corner [string map [list vcvt_tile_[string tolower $view_corner].lib vcvt_tile_func_[string tolower $view_corner].lib] $files]
+}
 flow_open final $corner
 read_spef -corner $corner $build_dir/final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-flow_read_sdc $flow_sdc
 
+# In shift mode the enable's constant moves from the port to its loads
+# other than the clock gates, which OpenSTA would otherwise close.
+if {$mode eq "shift"} {
+  source flow/common/shift_case.tcl
+  shift_case scan_en 1
+}
+
+# Clock-tree paths reach into the tiles through their own models
 set suffix [string tolower $corner]
-write_timing_model -library_name vcvt_${suffix}_estimate -cell_name vcvt $build_dir/vcvt_$suffix.lib.tmp
-file rename -force $build_dir/vcvt_$suffix.lib.tmp $build_dir/vcvt_$suffix.lib
-if {$corner eq "SS"} {
+set tile_lib [lsearch -inline [dict get $macro_liberty $corner] *vcvt_tile_func_$suffix.lib]
+source flow/common/model.tcl
+set inner [dict create vcvt_tile [model_tree_of $tile_lib clk]]
+
+set peripheral [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[38]}]
+set core [delete_from_list [all_inputs] [concat [get_ports {clk apb_clk}] $peripheral]]
+set name vcvt_${mode}_$suffix
+model_write $build_dir/$name.lib ${name}_estimate vcvt {
+  model_tree $model_table clk $inner
+  model_tree $model_table apb_clk
+  model_checks $model_table $core clk
+  model_checks $model_table $peripheral apb_clk
+}
+
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/vcvt.lef.tmp
   file rename -force $build_dir/vcvt.lef.tmp $build_dir/vcvt.lef
 }

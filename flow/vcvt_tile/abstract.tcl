@@ -1,10 +1,11 @@
 # =============================================================================
 # abstract.tcl
-# Lane tile abstract and timing model for one corner, from the final layout
+# Lane tile abstract and timing models for one corner
 # =============================================================================
 
 set build_dir $::env(BUILD_DIR)
 set corner    $::env(CORNER)
+set mode      $::env(MODE)
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/vcvt_tile/setup.tcl
@@ -12,36 +13,58 @@ source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
 # Each model is written in a session with its corner alone, because with
-# several corners loaded the fast model takes the slow clock-to-output. The
-# constraints are read without a driver on the clock, because
-# write_timing_model adds that driver to every arc. The model is timed on
-# the routed tile's extracted parasitics with the built tree, so its arcs
-# include the clock latency inside the tile.
+# several corners loaded the fast model takes the slow clock-to-output.
+# The flow mode gives the views that the top's flow reads, written from
+# the flow constraints as in release 1.1, so that the top's layout stands.
+# The func and shift modes give the views that sign-off and chip
+# integration read. Their constraints are read while the clock is still
+# ideal, so that every budget counts from the clock port, and with
+# ::timing_view set they leave the clock undriven and the inputs unloaded,
+# because write_timing_model adds that driver to every arc and that load
+# to every input pin.
 set ::timing_view 1
+if {$mode ne "flow"} {
+  set flow_sdc constraints/vcvt_tile_$mode.sdc
+}
 flow_open final $corner
 read_spef -corner $corner $build_dir/final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-flow_read_sdc $flow_sdc
+if {$mode eq "flow"} {
+  flow_read_sdc $flow_sdc
+}
+
+# In shift mode the enable's constant moves from the port to its loads
+# other than the clock gates, which OpenSTA would otherwise close.
+if {$mode eq "shift"} {
+  source flow/common/shift_case.tcl
+  shift_case scan_en 1
+}
 
 # The model's checks and clock-to-output arcs are scalars, taken at the
-# clock port's input slew, which was an ideal edge here before. The slew is
-# now the one the top's trunk gave the tile pins in run P6 (65 to 90 ps at
-# SS, 52 to 76 at TT, 45 to 71 at FF). At FF this lengthened the hold check
-# of in_src_fmt[1] from 68.7 to 72.2 ps. STA of the same session finds
-# 88.5 ps for that check (clock latency 118.3 ps, hold 4.2 ps, data 34.0 ps
-# from the pin), so the model still reads hold at the tile's inputs about
-# 16 ps more kindly than the tile itself, and its input pins carry about
-# 10 fF more than their loads. Neither follows the constraints read here
-# (a set_load of 0 and an input transition in place of the driving cell
-# left both unchanged). The top allows for the difference in its repair.
+# clock port's input slew. That slew is the one the top's trunk gave the
+# tile pins in run P6 (65 to 90 ps at SS, 52 to 76 at TT, 45 to 71 at FF).
 set clock_slew [dict get {SS 70.0 TT 55.0 FF 48.0} $corner]
 set_input_transition $clock_slew [get_ports clk]
 
+# write_timing_model ignores the derates, and its views from the flow
+# constraints read hold at the inputs about 16 ps more kindly than the
+# tile and carry each input's 10 fF load in the pin. The top's repair
+# margins allow for that. The func and shift views take their checks,
+# arcs and clock-tree paths from STA of this session (model.tcl).
 set suffix [string tolower $corner]
-write_timing_model -library_name vcvt_tile_${suffix} -cell_name vcvt_tile \
-  $build_dir/vcvt_tile_$suffix.lib.tmp
-file rename -force $build_dir/vcvt_tile_$suffix.lib.tmp $build_dir/vcvt_tile_$suffix.lib
+if {$mode eq "flow"} {
+  write_timing_model -library_name vcvt_tile_${suffix} -cell_name vcvt_tile \
+    $build_dir/vcvt_tile_$suffix.lib.tmp
+  file rename -force $build_dir/vcvt_tile_$suffix.lib.tmp $build_dir/vcvt_tile_$suffix.lib
+} else {
+  source flow/common/model.tcl
+  set name vcvt_tile_${mode}_$suffix
+  model_write $build_dir/$name.lib $name vcvt_tile {
+    model_tree $model_table clk
+    model_checks $model_table [delete_from_list [all_inputs] [get_ports clk]] clk
+  }
+}
 
 utl::teeStringBegin
 report_clock_latency -digits 1
@@ -49,7 +72,7 @@ set text [utl::teeStringEnd]
 regexp -line {^\s*(\S+)\s+(\S+) latency$} $text -> early late
 puts "abstract: clock latency at $corner $early to $late ps"
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "flow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/vcvt_tile.lef.tmp
   file rename -force $build_dir/vcvt_tile.lef.tmp $build_dir/vcvt_tile.lef
 }

@@ -34,11 +34,15 @@ has() { grep -qF -- "$2" "$1"; }
 lacks() { ! grep -qF -- "$2" "$1"; }
 exited() { [ "$(cat "$1")" -ne 0 ]; }
 
-run() {
-  local name=$1
-  shift
-  env "$@" FLAT_REPORT_DIR=$work/$name scripts/flat_timing.sh SS > $work/$name.out 2>&1
+run_at() {
+  local corner=$1 sdc=$2 name=$3
+  shift 3
+  env "$@" FLAT_REPORT_DIR=$work/$name scripts/flat_timing.sh $corner $sdc > $work/$name.out 2>&1
   echo $? > $work/$name.status
+}
+
+run() {
+  run_at SS constraints/vcvt_func.sdc "$@"
 }
 
 # -----------------------------------------------------------------------------
@@ -82,6 +86,47 @@ run skew_limit FLAT_SKEW_LIMIT=1
 check exited $work/skew_limit.status
 check has $work/skew_limit.out "FAIL clock clk arrivals spread"
 check lacks $work/skew_limit.out "drivers without parasitics"
+
+# -----------------------------------------------------------------------------
+# Corner without a kit view
+# -----------------------------------------------------------------------------
+echo "case bad_corner"
+run_at XX constraints/vcvt_func.sdc bad_corner
+check exited $work/bad_corner.status
+check has $work/bad_corner.out "FLAT_CORNER must be SS, TT or FF"
+
+# -----------------------------------------------------------------------------
+# Shift enable that the SDC never holds
+# -----------------------------------------------------------------------------
+echo "case shift_enable_free"
+run_at SS constraints/vcvt_shift.sdc shift_enable_free FLAT_SHIFT_ENABLE=rst_n
+check exited $work/shift_enable_free.status
+check has $work/shift_enable_free.out "sets no case analysis on port rst_n"
+
+# -----------------------------------------------------------------------------
+# Shift with the clock gates held
+# -----------------------------------------------------------------------------
+# The SE pins of the gates are held at 1 again, so OpenSTA passes no rising
+# edge and the gated registers are unclocked and their inputs unconstrained.
+echo "case gates_held"
+run_at SS tests/cases/flat_gates_held_shift.sdc gates_held
+check exited $work/gates_held.status
+check has $work/gates_held.out "flat_timing: shift_case: scan_en at 1 held on"
+check has $work/gates_held.out "register or SRAM clock pins see no rising clock edge"
+check has $work/gates_held.out "unconstrained endpoints, first"
+check lacks $work/gates_held.out "drivers without parasitics"
+check lacks $work/gates_held.out "FAIL setup slack"
+
+# -----------------------------------------------------------------------------
+# Hold judged at TT
+# -----------------------------------------------------------------------------
+echo "case tt_hold"
+run_at TT tests/cases/flat_hold_margin_func.sdc tt_hold
+check exited $work/tt_hold.status
+check has $work/tt_hold.out "FAIL hold slack"
+check has $work/tt_hold.out "ps at TT"
+check lacks $work/tt_hold.out "unconstrained endpoints, first"
+check lacks $work/tt_hold.out "FAIL setup slack"
 
 if [ $failed -ne 0 ]; then
   echo "tests/flat: FAIL"

@@ -1,0 +1,61 @@
+# =============================================================================
+# handoff_open.tcl
+# Final netlist and parasitics of one level at one corner
+# =============================================================================
+
+proc handoff_setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "missing input: $name is not set"
+  }
+  return $default
+}
+
+proc handoff_need_file {path} {
+  if {![file readable $path]} {
+    error "missing input: $path"
+  }
+}
+
+# The session is openroad with the netlist linked from LEF masters, as in
+# sign-off, so that the SDC helper can tell macros from registers. In plain
+# sta the tile and SRAM clock pins would count as registers and move the
+# mean clock arrival.
+proc handoff_open {level corner netlist spef macro_lefs macro_liberty} {
+  if {$corner ni {SS TT FF}} {
+    error "corner must be SS, TT or FF, not '$corner'"
+  }
+  if {![info exists ::env(KIT_LIB_DIR)]} {
+    set ::env(KIT_LIB_DIR) build/kit
+  }
+  source flow/common/kit.tcl
+
+  # Kit timing groups on output ports (STA-1212)
+  suppress_message STA 1212
+
+  # Libraries
+  foreach file [concat [kit_lefs {LVT RVT SLVT}] $macro_lefs] {
+    handoff_need_file $file
+    read_lef $file
+  }
+  foreach file [kit_liberty $corner {LVT RVT SLVT}] {
+    if {![file readable $file]} {
+      set file [kit_dir]/lib/NLDM/[file tail $file].gz
+    }
+    handoff_need_file $file
+    read_liberty $file
+  }
+  foreach file $macro_liberty {
+    handoff_need_file $file
+    read_liberty $file
+  }
+
+  # Netlist and parasitics
+  handoff_need_file $netlist
+  handoff_need_file $spef
+  read_verilog $netlist
+  link_design $level
+  read_spef $spef
+}
