@@ -94,12 +94,18 @@ run yet.
 |        |           | defaults of 2 or 3 were undefined. |                                    | default.                       |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-11  | moderate  | Shift mode held ``scan_en``, the   | The flow's constraints leave       | Sign-off timing in shift mode  | passed: make     |
-|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at FF, both levels.            | signoff at both  |
-|        |           | at 1. Timing then passes no clock  | free. Each mode's sign-off         |                                | levels (T7 and   |
-|        |           | through the gates, so the flow     | constraints hold them by case      |                                | P12)             |
-|        |           | repairs no shift hold behind them  | analysis.                          |                                |                  |
-|        |           | and sign-off finds the misses      |                                    |                                |                  |
-|        |           | first.                             |                                    |                                |                  |
+|        |           | test enable of every clock gate,   | ``scan_en`` and ``scan_mode``      | at every corner, both levels.  | signoff at both  |
+|        |           | at 1. The gate then passes every   | free. Each mode's sign-off         | Flat shift timing at SS, TT    | levels (T7 and   |
+|        |           | edge, but OpenSTA passes no rising | constraints hold them by case      | and FF, which fails on an      | P12); flat shift |
+|        |           | edge through the kit's ICG with SE | analysis. Flat shift timing moves  | unclocked register or an       | at SS, TT and FF |
+|        |           | held at 1, so the flow repaired no | the case of ``scan_en`` from the   | unconstrained endpoint.        | on T7 and P12    |
+|        |           | shift hold behind the gates and    | port to the scan flip-flops' SE    |                                |                  |
+|        |           | sign-off found the misses first.   | pins and leaves the gates' SE pins |                                |                  |
+|        |           | With the case on the port, all     | free.                              |                                |                  |
+|        |           | 1,426 register clock pins of the   |                                    |                                |                  |
+|        |           | tile (T7) see no rising edge at FF |                                    |                                |                  |
+|        |           | and 2,760 endpoints are            |                                    |                                |                  |
+|        |           | unconstrained.                     |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | DR-12  | minor     | Port budgets existed in one mode   | The ``scan_`` ports get 40% of     | ``signoff run --early`` at     | passed: signoff  |
 |        |           | only, while ``scan_out`` switches  | their clock in both modes, and     | both levels in CI.             | --early at both  |
@@ -179,4 +185,75 @@ section 13, describes the changes.
 |        |           | undefined, notably for integer     | and off.                           | Model tests.                   | tests            |
 |        |           | destinations.                      |                                    |                                |                  |
 |        |           |                                    |                                    |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+
+================================
+3 Hand-off Review of Release 1.1
+================================
+
+Release 1.1 was read once more as chip integration would read its
+hand-off: the README, the integration datasheet, the specification's
+floorplan, clock and power sections, the constraints, the sign-off
+configurations, the flow scripts and the run records. No flow was run
+for that reading. Its five findings are listed below. Release 1.2 takes
+the fixes, and ``runs/r10_handoff_views.rst`` records the checks run on
+the final databases of runs T7 and P12.
+
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| ID     | Severity  | Failing case                       | Fix, or reason for none            | Covered by                     | Status           |
++========+===========+====================================+====================================+================================+==================+
+| HR-1   | serious   | The timing views could not serve   | Views for each mode, written from  | Model check of every view at   | passed: 12 views |
+|        |           | chip STA. The top's view had a     | the sign-off constraints without   | SS, TT and FF, both levels and | on the T7 and    |
+|        |           | maximum rising clock tree path at  | the clock driver and the input     | both modes, in make signoff,   | P12 databases    |
+|        |           | clk of 278.3 ps against a minimum  | load. The checks, both clock-to-   | with the tolerances of the     | (r10); clean run |
+|        |           | of 387.1 ps at SS. The tile's view | output arcs of each output and the | specification, section 11.4.   | open             |
+|        |           | read input hold about 16 ps more   | clock tree paths are measured by   | tests/model on bad views.      |                  |
+|        |           | kindly than the tile and carried   | STA of the same session, because   |                                |                  |
+|        |           | the constraints' 10 fF input load  | the model writer ignores derates,  |                                |                  |
+|        |           | in every pin. Both levels wrote    | keeps only the latest path and     |                                |                  |
+|        |           | their views from the flow          | took the wrong clock tree extreme. |                                |                  |
+|        |           | constraints.                       | The top's flow keeps the flow      |                                |                  |
+|        |           |                                    | views, so its layout and repair    |                                |                  |
+|        |           |                                    | margins stand (HR-3).              |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| HR-2   | serious   | The sign-off SDCs source the sign- | make handoff writes plain SDCs for | Plain SDC check in make        | see r10; clean   |
+|        |           | off command's helper, and each     | each level, mode and corner, with  | signoff: no warning in a fresh | run open         |
+|        |           | port budget counts from a register | every budget as a delay from the   | session, the same timed ports, |                  |
+|        |           | picked as the file is read, so the | clock port that holds the picked   | port slacks within 1 ps of the |                  |
+|        |           | chip could not read them.          | register's measured latency. The   | sign-off SDCs. tests/handoff   |                  |
+|        |           |                                    | datasheet lists every port group's | on bad files.                  |                  |
+|        |           |                                    | budget from the clock port.        |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| HR-3   | moderate  | The top carries 5,876 hold buffers | None in release 1.2. The margins   | Cell breakdown and power per   | open             |
+|        |           | against 15,007 synthesized cells.  | are kept, since the top's flow     | run.                           |                  |
+|        |           | Repair ran with hold margins of 42 | still reads the flow views. Their  |                                |                  |
+|        |           | ps at the SRAM clock pins, 48 ps   | recovery on the corrected views is |                                |                  |
+|        |           | at the tile pins and 16 ps at the  | later power and area work.         |                                |                  |
+|        |           | port registers, against 8 ps       |                                    |                                |                  |
+|        |           | specified, and tiles, SRAMs and    |                                    |                                |                  |
+|        |           | far registers hang on separate     |                                    |                                |                  |
+|        |           | trunks with little common path.    |                                    |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| HR-4   | serious   | Hold across both levels was judged | Flat timing at TT too, and in      | Flat func at SS, TT and FF and | passed: all six  |
+|        |           | flat at SS and FF only, and shift  | shift at SS, TT and FF. In shift   | flat shift at SS, TT and FF in | on the T7 and    |
+|        |           | mode was never timed flat, on the  | the case of scan_en moves from the | make signoff. tests/flat on    | P12 databases    |
+|        |           | grounds that no edge passes the    | port to the scan flip-flops' SE    | seven bad inputs.              | (r10); clean run |
+|        |           | clock gates with scan_en at 1. In  | pins and the gates' SE pins stay   |                                | open             |
+|        |           | silicon the gate passes every      | free. The flat script fails on an  |                                |                  |
+|        |           | edge. OpenSTA, with SE held at 1   | unclocked register or an           |                                |                  |
+|        |           | on the port, disables the arc that | unconstrained endpoint.            |                                |                  |
+|        |           | carries the rising edge, so every  |                                    |                                |                  |
+|        |           | register behind a gate is          |                                    |                                |                  |
+|        |           | unclocked (1,426 of 1,426 in the   |                                    |                                |                  |
+|        |           | tile at FF).                       |                                    |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| HR-5   | moderate  | The datasheet and specification    | The tables of grid, bumps, pins by | Datasheet table check in make  | passed on the T7 |
+|        |           | gave M8 and M9 at a 25 um pitch    | edge and layer, clock arrivals,    | signoff, which regenerates     | and P12          |
+|        |           | (built at 12.5 um), bumps on every | freeze copies and budget and port  | every table and fails on any   | databases (r10); |
+|        |           | other strap, copy trunks that were | budgets are generated from the     | difference. tests/tables on    | clean run open   |
+|        |           | removed, all wp_ready copies at    | final databases and views by       | bad inputs.                    |                  |
+|        |           | the pin, and tile insertion delays | committed scripts. The             |                                |                  |
+|        |           | that differ from the views.        | specification's freeze budget is   |                                |                  |
+|        |           |                                    | recomputed on the copies as        |                                |                  |
+|        |           |                                    | placed.                            |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+

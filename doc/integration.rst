@@ -38,22 +38,83 @@ lanes in R0 and the odd lanes mirrored (MY).
 The views of both levels are built by ``make handoff`` into
 ``build/handoff/``. They are listed below.
 
-======================  ======================================  ==============================================
-View                    vcvt                                    vcvt_tile
-======================  ======================================  ==============================================
-Layout                  ``final.gds``, with the tile's GDS      ``final.gds``
-Abstract                ``vcvt.lef``                            ``vcvt_tile.lef``
-Timing models           ``vcvt_ss.lib``, ``_tt``, ``_ff``       ``vcvt_tile_ss.lib``, ``_tt``, ``_ff``
-Netlist and parasitics  ``final.v``, ``final.spef``             ``final.v``, ``final.spef``
-Constraints             ``vcvt_func.sdc``, ``vcvt_shift.sdc``   ``vcvt_tile_func.sdc``, ``vcvt_tile_shift.sdc``
-======================  ======================================  ==============================================
+======================  =======================================  ===============================================
+View                    vcvt                                     vcvt_tile
+======================  =======================================  ===============================================
+Layout                  ``final.gds``, with the tile's GDS       ``final.gds``
+Abstract                ``vcvt.lef``                             ``vcvt_tile.lef``
+Timing views, func      ``vcvt_func_ss.lib``, ``_tt``, ``_ff``   ``vcvt_tile_func_ss.lib``, ``_tt``, ``_ff``
+Timing views, shift     ``vcvt_shift_ss.lib``, ``_tt``, ``_ff``  ``vcvt_tile_shift_ss.lib``, ``_tt``, ``_ff``
+Netlist and parasitics  ``final.v``, ``final.spef``              ``final.v``, ``final.spef``
+Constraints, sign-off   ``vcvt_func.sdc``, ``vcvt_shift.sdc``    ``vcvt_tile_func.sdc``, ``vcvt_tile_shift.sdc``
+Constraints, plain      ``vcvt_func_ss.sdc`` to                  ``vcvt_tile_func_ss.sdc`` to
+                        ``vcvt_shift_ff.sdc``                    ``vcvt_tile_shift_ff.sdc``
+======================  =======================================  ===============================================
 
-The top's timing models carry the library names ``vcvt_ss_estimate``,
-``vcvt_tt_estimate`` and ``vcvt_ff_estimate``, because they rest on
-estimates (section 10). The SDCs take each port budget from the mean
+The top's timing views carry the library names ``vcvt_func_ss_estimate``
+to ``vcvt_shift_ff_estimate``, because they rest on estimates (section
+10), and the tile's views carry the names of their files.
+The sign-off SDCs take each port budget from the mean
 clock arrival at the block's registers through the sign-off command's SDC
-helper (``at_mean_arrival``), so they must be read in a session where
-that command is installed.
+helper (``at_mean_arrival``), so they can only be read in a session where
+that command is installed. The plain SDCs, one for each mode and corner,
+are generated from them on the final database by
+``scripts/handoff_sdc.sh`` and hold only plain SDC commands. Each budget
+is written as a delay from the edge at the clock port that includes the
+measured clock latency of the register the sign-off SDC picks at that
+corner, so the plain SDCs give the same port slacks as the sign-off
+SDCs, within 1 ps, on the final database (section 7). In ``shift`` they
+hold ``scan_en`` at 1 on its loads other than the clock gates' SE pins,
+whose paths are cut, as described in section 11.
+
+1.1 Timing views
+----------------
+
+Each level has one timing view for each mode and corner. The chip's STA
+reads the view of the mode that it times, with that mode's SDC. The
+views are written from the final netlists and SPEF of runs T7 and P12,
+each in its own mode's sign-off constraints, and the top's views of both
+modes read each tile as its ``func`` view of the same corner. The tile's
+``func`` and ``shift`` views differ by less than 0.001 ps in every
+value. The groups that the views carry are listed below.
+
+=================  ==========================================================================
+Group              Contents
+=================  ==========================================================================
+Setup and hold     For each data input, clock and data edge, the worst register or clock-gate
+                   check from STA with the 5% derates, counted from the edge at the clock port.
+                   An input that reaches no register check in the mode carries none. These
+                   are ``scan_en`` and ``scan_mode`` in both modes, and in the top's ``func``
+                   views the reset pins, whose paths end in a maximum delay (section 7).
+Clock to output    Two arcs for each output, one from the latest path and one from the
+                   earliest, at nominal delay and the 10 fF output load of the constraints.
+                   The earliest arc carries ``sdf_cond : "earliest_path"``.
+Clock tree paths   At each clock port, the earliest rising and falling arrival at the level's
+                   register clock pins with the 0.95 early derate as the minimum path, and
+                   the latest with the 1.05 late derate as the maximum. At the top they also
+                   cover the SRAM clock pins, and the ``clk`` paths include the tile registers
+                   through the tile view's own paths.
+Pin capacitance    The pin's own port net and loads, without the 10 fF that the constraints
+                   place on each input.
+=================  ==========================================================================
+
+An STA tool derates the clock-to-output arcs as cell delays, and takes
+the later arc in late analysis and the earlier one in early analysis.
+The checks and the clock tree paths already hold the derates and are
+used as written, because OpenSTA adds a macro's clock tree path to the
+arrival at its clock pin without derating it. The top's views are taken
+at an ideal edge on ``clk`` and ``apb_clk``, so their checks and arcs do
+not follow the slew of the chip's clock at the pins. The conditions
+under which the views are written, and the tolerances within which the
+model check holds every view to STA of its own netlist and parasitics,
+are given in the Granby-VCVT Specification, section 11.4.
+
+The tile's flow views (``vcvt_tile_ss.lib``, ``_tt``, ``_ff``) are
+written from the flow constraints as in release 1.1, with the 10 fF
+input load in each pin, and only the top's own flow reads them, so that
+the top's layout stands. They are not handed off. The top's views of
+release 1.1 (``vcvt_ss.lib``, ``_tt``, ``_ff``) are replaced by the
+``func`` and ``shift`` views.
 
 ======
 2 Pins
@@ -63,54 +124,33 @@ that command is installed.
 ------------
 
 The signal pins of ``vcvt`` lie on the north, south and west edges, and
-the east edge has none. Pins on the north and south edges are on M5 and
-pins on the west edge on M4. Within a group the pins are spread evenly
-over the span given, in the order of the list and in ascending bit order
-from west to east or from south to north. The groups are listed below.
+the east edge has none. The counts of both levels by edge and layer,
+read from the final databases of runs T7 and P12, are listed below. Each
+level's supply pins are its straps on the top layer of its grid (section
+3.1).
 
-=====  =======================================================================  =====  ==============================================
-Edge   Group                                                                    Pins   Span
-=====  =======================================================================  =====  ==============================================
-North  ``ld_data[64j+63:64j]``, for each j = 0 to 7                             512    64 over the width of SRAM j (8.36 um)
-North  ``ld_valid``, ``ld_ready``, ``op_valid``, ``op_ready``, ``op_word``,     38     24 um at the centre of the edge
-       ``clk``, ``rst_n``
-South  ``wp_data[64i+63:64i]``, for each i = 0 to 7                             512    64 over the width of tile i (30.78 um)
-South  ``wp_valid``, ``wp_ready``, ``wp_tag``, ``wp_index``                     17     8 um in the channel between tiles 3 and 4
-West   ``apb_clk``, ``apb_rst_n`` and the ``apb_`` signals                       83     the north band, 118.21 to 168.21 um
-West   ``scan_en``, ``scan_mode``, ``scan_in[38:0]``, ``scan_out[38:0]``        80     below the north band, 0 to 118.21 um
-=====  =======================================================================  =====  ==============================================
+.. include:: tables/pin_counts.rst
 
-The edges therefore hold 550 pins on the north, 529 on the south and 163
-on the west, 1,242 signal pins in all. The ports themselves are defined
-in the Granby-VCVT Interface, section 2.
+The top's pins are listed below in groups, from west to east on the north
+and south edges and from south to north on the west edge. Each group
+gives the centres of its first and last pin, measured from the die's
+lower-left corner, and bits run in ascending order along the edge. The
+64 ``ld_data`` bits of SRAM j lie over that SRAM's width, the 64
+``wp_data`` bits of tile i below that tile, and the write-port control
+pins in the channel between tiles 3 and 4. The APB pins take the north
+band's 50 um of the west edge and the scan pins the length below it. The
+ports themselves are defined in the Granby-VCVT Interface, section 2.
+
+.. include:: tables/pins_vcvt.rst
 
 2.2 Tile pins
 -------------
 
-The tile's pins cover the whole length of each edge. Pins on the north
-and south edges are on M5 and pins on the west edge on M4. The groups are
-listed below in their order from west to east, or from south to north on
-the west edge.
+The tile's pins cover the whole length of each edge, in the groups
+listed below from west to east, or from south to north on the west edge.
+The positions are measured from the tile's lower-left corner.
 
-=====  ===============================================================================  =====
-Edge   Group, in order                                                                  Pins
-=====  ===============================================================================  =====
-North  ``in_data[31:0]``                                                                32
-North  ``in_valid``, ``in_seed``, ``in_first``, ``in_last``, ``in_vec``, ``in_sub``,    17
-       ``in_src_fmt``, ``in_dst_fmt``
-North  ``clk``, ``rst_n``                                                               2
-North  ``in_zero``, ``in_stochastic``, ``in_saturate``, ``in_scale``                    11
-North  ``in_data[63:32]``                                                               32
-South  ``out_data[31:0]``                                                               32
-South  ``out_valid``, ``out_last``, ``out_vec``, ``out_sub``, ``out_dst_fmt``,          12
-       ``freeze``
-South  ``out_data[63:32]``                                                              32
-West   ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_en``,   9
-       ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]``, ``scan_out[3]``
-=====  ===============================================================================  =====
-
-The tile has 94 pins on the north edge, 76 on the south and 9 on the
-west, and none on the east.
+.. include:: tables/pins_vcvt_tile.rst
 
 =======
 3 Power
@@ -121,31 +161,32 @@ west, and none on the east.
 
 The block has one supply domain with the nets VDD and VSS. The top's
 supply pins are its M9 straps, and the tile's supply pins are its M6
-straps. The SRAMs' supply pins are M4 bars across each macro. The straps
-of each level are listed below. Each pair holds one VDD and one VSS
-strap, one width and spacing apart.
+straps. The SRAMs' supply pins are M4 bars across each macro. The stripes
+and rails of both levels, as the final databases of runs T7 and P12 hold
+them, are listed below. The pitch is that of one net, so each VDD strap
+has a VSS strap beside it, and the first strap of each net is given by
+its centre from the lower-left corner of the level's outline. The top's
+M5 stripes over each SRAM count from the SRAM's west edge.
 
-=====  =========  ==========  ==========  ============  ===========  ==========================================
-Level  Layer      Width (um)  Spacing     Pitch (um)    Offset (um)  Extent
-=====  =========  ==========  ==========  ============  ===========  ==========================================
-tile   M1, M2     0.018       rails       0.54          0            cell rows
-tile   M5         0.12        0.072       5.4           1.2          the tile's core
-tile   M6         0.288       0.096       5.4           1.2          the tile's core, supply pins
-top    M1, M2     0.018       rails       0.54          0            cell rows of both bands
-top    M5, M6     as tile     as tile     5.4           1.2          both bands, stopped at the tiles
-top    M5         0.12        0.072       2.7           1.0          over each SRAM, onto its M4 bars
-top    M7         0.544       0.128       10.8          2.0          the die, dropping onto the tiles' M6
-top    M8         1.6         0.8         25.0          5.0          the die
-top    M9         1.6         0.8         25.0          5.0          the die, supply pins
-=====  =========  ==========  ==========  ============  ===========  ==========================================
+.. include:: tables/power_grid.rst
 
-M8 runs horizontally and M9 vertically. The top is fed at micro-bumps on
-its M9 straps, with each rail on a 50 um grid and each bump taken as its
-16 um pad. VDD bumps sit on every other VDD strap, starting with the
-westmost, in rows at 34.1, 84.1 and 134.1 um. VSS bumps sit on every
-other VSS strap, starting with the second, in rows at 9.1, 59.1, 109.1
-and 159.1 um. The top's IR-drop run feeds each pad at five points over
-16 um of the strap beneath it (``scripts/bump_sources.tcl``).
+In the tile, M5 and M6 cover the core. At the top, the M1 and M2 rails
+and the core's M5 and M6 stripes serve the rows of both bands and stop
+at the tiles, which block M1 to M6. M7 covers the die and drops onto the
+tiles' M6 straps, and M8 and M9 cover the die at a 12.5 um pitch, a
+quarter of the bump pitch. M8 runs horizontally and M9 vertically.
+
+The top is fed at micro-bumps on its M9 straps, with each rail on a
+50 um grid and each bump taken as its 16 um pad. The bumps are those of
+the top's sign-off configuration, which ``scripts/bump_sources.tcl``
+writes from the top's grid. They are listed below, checked strap by
+strap against the final database. VDD bumps sit on every fourth VDD
+strap from the westmost, and VSS bumps on every fourth VSS strap from
+the third, in columns between those of VDD and in rows 25 um from the
+VDD rows. The top's IR-drop run feeds each pad at five points
+over 16 um of the strap beneath it.
+
+.. include:: tables/supply_bumps.rst
 
 3.2 IR drop and power
 ---------------------
@@ -248,51 +289,55 @@ Timing uses 28 ps of setup and 8 ps of hold uncertainty on both clocks,
 with 5% OCV at every corner. Setup is closed at SS (0.63 V, 100 C) and
 hold at FF, and sign-off times both at SS, TT and FF.
 
-At the top, ``clk`` drives a register tree and one trunk for each kind of
-macro from its port. The tree builder makes the register tree, with the
-clock gates as inner nodes. The tiles and the SRAMs each get a trunk, a
-binary tree of ``BUFx12f`` buffers, and so do the registers that lie far
-from their leaf buffer, such as the reset and ready copies at the tiles'
-edges. Strong buffers in series at the roots balance the trunks against
-the register tree. The tiles' clock pins are aimed at the mean register
-arrival less the tile's mean insertion delay, the SRAMs' pins 40 ps ahead
-of the registers, and the far registers at the mean (specification,
-section 8.5).
+At the top, the tree builder makes the register tree of ``clk``, with
+the clock gates as inner nodes. The tiles and the SRAMs each get a trunk
+of their own from the port, a binary tree of ``BUFx12f`` buffers. Leaves
+of the register tree that stand more than 45 um from their driver, such
+as those of the reset and ready copies beside the tiles, hang on the
+tree's root behind repeaters and an anchor buffer beside the leaf. Strong
+buffers in series at the roots and delays ahead of the anchors balance
+the trunks and far leaves against the register tree. The tiles' clock
+pins are aimed at the mean register arrival less the tile's mean
+insertion delay, and the SRAMs' pins 40 ps ahead of the registers
+(Granby-VCVT Specification, section 8.5).
 
-The clock arrivals of ``clk`` that the flat timing of run P12 found over
-both levels are listed below. The spread is taken over every register
-and SRAM clock pin of both levels, against the specification's 100 ps.
-The figures rest on the SRAM's typical-only view and are estimates.
+The clock arrivals at each corner are listed below, from STA of the
+final netlists and parasitics of runs P12 and T7 in the ``func``
+constraints. The arrival of a pin is the mean of its early and late
+rising arrival, so the 5% derates cancel. The top's rows count from the
+edge at its ``clk`` or ``apb_clk`` port, with each tile read as its
+``func`` view of that corner. The tile's STA rows count from the first
+cell on its ``clk`` net. The rows of the tile's views give the minimum
+and maximum rising clock tree paths of the hand-off ``func`` view and of
+the flow view that the top's flow reads. Both count from the
+``clk`` pin, and the ``func`` view's paths carry the 5% derates
+(section 1.1). The top's figures rest on the SRAM's typical-only view
+and are estimates.
 
-======  ============================  ====================  ===========
-Corner  Top registers and SRAM pins   Tile registers        Spread
-======  ============================  ====================  ===========
-SS      432.6 to 500.5 ps             451.6 to 498.7 ps     67.9 ps
-FF      264.6 to 321.2 ps             273.9 to 308.4 ps     56.7 ps
-======  ============================  ====================  ===========
+.. include:: tables/clock_arrivals.rst
 
-The insertion delay at each clock port is listed below. It is the
-latency from the port to the clock pins of the registers behind it, as
-the Liberty view of each corner carries it in its minimum and maximum
-clock tree paths (rising edge). The views are those of runs P12 and T7,
-and the top's rest on the SRAM's typical view, so they are estimates.
+The tile ``clk`` pins arrive about 10 ps earlier here than when the top
+is timed with the tile's flow view, whose ``clk`` pin carries the
+constraints' 10 fF as well. Their mean moves by 9.3 to 10.4 ps.
 
-=========  ===========  ==========  ==========  ==========  ==========  ======
-Level      Port         SS min      SS max      FF min      FF max      Run
-                        (ps)        (ps)        (ps)        (ps)
-=========  ===========  ==========  ==========  ==========  ==========  ======
-vcvt       ``clk``      387.1       278.3       246.1       186.7       P12
-vcvt       ``apb_clk``  172.2       217.9       111.8       141.0       P12
-vcvt_tile  ``clk``      162.0       213.0       95.2        125.3       T7
-=========  ===========  ==========  ==========  ==========  ==========  ======
+The flat timing of run P12 over both levels places the tile registers at
+451.6 to 498.7 ps at SS and 273.9 to 308.4 ps at FF. Over every register
+and SRAM clock pin of both levels the arrivals spread over 67.9 ps at SS,
+53.0 ps at TT and 56.7 ps at FF, against the specification's 100 ps.
+These figures are estimates for the same reason.
 
-For the top's ``clk`` the views of run P12 carry a maximum rising path
-that is shorter than the minimum one (278.3 against 387.1 ps at SS),
-while the maximum falling path is 512.3 ps. The table gives both as
-written. The cause in the model writer was not found, so the top's clock
-tree paths in its views should not be used for balancing. The flat
-arrivals above, measured on the extracted routes of both levels, are
-the figures to use.
+The clock tree paths that the Liberty views carry at each clock port are
+listed below as written, for the rising and the falling edge. The
+hand-off rows are those of the ``func`` views, and the tile's flow rows
+those of the views that only the top's flow reads.
+
+.. include:: tables/clock_views.rst
+
+The hand-off views' paths span the earliest early and the latest late
+arrival over the level's registers, so the minimum path is always the
+shorter. The top's ``clk`` views of release 1.1 carried a maximum rising
+path shorter than the minimum (278.3 against 387.1 ps at SS) and are
+replaced.
 
 Every port budget of section 7 counts from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The budgets hold
@@ -362,23 +407,10 @@ budgets are external input and output delays from the sign-off
 constraints of each mode, against the mean clock arrival at the
 registers of the named clock. The minimum delays are 0, the inputs are
 driven by a ``BUFx4_ASAP7_75t_R`` and the pins are loaded with 10 fF.
-The budgets of each port group in both modes are listed below.
+The budgets of each port group in both modes are listed below, each
+also measured from the edge at the clock port as the plain SDCs give it.
 
-====================================================  ===========  ================  ============  ===========  ===========  ============
-Ports                                                 ``func``     Input delay       Output delay  ``shift``    Input delay  Output delay
-                                                      clock                                        clock
-====================================================  ===========  ================  ============  ===========  ===========  ============
-``ld_valid``, ``ld_data``, ``ld_ready``               ``clk``      470 ps            470 ps        ``clk``      4 ns         4 ns
-``op_valid``, ``op_word``, ``op_ready``               ``clk``      420 ps            420 ps        ``clk``      4 ns         4 ns
-``wp_ready``                                          ``clk``      375 ps            none          ``clk``      4 ns         none
-``wp_valid``, ``wp_data``, ``wp_tag``, ``wp_index``   ``clk``      none              420 ps        ``clk``      none         4 ns
-``apb_`` signals                                      ``apb_clk``  4 ns              4 ns          ``apb_clk``  4 ns         4 ns
-``scan_en``, ``scan_mode``                            ``clk``      375 ps            none          ``clk``      4 ns         none
-``scan_in[37:0]``, ``scan_out[37:0]``                 ``clk``      375 ps            375 ps        ``clk``      4 ns         4 ns
-``scan_in[38]``, ``scan_out[38]``                     ``apb_clk``  4 ns              4 ns          ``apb_clk``  4 ns         4 ns
-``rst_n``                                             ``clk``      0, max 0.9375 ns  none          ``clk``      4 ns         none
-``apb_rst_n``                                         ``apb_clk``  0, max 0.9375 ns  none          ``apb_clk``  4 ns         none
-====================================================  ===========  ================  ============  ===========  ===========  ============
+.. include:: tables/port_budgets.rst
 
 The ``func`` mode holds ``scan_en`` and ``scan_mode`` at 0 by case
 analysis and the ``shift`` mode holds both at 1, so their budgets time no
@@ -403,6 +435,12 @@ Tile ports                      Input delay   Output delay
 ``scan_en``, ``scan_in``        375 ps        none
 ``scan_out``                    none          375 ps
 ==============================  ============  =============
+
+The tile's ``freeze`` is its one input without a register. Each tile's
+freeze comes from a copy of the ``wp_ready`` port register that stands
+beside it in the south band, and the copies as placed, with their
+budget against the tile's 450 ps, are given in the Granby-VCVT
+Specification, section 11.2.
 
 =================
 8 APB Programming
@@ -492,8 +530,8 @@ View or figure                      Reason
 ==================================  ========================================================================
 Top timing figures                  The SRAM has a typical Liberty view only. The sign-off SDCs derate its
                                     cells by 10% each way (0.90 early, 1.10 late) at all corners.
-Top Liberty views                   They rest on the SRAM's typical view at all corners and on the tile's
-                                    timing models.
+Top timing views                    They rest on the SRAM's typical view at all corners and on the tile's
+                                    ``func`` views.
 Top power and IR drop               Each SRAM is taken as 2 mW. The top's sign-off reads a copy of the
                                     SRAM's Liberty without internal power, made by
                                     ``scripts/sram_liberty.tcl``.
@@ -512,12 +550,36 @@ the ``signoff`` target. The full sign-off ends SIGNOFF PASS at both
 levels, and no pending item remains. Their stage results are those of runs
 T6 and P11.
 
-The project's flat timing across both levels passes. Setup at SS has
-+1.9 ps of slack, inside the tiles, and hold at FF has +1.2 ps, on a
-path from a staging column register into the classify register of
-tile 6. The clock spread is 67.9 ps at SS and 56.7 ps at FF against the
-specification's 100 ps. The flat figures rest on the SRAM's typical-only
-view and are estimates.
+The project's flat timing across both levels (``scripts/flat_timing.tcl``)
+runs ``func`` and ``shift`` at SS, TT and FF. The kit's clock gate
+passes every edge with SE at 1. With SE held at 1 by case analysis, at
+the ``scan_en`` port or at the gates' SE pins, however, OpenSTA disables
+the gate's unconditional CLK to GCLK arc, which carries the rising edge,
+and every register behind a gate is left without a clock. These are
+1,426 of the tile's 1,426 register clock pins and 3,312 of 4,056 in the
+top alone at FF, and 14,720 of 15,464 flat at SS. Flat timing in ``shift`` therefore holds ``scan_en`` on the
+SE pins of the scan flip-flops instead of the port
+(``flow/common/shift_case.tcl``), so every register is clocked. The flat
+results on the final databases of runs T7 and P12 are listed below. The
+``func`` figures at SS and FF are those of ``make signoff`` in run P12,
+and the others were run afterwards on the same databases.
+
+======  ======  ==========  =========  ==============
+Mode    Corner  Setup       Hold       ``clk`` spread
+======  ======  ==========  =========  ==============
+func    SS      +1.9 ps     +5.1 ps    67.9 ps
+func    TT      +126.5 ps   +4.3 ps    53.0 ps
+func    FF      +183.3 ps   +1.2 ps    56.7 ps
+shift   SS      +541.6 ps   +5.1 ps    67.9 ps
+shift   TT      +673.3 ps   +4.3 ps    53.0 ps
+shift   FF      +744.6 ps   +1.2 ps    56.7 ps
+======  ======  ==========  =========  ==============
+
+Setup in ``func`` is closest at SS, inside the tiles, and hold at FF, on
+a path from a staging column register into the classify register of
+tile 6. The clock spread is within the specification's 100 ps at every
+corner. The flat
+figures rest on the SRAM's typical-only view and are estimates.
 
 The closest margins of both runs are listed below.
 
@@ -539,9 +601,7 @@ four-state reset simulation, the floorplan check at both levels, the Vt
 share (SLVT 1.76% in the tile, 0.23% at the top) and the idle power
 ratio of section 3.2.
 
-The following were not run. Flat timing was run in ``func`` only,
-because with ``scan_en`` at 1 OpenSTA passes no clock edge through the
-kit's clock gate. No ATPG patterns were made and no capture timing was
-checked. Current density in the grid is not judged by any run. The
+The following were not run. No ATPG patterns were made and no capture
+timing was checked. Current density in the grid is not judged by any run. The
 clock means of the gate groups were not measured on run P12, and the
 flat clock spread is met with 32 ps to spare.

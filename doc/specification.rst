@@ -395,10 +395,12 @@ The load stream and the op queue do not freeze. They keep accepting while
 the staging buffer and the queue have room.
 
 The ``wp_ready`` port register is duplicated, one copy per tile and one
-per band, and all copies sit together at the pin. Freeze enters each tile
-on its south edge without a register and drives only the enables of the
-stage clock gates and of the valid flags, a few dozen pins per tile. Its
-budget is given in section 11.2.
+per band. The placer puts each tile's copy in the south band beside that
+tile's ``freeze`` pin, a few micrometres away, and each band's copy among
+its loads. Freeze enters each tile on its south edge without a register
+and drives only the enables of the stage clock gates and of the valid
+flags, a few dozen pins per tile. The copies as placed and the freeze
+budget are given in section 11.2.
 
 ================
 7 Staging Buffer
@@ -527,13 +529,23 @@ flow's own constraints leave ``scan_en`` and ``scan_mode`` free, so
 placement and repair see the shift paths behind the gates. Each mode's
 sign-off constraints hold them by case analysis.
 
+With SE at 1 the gate passes every edge. OpenSTA, however, disables the
+gate's unconditional CLK to GCLK arc, which alone carries the rising
+edge, when SE is held at 1 by case analysis, and the registers behind
+the gate are then left without a clock. Flat timing in ``shift`` and the
+``shift`` timing views therefore hold ``scan_en`` at 1 on the SE pins of
+the scan flip-flops, not at the port or on the gates, and leave the
+gates' SE pins free.
+
 8.5 Clock distribution
 ----------------------
 
 In each tile the tree builder grows one subtree under each of the ten
-clock gates and balances them. The tile's timing model, written from the
-routed tile, carries the resulting insertion delay from its ``clk`` pin,
-148 to 217 ps at SS.
+clock gates and balances them. The tile's timing views carry the
+resulting insertion delay from its ``clk`` pin as their minimum and
+maximum clock tree paths (section 11.4). The Granby-VCVT Integration
+Datasheet, section 5, lists the insertion delay of every corner from STA
+of the tile and as the views give it.
 
 At the top the builder makes the register tree alone, with the 40 gates
 on ``clk`` and the 16 on ``apb_clk`` as inner nodes. The tiles and the
@@ -553,21 +565,20 @@ placement then puts every trunk buffer on a legal site.
 
 The reset copies stand on the tiles' north edges and the ready copies
 beside the ``freeze`` pins on their south edges, away from the other
-registers. After the register tree is built, every register of the
-ungated tree that lies more than 30 um from its leaf buffer is taken off
-the tree. Such registers are grouped by the nearest tile and by edge,
-and each edge gets a trunk of its own from the clock port, built like
-the macro trunks, with one leaf buffer over each pair of neighbouring
-groups.
+registers. After the register tree is built, every leaf of the ungated
+tree that stands more than 45 um from its driver is hung on the output
+of the tree's root instead, behind repeaters along the path and an
+anchor buffer beside the leaf. Wide leaves are split and every leaf
+buffer is moved onto the centre of its registers before that.
 
 The trunks and the register tree are then balanced by strong buffers in
 series at their roots. The tiles' pins are aimed at the top registers'
 mean arrival less the tile's mean insertion delay at SS, and the SRAMs'
 pins 40 ps ahead of the registers, which leaves hold on the SRAM inputs
-and setup on the SRAM read data. The copy trunks are aimed at the
-registers' mean arrival. The balance is done once on placement estimates
-and again on the global routes, where the gated branches came out about
-55 ps later than the free one.
+and setup on the SRAM read data. Delays ahead of the far leaves' anchors
+aim them at the registers' mean arrival. The balance is done once on
+placement estimates and again on the global routes, where the gated
+branches came out about 55 ps later than the free one.
 
 8.6 Power
 ---------
@@ -718,7 +729,8 @@ registers and its hold buffers sit along that edge.
 
 The south band is 19.93 um high and holds the pack crossbar, the assembly
 register, the write-port registers and the copies of the ``wp_ready``
-register. Its height is set by the pack crossbar. A narrowed result moves
+register, each tile's copy beside its ``freeze`` pin. Its height is set
+by the pack crossbar. A narrowed result moves
 from its tile to the column of its destination bits, and only the low
 32 bits of a tile's output ever move sideways. At most 256 wires
 therefore cross a column boundary, at the middle of the die, which is 35%
@@ -737,23 +749,13 @@ pins over the middle 8 um of the channel between tiles 3 and 4. On the
 west edge the 83 APB pins take the north band's 50 um and the 80 scan
 pins the 118.21 um below it.
 
-=====  ======================================================================================================  =====
-Edge   Top pins                                                                                                Count
-=====  ======================================================================================================  =====
-North  ``ld_data`` above the SRAMs, and at the centre ``ld_valid``, ``ld_ready``, ``op_``, ``clk``, ``rst_n``  550
-South  ``wp_data`` below the tiles, and at the centre ``wp_valid``, ``wp_ready``, ``wp_tag``, ``wp_index``     529
-West   ``apb_`` pins, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``                                    163
-=====  ======================================================================================================  =====
+The tile's data inputs, ``clk`` and ``rst_n`` are on its north edge,
+its results and ``freeze`` on its south edge and its scan pins on its
+west edge. The pin counts of both levels by edge and layer, read from
+the final databases of runs T7 and P12, are listed below. The Granby-VCVT
+Integration Datasheet, section 2, places every pin group.
 
-The tile's pins are placed as listed below.
-
-=====  ================================================  =====
-Edge   Tile pins                                         Count
-=====  ================================================  =====
-North  ``clk``, ``rst_n`` and every ``in_`` pin          94
-South  every ``out_`` pin and ``freeze``                 76
-West   ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9
-=====  ================================================  =====
+.. include:: tables/pin_counts.rst
 
 10.7 Power grid and IR drop
 ---------------------------
@@ -761,12 +763,16 @@ West   ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``  9
 Tiles route signals on M1 to M6 and carry their grid up to M6 straps,
 which are their supply pins. The top routes signals on M1 to M7. Its grid
 has M8 and M9 straps over the whole die and drops to the tiles' M6 straps
-through M7. The top is fed at micro-bumps on M9, each rail on a 50 um
+through M7. M8 and M9 stand at a 12.5 um pitch, a quarter of the bump
+pitch, because at half of it (run P6) VDD dropped 2.094% against the
+top's 2.0%. The top is fed at micro-bumps on M9, each rail on a 50 um
 grid, with each bump taken as its 16 um pad. VDD bumps sit on every
-other VDD strap, and VSS bumps on every other VSS strap, 25 um up from
-the VDD rows. The top's IR-drop run feeds each pad at five points over
-16 um of the strap beneath it, as generated by
-``scripts/bump_sources.tcl``.
+fourth VDD strap, and VSS bumps on every fourth VSS strap, in rows 25 um
+from the VDD rows. The top's IR-drop run feeds each pad at five points
+over 16 um of the strap beneath it, as generated by
+``scripts/bump_sources.tcl``. The Granby-VCVT Integration Datasheet,
+section 3.1, lists the grid and the bumps as the final database of run
+P12 holds them.
 
 The static IR-drop limit of 3% per rail is shared out between the levels
 as listed below, because the tile's drop adds to the top's.
@@ -819,15 +825,45 @@ the tile pin budgets leave room for.
 
 Freeze is the one tile input without a register, and ``in_valid`` also
 reaches the root and lane-in gate enables before its register. Each must
-reach its tile pin within 450 ps of the mean clock arrival, which splits
-the period as below.
+reach its tile pin within 450 ps of the tile's mean clock arrival, which
+splits the period as below.
 
-=======  ===========  ===========================================================================================================
+=======  ===========  ======================================================================================================
 Segment  Budget (ps)  Covers
-=======  ===========  ===========================================================================================================
-Top      450          clock to output of the ``wp_ready`` copy (73 ps), about 200 um of buffered route to the farthest tile, skew
+=======  ===========  ======================================================================================================
+Top      450          the copy's clock arrival against the tile's mean, its clock to output, one buffer and the wire to the pin
 Tile     487.5        937.5 - 450, for uncertainty, fanout to the gate and valid-flag enables and the ICG enable setup
-=======  ===========  ===========================================================================================================
+=======  ===========  ======================================================================================================
+
+Each tile's freeze comes from its own copy of the ``wp_ready`` port
+register, so the top segment holds no route across the die. The copies
+as placed in the final database of run P12 are listed below. The
+distance runs from the copy's output pin to the tile's ``freeze`` pin.
+The routed length counts every net from the copy to the pin, including
+the scan link that also leaves the copy's output. The two band copies
+drive the band logic and no tile.
+
+.. include:: tables/freeze_copies.rst
+
+The top segment of each tile, from STA of the final netlist and
+parasitics of run P12 at SS with the tile read as its ``func`` view at
+SS (section 11.4), written from the final database of run T7, is listed
+below. The copy's clock is the late rising arrival at its
+clock pin, and the pin arrival is the late arrival of the worse edge at
+the tile's ``freeze`` pin. The tile's mean clock is the arrival at its
+``clk`` pin in the top plus the tile's mean insertion delay from STA of
+the tile at SS, counted from the first cell on its ``clk`` net. The wire
+from the pin to that cell is left out, which makes the figures used
+slightly larger than they are. All delays carry the 5% late derate.
+
+.. include:: tables/freeze_budget.rst
+
+At SS every tile uses at most 216.2 ps of its 450 ps (tile 1), which
+leaves at least 233.8 ps. The copies' clocks arrive between 6 ps before
+and 68 ps after the tile's mean clock. With the tile's flow view, which
+carries the constraints' 10 fF on each input pin, every tile reads 16 to
+18 ps more. The figures rest on the SRAM's typical-only view through the
+top's clock tree and are estimates.
 
 The gates that freeze enables sit above their registers in the tree, so
 they see the clock earlier than the registers do, and the tile segment
@@ -856,6 +892,95 @@ tile ``in_valid`` and ``freeze``        450 ps           459.5 ps
 tile ``rst_n``                          300 ps           609.5 ps
 tile outputs                            700 ps           209.5 ps
 ======================================  ===============  =======================
+
+11.4 Timing views
+-----------------
+
+Each level is handed off with one Liberty view for each mode and
+corner, ``vcvt_func_ss.lib`` to ``vcvt_shift_ff.lib`` at the top and
+``vcvt_tile_func_ss.lib`` to ``vcvt_tile_shift_ff.lib`` for the tile.
+The abstract stage writes them from the level's final netlist and SPEF.
+The groups they carry, and how an STA tool reads them, are given in the
+Granby-VCVT Integration Datasheet, section 1.1. The conditions under
+which they are written are listed below.
+
+========================  ===========================================================================
+Item                      Condition when the views are written
+========================  ===========================================================================
+Corners and modes         one session for each corner and mode, with that corner alone loaded
+Constraints               the mode's sign-off SDC, read while the clock is still ideal
+Data inputs               ideal edges of 15 ps, about the slew of the SDC's ``BUFx4_ASAP7_75t_R``, in
+                          place of the driver, and no load
+Tile ``clk``              70, 55 and 48 ps of slew at SS, TT and FF, the slews that the top's trunk
+                          gave the tile pins in run P6 (65 to 90, 52 to 76 and 45 to 71 ps)
+Top clocks                ideal edges on ``clk`` and ``apb_clk``
+Outputs                   the SDC's 10 fF load
+``scan_en`` in ``shift``  held at 1 on the scan flip-flops' SE pins (section 8.4)
+Tiles in the top          the tile's ``func`` view of the same corner, in both modes
+SRAMs in the top          the typical view at every corner, derated by 10% each way
+========================  ===========================================================================
+
+The inputs get an ideal edge and no load because the model writer adds
+an input's driver to every arc and its load to the pin's capacitance,
+and a check at a pin must not hold the driver's delay into the level's
+own port net. The writer also leaves out the derates and gives each
+output one arc, from its latest path. The checks, the clock tree paths
+and both clock-to-output arcs of every output are therefore measured by
+STA in the same session and written into the view
+(``flow/common/model.tcl``, ``scripts/model_patch.py``), and the stage
+fails when a check of the view is left without a measured value. The
+top's views rest on the SRAM's typical view and are estimates.
+
+The tile's flow views (``vcvt_tile_ss.lib``, ``_tt``, ``_ff``) are
+written from the flow constraints as in release 1.1 and are read only by
+the top's own flow, so that the top's layout stands. They read input hold
+about 16 ps more kindly than the tile and carry each input's 10 fF load
+in its pin capacitance, and the top's hold repair margins allow for
+that. They are not handed off.
+
+The model check (``scripts/model_check.sh``) holds each view to STA of
+its own level. It times the view alone and the level's final netlist
+and SPEF in the same mode and corner and at the same clock slew, and
+compares every check, arc and clock tree path of the view, and its
+input pin capacitance, with the figures of STA. ``make signoff`` runs it
+at SS, TT and FF for both levels and both modes. It fails when any
+difference exceeds the tolerances listed below, and ``tests/model``
+shows it failing on bad views.
+
+The tolerances are set by what a model error costs the level that reads
+the view. An error in a check or an arc enters that level's slack one for
+one, and the smallest margin the specification leaves at an interface is
+the 8 ps of hold uncertainty, so a view may move a slack by at most a
+quarter of it. A pin capacitance error moves the delay of the net that
+drives the pin. At SS a ``BUFx4_ASAP7_75t_R`` gains about 2 ps per fF
+below 12 fF of load, so 0.5 fF keeps that delay within about 1 ps, inside
+the same 2 ps. The 5% figure covers the few pins whose own net exceeds
+10 fF. The
+clock tree paths are compared as a consumer reads them, derated, because
+OpenSTA adds a macro's clock tree path to its clock pin's arrival without
+a derate.
+
+==========================  ================  =====================================================
+Compared item               Tolerance         Held against
+==========================  ================  =====================================================
+Setup and hold checks       2.0 ps            worst slack at each input, rise and fall
+Clock-to-output arcs        2.0 ps            latest and earliest arrival at each output, and its
+                                              setup and hold slack
+Clock tree paths            2.0 ps            earliest and latest register clock arrival, derated
+Input pin capacitance       0.5 fF or 5%      the pin's net in the SPEF with its loads
+Presence                    none              every check and arc of STA is in the view, and the
+                                              reverse, and no maximum lies below its minimum
+==========================  ================  =====================================================
+
+The top's resets (``rst_n``, ``apb_rst_n``) are bounded in ``func`` by a
+``set_max_delay`` to their synchronizers alone, which no check in a view
+can carry. The model check requires that every path from them ends on
+that bound in STA and that the view holds no check there. In ``shift``
+``scan_en`` is held, and neither side may time it.
+
+On the final databases of runs T7 and P12 the largest difference of any
+kind over the 12 views was 0.07 ps (a clock tree path), and 0.003 ps for
+checks and arcs.
 
 =================
 12 Measured Sizes
@@ -925,3 +1050,9 @@ The first version of this plan was changed in the places below.
   to 414 x 207 um.
 * IR drop. The top's run now loads each tile at its supply pins with the
   tile's measured full-load power (section 10.7).
+* Top grid. M8 and M9 stand at a 12.5 um pitch instead of 25 um, so each
+  bump lands on every fourth strap of its rail (section 10.7).
+* Ready copies. The plan put every copy of the ``wp_ready`` register at
+  the pin. Each tile's copy now stands beside that tile's ``freeze`` pin,
+  so the unregistered freeze path stays beside each tile (sections
+  6 and 11.2).

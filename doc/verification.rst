@@ -110,13 +110,36 @@ Test                           Content
                                reset pins random in every shift cycle, which fails on a
                                broken chain or a reset that reaches a register
 ``scripts/flat_timing``        the top with every tile copy linked from the tile's final
-                               netlist and SPEF, one corner a run (SS for setup, FF for
-                               hold), failing on negative slack, a clock spread over 100 ps
-                               across every register and SRAM clock pin of both levels,
-                               unannotated drivers, a missing input or a link error
+                               netlist and SPEF, one mode and corner (SS, TT or FF) a run,
+                               failing on negative setup or hold slack, a clock pin without
+                               a rising edge, an unconstrained endpoint, a clock spread over
+                               100 ps across every register and SRAM clock pin of both
+                               levels, unannotated drivers, a missing input or a link error
 ``tests/flat``                 the flat timing script on a missing top SPEF, a tile copy
-                               whose SPEF stops after one net, and a 1 ps skew limit, each
-                               of which must fail
+                               whose SPEF stops after one net, a 1 ps skew limit, an unknown
+                               corner, a shift enable that the SDC never holds, shift
+                               constraints that hold the clock gates' SE pins at 1, and
+                               20 ps hold uncertainty at TT, each of which must fail
+``scripts/model_check``        one timing view against STA of its level's final netlist and
+                               SPEF under the constraints it was written from, failing on a
+                               check, arc, clock tree path or pin capacitance beyond the
+                               tolerances of the specification, section 11.4, on an arc that
+                               one side lacks, or on a maximum below its minimum
+``tests/model``                the model check on the release 1.1 tile view, on a passing
+                               view with one hold check, one latest-path arc or one
+                               earliest-path arc moved, on an unknown SDC command, a missing
+                               view and a truncated table, each of which must fail
+``scripts/check_handoff_sdc``  each plain hand-off SDC against its sign-off SDC in fresh
+                               sessions, failing on any warning while it is read, a port
+                               that only one of them times, or a port slack that differs by
+                               more than 1 ps
+``tests/handoff``              the plain SDC check on a budget moved by 2 ps, a port that
+                               does not exist, a sourced helper and a dropped hold budget
+``scripts/datasheet_tables``   every generated table of the datasheet regenerated from the
+                               final databases and views, failing on any difference from the
+                               committed table
+``tests/tables``               the table check on a changed figure, a missing table, views
+                               without clock tree paths and a bump off its strap
 ``scripts/vt_share``           SLVT share of a level's final netlist, at most 28% of the
                                standard cells, taps, fillers, decaps and macros left out
 ``tests/power``                the Vt share script on netlists at the limit and one cell over
@@ -124,11 +147,8 @@ Test                           Content
                                a gate-level simulation of the final netlist, at most 15%
 =============================  ===============================================================
 
-Flat timing is run in the ``func`` mode only. With ``scan_en`` held at 1
-OpenSTA passes no rising edge through the kit's clock gate, so a flat
-``shift`` run would leave the gated registers untimed. Shift-mode hold at
-FF (DR-11) is judged by the sign-off run of each level. Figures that
-involve the SRAMs rest on their typical-only view and are estimates.
+Flat timing is run in both modes at SS, TT and FF (section 2.2). Figures
+that involve the SRAMs rest on their typical-only view and are estimates.
 
 2.1 Failure on a bad input
 --------------------------
@@ -153,8 +173,26 @@ Check                        Bad input                             Result on the
                              29 of 100 cells SLVT                  exceeds 28%``, exit 1                   at 28.00%, ``VT SHARE PASS``, exit 0
 ``scripts/check_floorplan``  the tile's placed database checked    3 passed, 4 failed (outline, pin        the same database as ``vcvt_tile``,
                              as ``vcvt`` (D)                       sides, macros, chains), exit 1          6 passed, exit 0
-``scripts/flat_timing``      not shown here                        needs the final netlists and SPEF of    ``tests/flat`` holds three bad inputs,
-                                                                   both levels                             each of which failed in run P5
+``scripts/flat_timing``      not shown here                        needs the final netlists and SPEF of    ``tests/flat`` holds seven bad inputs.
+                                                                   both levels                             The first three failed in run P5, and
+                                                                                                           all seven on the views of runs T7 and
+                                                                                                           P12 (section 2.2)
+``scripts/model_check``      the release 1.1 tile view at FF;      ``FAIL input pin capacitance`` and      the tile's ``func`` view at FF,
+                             the ``func`` view at FF with one      ``FAIL input hold slack``; the moved    ``model_check: PASS``; all 12 views
+                             hold check, one latest-path arc and   arc alone beyond tolerance in each      pass (``tests/model``, 28 passed,
+                             one earliest-path arc moved           case, exit 1                            2026-12-21)
+``check_handoff_sdc``        the tile's plain ``func`` and         each fails for its own reason, for      all 12 plain SDCs, every port slack
+                             ``shift`` SDCs at FF with a budget    example ``differs by -2.00 ps`` and     within 0.001 ps of the sign-off SDCs
+                             moved 2 ps, an unknown port, the      ``only under sign-off: freeze input     (``tests/handoff``, 23 checks passed,
+                             helper sourced, a hold budget         hold``, exit 1                          2026-12-21)
+                             dropped, the shift case put back on
+                             the port and the gate false path
+                             dropped
+``datasheet_tables``         a changed figure, a missing table,    ``power_grid.rst differs``,             9 tables regenerated equal to the
+                             views without clock tree paths,       ``is missing``, ``lacks min or max      committed ones (``tests/tables``,
+                             missing flow views and a bump off     clock tree paths``, ``missing           6 passed, 2026-12-21)
+                             its strap                             input``, ``lies on no VDD strap``,
+                                                                   exit 1
 ``scripts/power_ratio``      a 20% limit, a missing top            ``POWER FAIL: limit 20% is not within   ``vcvt_tile`` on the tile's final
                              netlist, and a copy whose             (0, 15]``, ``POWER FAIL: ... does not   netlist, ``POWER PASS`` at 0.21%
                              register list is emptied              exist`` and a breakdown that does not   (TT) and 2.24% (SS)
@@ -186,6 +224,106 @@ of the current build.
    # D, then the same with LEVEL=vcvt_tile
    LEVEL=vcvt ODB=build/vcvt_tile/place.odb openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
+2.2 Flat timing
+---------------
+
+Flat timing reads the top's final netlist and SPEF and links every tile
+copy from the tile's final netlist, with the tile's SPEF on each copy,
+so no timing model is read. ``make signoff`` runs it in ``func`` and
+``shift`` at SS, TT and FF. In ``func`` the SDC cuts the paths through
+the tiles' scan pins, which leaves the first flip-flop of each tile
+chain and the ``scan_out`` ports of chains 0 to 31 unconstrained (64
+endpoints). The script accepts exactly the endpoints in the fanout of
+those pins and fails on any other unconstrained endpoint.
+
+The kit's clock gate (``ICGx1_ASAP7_75t_L``) holds its enable in a latch
+that is open while CLK is low and takes 1 when ENA or SE is 1, and GCLK
+is CLK and the latch. With SE at 1 the gate passes every edge. Its
+Liberty view, however, gives the rising CLK to GCLK delay only in an
+unconditional arc, beside a falling-only arc under the condition
+ENA + !ENA*SE. OpenSTA disables an unconditional arc when a conditional
+arc between the same pins has a condition that is constant 1, so with SE
+or ENA held at 1 only the falling edge passes and the registers behind
+the gate see no rising edge. The shift SDCs hold ``scan_en`` at the
+port, and the port reaches the SE pin of every gate. The effect on the
+final views is listed below, at FF where no corner is given. The top
+alone reads the tile's and the SRAM's timing views.
+
+==================  ===================  =========================  ===============  ==========================  ====
+Design              Case on ``scan_en``  Clock pins without a       Unconstrained    Worst hold                  Run
+                                         rising edge                endpoints
+==================  ===================  =========================  ===============  ==========================  ====
+tile                port                 1,426 of 1,426             2,760            +39.5 ps, gated registers   T7
+                                                                                     untimed
+tile                scan flip-flops      0                          0                +3.9 ps                     T7
+top alone           port                 3,312 of 4,056             6,088            +6.0 ps, gated registers    P12
+                                                                                     untimed
+top alone           scan flip-flops      0                          0                +5.1 ps                     P12
+flat, at SS         gate SE pins         14,720 of 15,464           29,243           +25.6 ps, gated registers   P12
+                                                                                     untimed
+flat                scan flip-flops      0                          0                +1.2 ps                     P12
+==================  ===================  =========================  ===============  ==========================  ====
+
+With the case on the port, the tile's unconstrained endpoints are 1,259
+D and 1,422 SI pins and 79 output ports, and the top's are 4,330
+register D and SI pins, 728 tile pins, 512 SRAM write-data pins and 518
+output ports. The top's clock pins are those of its 4,040 flip-flops,
+the tile views' ``clk`` and the SRAMs' ``rclk``, and the flat ones those
+of all 15,448 flip-flops and the SRAMs' ``rclk`` and ``wclk``. The flat
+row with the gates' SE pins held is the bad input
+``tests/cases/flat_gates_held_shift.sdc`` of ``tests/flat``.
+
+A correct shift timing holds ``scan_en`` at 1 on the SE pin of every
+scan flip-flop (4,040 at the top and 1,426 in each tile, 15,448 pins
+flat), which are all its loads other than the gates, and holds
+``scan_mode`` at 1 at its port, which passes the raw reset pins through
+the reset bypass. The gates' SE pins are left free, so their arcs stay
+enabled, and paths into them are cut by a false path, because the enable
+does not switch during shift and the constant had removed those checks
+too. The gates' ENA checks are timed either way.
+``flow/common/shift_case.tcl`` makes this change as the shift SDC is
+read, before the SDC picks the register whose clock arrival its port
+budgets count from. With it the tile and the top alone reach the shift
+hold of their sign-off runs at FF on the same paths (+3.9 ps from ``_25379_`` to
+``u_round.exponent[26]_reg``, +5.1 ps from
+``u_staging.g_column[6].column_data[25]_reg`` to
+``u_staging.g_column[7].column_data[20]_reg``).
+
+The flat results on the final views of runs T7 and P12 are listed below.
+The ``func`` figures at SS and FF are those of ``make signoff`` (P12),
+and the script as changed gives the same figures.
+
+======  ======  ==========  =========  ===================  ====
+Mode    Corner  Setup       Hold       Spread clk/apb_clk   Run
+======  ======  ==========  =========  ===================  ====
+func    SS      +1.9 ps     +5.1 ps    67.9/32.9 ps         P12
+func    TT      +126.5 ps   +4.3 ps    53.0/27.4 ps         P12
+func    FF      +183.3 ps   +1.2 ps    56.7/24.6 ps         P12
+shift   SS      +541.6 ps   +5.1 ps    67.9/32.9 ps         P12
+shift   TT      +673.3 ps   +4.3 ps    53.0/27.4 ps         P12
+shift   FF      +744.6 ps   +1.2 ps    56.7/24.6 ps         P12
+======  ======  ==========  =========  ===================  ====
+
+At SS and TT the worst hold path lies in the top, from
+``u_write_port.g_column[4].column_data[5]_reg`` to
+``u_pack.info_tag_entry[107]_reg``. At TT it has +4.3 ps, the same path
+and slack as the top's own sign-off at TT, so flat timing loses nothing
+there. The worst hold path across a tile edge at TT has +12.4 ps. At FF
+that path is the worst in both modes, +1.2 ps from
+``u_staging.g_column[6].column_control[11]_reg`` into
+``u_classify.src_size[0]_reg`` of tile 6. Setup in ``func`` is closest
+at SS (+1.9 ps, inside the tiles). At TT it is closest on the enable of
+staging column 7's load gate from ``ld_valid``. In ``shift`` every setup
+figure is set by the 937.5 ps bound on the clock crossings, from
+``u_apb.u_regs.kind[0]_reg`` to ``u_apb.u_core.state[2]_reg``, as in the
+top's own shift sign-off.
+
+The scan links between the top and the tiles (chains 0 to 31, 32 links
+each way) are timed flat in ``shift``. The closest hold is +25.3 ps at
+FF, from ``scan_in[2]`` into the first flip-flop of tile 0, and +61.3 ps
+from a tile's chain end to ``scan_out[1]``. Setup on the links is at
+least 5.3 ns at SS.
+
 =========
 3 Mutants
 =========
@@ -208,12 +346,15 @@ At both levels every check of sign-off has been run and passed, the
 gate-level simulation of the synthesized and routed netlists included,
 in one ``make signoff`` from a clean checkout of commit 0c37079 with an
 empty build folder (runs T7 and P12), with no pending item. The same run
-passed flat timing at SS and FF, the Vt share, the floorplan check, the
-idle power script, the scan shift simulation on the final netlists and
-the four-state reset simulation. Flat timing was run in ``func`` only,
-because with ``scan_en`` at 1 OpenSTA passes no clock edge through the
-kit's clock gate, and the gate groups' clock means were not measured on
-P12.
+passed flat timing in ``func`` at SS and FF, the Vt share, the
+floorplan check, the idle power script, the scan shift simulation on the
+final netlists and the four-state reset simulation. Flat timing in
+``func`` at TT and in ``shift`` at SS, TT and FF, the model check of the
+12 timing views, the plain SDC check and the datasheet table check were
+run afterwards on the same databases, one by one and outside ``make
+signoff`` (section 2.2 and ``runs/r10_handoff_views.rst``). They have not
+yet run inside one ``make signoff`` from a clean checkout. The gate groups'
+clock means were not measured on P12.
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is

@@ -16,22 +16,33 @@ placed eight times) and a top level (`vcvt`).
 
 ![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final.png)
 
-**Status: signed off.** One `make signoff THREADS=14` on a clean
-checkout of commit 0c37079, with `build/` pointing at an empty folder
-(runs T7 and P12), ends SIGNOFF PASS at `vcvt_tile` and at `vcvt`, with
+**Status: release 1.1 signed off; release 1.2 prepared, its release run
+not yet made.** One `make signoff THREADS=14` on a clean checkout of
+commit 0c37079, with `build/` pointing at an empty folder (runs T7 and
+P12), ends SIGNOFF PASS at `vcvt_tile` and at `vcvt`, with
 `signoff/pending` empty, and passes every project script. The top has
 setup +21.4 ps at SS, hold +4.3 ps at TT and +5.1 ps at FF and SS,
 clock-pin slew 24.4 ps at TT, port skew 43.0 ps against 46.9 ps and
-static IR drop 1.504% on VDD. Flat timing across both levels passes at
-SS and FF (setup +1.9 ps, hold +1.2 ps at FF, clock spread 67.9 ps at SS
-and 56.7 ps at FF against 100 ps), and so do the Vt share, idle power,
-floorplan check, scan shift simulation on the final netlists and the
-four-state reset simulation. Top figures rest on the SRAM's typical-only
+static IR drop 1.504% on VDD. Top figures rest on the SRAM's typical-only
 view and are estimates. The run is described in
 `runs/r09_clean_signoff.rst`, and the closure runs before it in
-`runs/r05_top_closure.rst` to `runs/r08_top_flat_eco.rst`. Release 1.1
-rests on these runs, release 1.0 on the earlier run P6. The RTL and the outline are frozen
-(Granby-VCVT Specification, section 12.1).
+`runs/r05_top_closure.rst` to `runs/r08_top_flat_eco.rst`.
+
+Release 1.2 replaces the hand-off views of release 1.1, which chip
+integration could not use (Granby-VCVT Design Review, section 3). The
+timing views of both levels are written from the sign-off constraints of
+each mode, their checks, arcs and clock tree paths measured by STA, and
+all 12 match STA of their level within 0.07 ps. Plain SDCs for each
+mode and corner give the sign-off SDCs' port slacks within 0.001 ps.
+Flat timing runs in `func` and `shift` at SS, TT and FF and passes at
+every one, with every register clocked (hold +1.2 ps at FF, +4.3 ps at
+TT). The datasheet's tables of grid, bumps, pins, clocks, freeze copies
+and port budgets are generated from the final databases. Each of these
+checks is part of `make signoff` and ran on the databases of runs T7 and
+P12 (`runs/r10_handoff_views.rst`). The release run of 1.2, one `make
+signoff` from a clean checkout beside the locked limits, has not been
+made. The RTL and the outline are frozen (Granby-VCVT Specification,
+section 12.1).
 
 ## Targets and results
 
@@ -45,8 +56,8 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +21.4 ps; flat +1.9 ps (inside the tiles) | T7, P12 |
-| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +4.3 ps at TT, +5.1 ps at FF and SS; flat +1.2 ps at FF, +5.1 ps at SS | T7, P12 |
-| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 56.7 ps at FF | P12 |
+| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +4.3 ps at TT, +5.1 ps at FF and SS (+2.2 ps at FF on the tile's corrected views, r10); flat +1.2 ps at FF, +4.3 ps at TT, +5.1 ps at SS, the same in `func` and `shift` | T7, P12 |
+| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 53.0 ps at TT, 56.7 ps at FF | P12 |
 | Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T7, P12 |
 | Latency, last source read to port register | <= 12 cycles | 11 for each of the 606 vectors whose bound the bench checks | bench run of 2026-12-20 |
 | Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T7 |
@@ -58,12 +69,43 @@ estimates.
 | SLVT share | at most 28% per level | tile 1.76%, top 0.23% (routed netlists) | T7, P12 |
 | Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.504% (10.5 mV), VSS 1.485%, fed at the micro-bumps | T7, P12 |
 | Idle standard-cell power | at most 15% of full load | whole block 5.05% at TT (3.03 of 60.06 mW), 7.27% at SS (3.56 of 49.04 mW); standard cells, SRAMs left out | P12 |
+| Timing views against STA of their level | within the tolerances of the specification, section 11.4 (2 ps, 0.5 fF) | 12 views pass, largest difference 0.07 ps | r10 (T7, P12 databases) |
+| Plain SDCs against the sign-off SDCs | port slacks within 1 ps, no warning when read | 12 SDCs pass, largest difference 0.001 ps | r10 (T7, P12 databases) |
+| Flat timing, `func` and `shift` | slack >= 0 at SS, TT and FF, every register clocked | `func` hold +5.1 / +4.3 / +1.2 ps, `shift` the same, setup at least +1.9 ps | r10 (T7, P12 databases) |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed); top SIGNOFF PASS (29 passed), `signoff/pending` empty; from one `make signoff` on a clean checkout of commit 0c37079 | T7, P12 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
 set to 4 and the tile outline follows from the real cell area
 (30.78 x 98.28 um). No logic was added to reach the estimate.
+
+## Hand-off views
+
+`make handoff` collects the views of both levels in `build/handoff/`.
+Each view and the target it is held to are listed below.
+
+| View | Files | Target | Held by |
+|---|---|---|---|
+| Layout | `final.gds` (the top's with the tile's GDS) | SIGNOFF PASS at its level | `signoff run` |
+| Abstract | `vcvt.lef`, `vcvt_tile.lef` | the final database's outline and pins | `signoff run` (macros) |
+| Timing views | `vcvt_func_ss.lib` to `vcvt_shift_ff.lib`, `vcvt_tile_func_ss.lib` to `vcvt_tile_shift_ff.lib` | every check, arc, clock tree path and pin capacitance within the tolerances of the specification, section 11.4, of STA of the final netlist and SPEF | `scripts/model_check.sh`, 12 checks in `make signoff` |
+| Netlist and parasitics | `final.v`, `final.spef` | the final database | `signoff run` (lvs, parasitics) |
+| Sign-off SDCs | `vcvt_func.sdc`, `vcvt_shift.sdc`, and the tile's | the specification's budgets against the mean clock arrival | `signoff run` (timing) |
+| Plain SDCs | `vcvt_func_ss.sdc` to `vcvt_shift_ff.sdc`, and the tile's | no warning in a fresh session, port slacks within 1 ps of the sign-off SDCs | `scripts/check_handoff_sdc.sh` in `make signoff` |
+| Datasheet tables | `doc/tables/*.rst` | equal to the tables regenerated from the final databases | `scripts/datasheet_tables.py check` in `make signoff` |
+
+The tile's flow views (`vcvt_tile_ss.lib`, `_tt`, `_ff`) are written from
+the flow constraints as in release 1.1 and are read only by the top's
+own flow, so that the top's layout and repair margins stand. They are
+not handed off.
+
+## Release 1.2
+
+Release 1.2 is not yet declared. Its views and checks are in place and
+pass on the databases of runs T7 and P12 (`runs/r10_handoff_views.rst`).
+It is declared by one `make signoff` from a clean checkout that stands
+beside the locked limits, followed by `signoff run --record` if a figure
+moved and `signoff run --release` at both levels.
 
 ## Release 1.1
 
@@ -138,13 +180,17 @@ under `build/` and reruns only when the content of its inputs changes.
 |---|---|
 | `make place-tile` | tile synthesis, scan swap, floorplan, grid, placement |
 | `make final-tile` | tile clock tree, global and detailed routing, hold ECO, fill, extraction, final database and GDS |
-| `make abstract-tile` | tile LEF, and one Liberty model a corner from the routed tile, each in a session of its own |
+| `make abstract-tile` | tile LEF, the flow views for the top's flow, and the `func` and `shift` timing views of each corner, each in a session of its own, with checks, arcs and clock tree paths measured by STA |
 | `make place-top` | top synthesis, scan swap, floorplan, grid, placement |
 | `make final-top` | top clock tree with a clock port buffer, macro trunks with repeaters, leaf buffers moved onto their registers, wide leaves split, far leaves hung on the register tree's root behind repeaters, clock-gate groups and far leaves balanced on placement and on global routes, global and detailed routing, hold ECO timed at the top and flat on the extracted routes, fill, extraction, final database and GDS with the tile's GDS |
-| `make abstract-top` | top LEF and Liberty models (estimates, since they rest on the SRAM's typical view) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and the `func` and `shift` SDCs |
+| `make abstract-top` | top LEF and the `func` and `shift` timing views of each corner (estimates, since they rest on the SRAM's typical view) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, timing views per mode and corner, netlist, SPEF, the sign-off SDCs and the plain SDCs per mode and corner |
 | `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/` |
-| `make flat-test` | the flat timing script on three bad inputs, each of which must fail |
+| `make flat-test` | the flat timing script on seven bad inputs, each of which must fail |
+| `make model-test` | the model check on bad timing views, each of which must fail |
+| `make handoff-test` | the plain SDC check on bad SDCs, each of which must fail |
+| `make tables` | the datasheet tables regenerated from the final databases into `build/tables/`; `make tables-test` shows their check failing on bad inputs |
+| `make port-budgets` | the datasheet's port budget table regenerated from the final databases |
 | `make scan-sim` | shift simulation through every chain of the final tile and top netlists, with the resets toggled |
 | `make ci-flow` | tile through global placement, stopping on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `python3 model/gen_cases.py` | regenerates the bench's case files in `tests/cases/` |
