@@ -174,11 +174,21 @@ its 450 ps budget at SS.
 7 ECO rerun
 ===========
 
-The mode SDCs' comments and the flat timing script changed, and both are
-inputs of the top's ECO stage, so make reruns that stage on P12's routed
-database. The rerun (run P13), on 12 threads in a separate build folder,
-was still in detailed routing when this record was written. Its first
-routing iteration left 295 violations, as P12's did.
+The mode SDCs and the flat timing script changed, and both are inputs of
+the top's ECO stage, so make reruns that stage on P12's routed database.
+That rerun (run P13) was made by make on 12 threads in a separate build
+folder, a copy of P12's, with the tile's flow views rewritten by the new
+abstract stage. It placed the same 36 hold buffers at 34 endpoints, its
+detailed routing went through the same six iterations (295, 259, 259,
+11, 2 and 0 violations), and its final DEF, netlist and SPEF are byte for
+byte equal to P12's. The 12 timing views that make then wrote in that
+folder, on 2 and 4 threads, equal those of section 2 byte for byte.
+
+::
+
+   eco: 36 hold buffers placed at 34 endpoints
+   eco: 0 violations after detailed routing
+   final: setup slack 21.4 ps at SS (TNS 0.0), 190.6 ps at FF; hold slack 5.1 ps at FF, 5.1 ps at SS; utilization 79.7%
 
 8 Not run and open
 ==================
