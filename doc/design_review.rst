@@ -197,16 +197,18 @@ floorplan, clock and power sections, the constraints, the sign-off
 configurations, the flow scripts and the run records. No flow was run
 for that reading. Its five findings are listed below. Release 1.2 takes
 the fixes, and ``runs/r10_handoff_views.rst`` records the checks run on
-the final databases of runs T7 and P12.
+the final databases of runs T7 and P12. The release run of 1.2, one
+``make signoff`` from a clean checkout (runs T8 and P14,
+``runs/r11_release_1_2.rst``), ran every one of those checks again.
 
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | ID     | Severity  | Failing case                       | Fix, or reason for none            | Covered by                     | Status           |
 +========+===========+====================================+====================================+================================+==================+
 | HR-1   | serious   | The timing views could not serve   | Views for each mode, written from  | Model check of every view at   | passed: 12 views |
-|        |           | chip STA. The top's view had a     | the sign-off constraints without   | SS, TT and FF, both levels and | on the T7 and    |
-|        |           | maximum rising clock tree path at  | the clock driver and the input     | both modes, in make signoff,   | P12 databases    |
-|        |           | clk of 278.3 ps against a minimum  | load. The checks, both clock-to-   | with the tolerances of the     | (r10); clean run |
-|        |           | of 387.1 ps at SS. The tile's view | output arcs of each output and the | specification, section 11.4.   | open             |
+|        |           | chip STA. The top's view had a     | the sign-off constraints without   | SS, TT and FF, both levels and | in the release   |
+|        |           | maximum rising clock tree path at  | the clock driver and the input     | both modes, in make signoff,   | run (T8, P14,    |
+|        |           | clk of 278.3 ps against a minimum  | load. The checks, both clock-to-   | with the tolerances of the     | r11)             |
+|        |           | of 387.1 ps at SS. The tile's view | output arcs of each output and the | specification, section 11.4.   |                  |
 |        |           | read input hold about 16 ps more   | clock tree paths are measured by   | tests/model on bad views.      |                  |
 |        |           | kindly than the tile and carried   | STA of the same session, because   |                                |                  |
 |        |           | the constraints' 10 fF input load  | the model writer ignores derates,  |                                |                  |
@@ -216,9 +218,9 @@ the final databases of runs T7 and P12.
 |        |           |                                    | views, so its layout and repair    |                                |                  |
 |        |           |                                    | margins stand (HR-3).              |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| HR-2   | serious   | The sign-off SDCs source the sign- | make handoff writes plain SDCs for | Plain SDC check in make        | see r10; clean   |
-|        |           | off command's helper, and each     | each level, mode and corner, with  | signoff: no warning in a fresh | run open         |
-|        |           | port budget counts from a register | every budget as a delay from the   | session, the same timed ports, |                  |
+| HR-2   | serious   | The sign-off SDCs source the sign- | make handoff writes plain SDCs for | Plain SDC check in make        | passed: 12 SDCs  |
+|        |           | off command's helper, and each     | each level, mode and corner, with  | signoff: no warning in a fresh | in the release   |
+|        |           | port budget counts from a register | every budget as a delay from the   | session, the same timed ports, | run (P14, r11)   |
 |        |           | picked as the file is read, so the | clock port that holds the picked   | port slacks within 1 ps of the |                  |
 |        |           | chip could not read them.          | register's measured latency. The   | sign-off SDCs. tests/handoff   |                  |
 |        |           |                                    | datasheet lists every port group's | on bad files.                  |                  |
@@ -235,10 +237,10 @@ the final databases of runs T7 and P12.
 |        |           | trunks with little common path.    |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | HR-4   | serious   | Hold across both levels was judged | Flat timing at TT too, and in      | Flat func at SS, TT and FF and | passed: all six  |
-|        |           | flat at SS and FF only, and shift  | shift at SS, TT and FF. In shift   | flat shift at SS, TT and FF in | on the T7 and    |
-|        |           | mode was never timed flat, on the  | the case of scan_en moves from the | make signoff. tests/flat on    | P12 databases    |
-|        |           | grounds that no edge passes the    | port to the scan flip-flops' SE    | seven bad inputs.              | (r10); clean run |
-|        |           | clock gates with scan_en at 1. In  | pins and the gates' SE pins stay   |                                | open             |
+|        |           | flat at SS and FF only, and shift  | shift at SS, TT and FF. In shift   | flat shift at SS, TT and FF in | in the release   |
+|        |           | mode was never timed flat, on the  | the case of scan_en moves from the | make signoff. tests/flat on    | run (P14, r11)   |
+|        |           | grounds that no edge passes the    | port to the scan flip-flops' SE    | seven bad inputs.              |                  |
+|        |           | clock gates with scan_en at 1. In  | pins and the gates' SE pins stay   |                                |                  |
 |        |           | silicon the gate passes every      | free. The flat script fails on an  |                                |                  |
 |        |           | edge. OpenSTA, with SE held at 1   | unclocked register or an           |                                |                  |
 |        |           | on the port, disables the arc that | unconstrained endpoint.            |                                |                  |
@@ -247,10 +249,10 @@ the final databases of runs T7 and P12.
 |        |           | unclocked (1,426 of 1,426 in the   |                                    |                                |                  |
 |        |           | tile at FF).                       |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| HR-5   | moderate  | The datasheet and specification    | The tables of grid, bumps, pins by | Datasheet table check in make  | passed on the T7 |
-|        |           | gave M8 and M9 at a 25 um pitch    | edge and layer, clock arrivals,    | signoff, which regenerates     | and P12          |
-|        |           | (built at 12.5 um), bumps on every | freeze copies and budget and port  | every table and fails on any   | databases (r10); |
-|        |           | other strap, copy trunks that were | budgets are generated from the     | difference. tests/tables on    | clean run open   |
+| HR-5   | moderate  | The datasheet and specification    | The tables of grid, bumps, pins by | Datasheet table check in make  | passed: 9        |
+|        |           | gave M8 and M9 at a 25 um pitch    | edge and layer, clock arrivals,    | signoff, which regenerates     | tables in the    |
+|        |           | (built at 12.5 um), bumps on every | freeze copies and budget and port  | every table and fails on any   | release run      |
+|        |           | other strap, copy trunks that were | budgets are generated from the     | difference. tests/tables on    | (P14, r11)       |
 |        |           | removed, all wp_ready copies at    | final databases and views by       | bad inputs.                    |                  |
 |        |           | the pin, and tile insertion delays | committed scripts. The             |                                |                  |
 |        |           | that differ from the views.        | specification's freeze budget is   |                                |                  |

@@ -27,7 +27,7 @@ vcvt_tile  30.78 x 98.28       3,025.06     0.54 um      one 64-bit lane, 15,120
 vcvt       336.24 x 168.21     56,558.93    1.08 um      eight tiles, eight SRAMs, top logic
 =========  ==================  ===========  ===========  ==================================
 
-The cell count is that of the routed tile in runs T5 to T7. The die is twice as
+The cell count is that of the routed tile in runs T5 to T8. The die is twice as
 wide as tall. The tiles stand in one row at y = 19.93 um, all in R0, with
 a channel of about 10 um between neighbours and at both ends of the row.
 Above them lies the 50 um north band, which holds the SRAMs 6 um below
@@ -72,7 +72,7 @@ whose paths are cut, as described in section 11.
 
 Each level has one timing view for each mode and corner. The chip's STA
 reads the view of the mode that it times, with that mode's SDC. The
-views are written from the final netlists and SPEF of runs T7 and P12,
+views are written from the final netlists and SPEF of runs T8 and P14,
 each in its own mode's sign-off constraints, and the top's views of both
 modes read each tile as its ``func`` view of the same corner. The tile's
 ``func`` and ``shift`` views differ by less than 0.001 ps in every
@@ -125,7 +125,7 @@ release 1.1 (``vcvt_ss.lib``, ``_tt``, ``_ff``) are replaced by the
 
 The signal pins of ``vcvt`` lie on the north, south and west edges, and
 the east edge has none. The counts of both levels by edge and layer,
-read from the final databases of runs T7 and P12, are listed below. Each
+read from the final databases of runs T8 and P14, are listed below. Each
 level's supply pins are its straps on the top layer of its grid (section
 3.1).
 
@@ -162,7 +162,7 @@ The positions are measured from the tile's lower-left corner.
 The block has one supply domain with the nets VDD and VSS. The top's
 supply pins are its M9 straps, and the tile's supply pins are its M6
 straps. The SRAMs' supply pins are M4 bars across each macro. The stripes
-and rails of both levels, as the final databases of runs T7 and P12 hold
+and rails of both levels, as the final databases of runs T8 and P14 hold
 them, are listed below. The pitch is that of one net, so each VDD strap
 has a VSS strap beside it, and the first strap of each net is given by
 its centre from the lower-left corner of the level's outline. The top's
@@ -200,19 +200,19 @@ sign-off runs are listed below.
 =========  =====  ===============================================  ================  ======
 Level      Share  Load in the run                                  Measured          Run
 =========  =====  ===============================================  ================  ======
-vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T7
-vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.504% (10.5 mV)  P12
-Total      3.0%   the two drops add                                1.92%             T7, P12
+vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T8
+vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.497% (10.5 mV)  P14
+Total      3.0%   the two drops add                                1.92%             T8, P14
 =========  =====  ===============================================  ================  ======
 
 Both figures are those of VDD, the worse rail. VSS reads 0.40% (2.8 mV)
-in the tile and 1.485% (10.4 mV) at the top, so both rails meet their
+in the tile and 1.478% (10.3 mV) at the top, so both rails meet their
 shares. The top's figures rest on the SRAMs taken as 2 mW each and are
 estimates (section 10).
 
 The power figures below come from the idle power script
 (``scripts/power_ratio.sh``) on the final netlists and parasitics of
-runs T7 and P12, over the sustained workload and the idle window of the
+runs T8 and P14, over the sustained workload and the idle window of the
 bench. They count the SRAMs at the locked 2 mW each, which rests on the
 SRAM's typical-only view, so the totals are estimates.
 
@@ -229,10 +229,10 @@ Whole block                            76.06       19.03       65.04       19.56
 =====================================  ==========  ==========  ==========  ==========
 
 Idle standard-cell power is 5.05% of full load at TT and 7.27% at SS
-(run P12), against the specification's 15%. The sign-off power run of
-P12 reads 86.7 mW at TT over the same workload, of which 69.1 mW is the
+(run P14), against the specification's 15%. The sign-off power run of
+P14 reads 86.2 mW at TT over the same workload, of which 69.1 mW is the
 macro group. Of that, 51.8 mW is the eight tiles, each counted with the
-6.48 mW of run T7, and 17.3 mW is the eight SRAMs, which is the locked
+6.48 mW of run T8, and 17.3 mW is the eight SRAMs, which is the locked
 2 mW each with the leakage and output switching of the SRAM's Liberty
 copy. This figure is an estimate for the same reason as the totals
 above.
@@ -302,7 +302,7 @@ insertion delay, and the SRAMs' pins 40 ps ahead of the registers
 (Granby-VCVT Specification, section 8.5).
 
 The clock arrivals at each corner are listed below, from STA of the
-final netlists and parasitics of runs P12 and T7 in the ``func``
+final netlists and parasitics of runs P14 and T8 in the ``func``
 constraints. The arrival of a pin is the mean of its early and late
 rising arrival, so the 5% derates cancel. The top's rows count from the
 edge at its ``clk`` or ``apb_clk`` port, with each tile read as its
@@ -320,7 +320,7 @@ The tile ``clk`` pins arrive about 10 ps earlier here than when the top
 is timed with the tile's flow view, whose ``clk`` pin carries the
 constraints' 10 fF as well. Their mean moves by 9.3 to 10.4 ps.
 
-The flat timing of run P12 over both levels places the tile registers at
+The flat timing of run P14 over both levels places the tile registers at
 451.6 to 498.7 ps at SS and 273.9 to 308.4 ps at FF. Over every register
 and SRAM clock pin of both levels the arrivals spread over 67.9 ps at SS,
 53.0 ps at TT and 56.7 ps at FF, against the specification's 100 ps.
@@ -499,9 +499,9 @@ below.
 ========  ===========  ===============================  ===================================
 Chains    Clock        Contents                         Flip-flops
 ========  ===========  ===============================  ===================================
-0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T7)
-32 to 37  ``clk``      top                              579 or 580 each (run P12)
-38        ``apb_clk``  top, APB block                   563 (run P12)
+0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T8)
+32 to 37  ``clk``      top                              579 or 580 each (run P14)
+38        ``apb_clk``  top, APB block                   563 (run P14)
 ========  ===========  ===============================  ===================================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on the west edge,
@@ -544,11 +544,13 @@ Top figures up to run P4            They rest on the tile's placed timing view.
 11 Open Items and Not Run
 ==========================
 
-Runs T7 (tile) and P12 (top) are one ``make signoff`` from a clean
-checkout, which rebuilt both levels from the RTL and ran every check of
-the ``signoff`` target. The full sign-off ends SIGNOFF PASS at both
-levels, and no pending item remains. Their stage results are those of runs
-T6 and P11.
+Runs T8 (tile) and P14 (top) are one ``make signoff`` from a clean
+checkout of commit f61f403 beside the locked limits, which rebuilt both
+levels from the RTL and ran all 29 checks of the ``signoff`` target.
+The full sign-off ends SIGNOFF PASS at both levels, the top's on the
+tile's ``func`` timing views, ``signoff run --release`` passes at both
+levels, and no pending item remains. Their stage results are those of
+runs T8 and P14 (``runs/r11_release_1_2.rst``).
 
 The project's flat timing across both levels (``scripts/flat_timing.tcl``)
 runs ``func`` and ``shift`` at SS, TT and FF. The kit's clock gate
@@ -560,9 +562,8 @@ and every register behind a gate is left without a clock. These are
 top alone at FF, and 14,720 of 15,464 flat at SS. Flat timing in ``shift`` therefore holds ``scan_en`` on the
 SE pins of the scan flip-flops instead of the port
 (``flow/common/shift_case.tcl``), so every register is clocked. The flat
-results on the final databases of runs T7 and P12 are listed below. The
-``func`` figures at SS and FF are those of ``make signoff`` in run P12,
-and the others were run afterwards on the same databases.
+results of ``make signoff`` in run P14 are listed below; they equal
+those that r10 records on the databases of runs T7 and P12.
 
 ======  ======  ==========  =========  ==============
 Mode    Corner  Setup       Hold       ``clk`` spread
@@ -586,10 +587,11 @@ The closest margins of both runs are listed below.
 =============================  ===========  ===========  ======
 Check                          Figure       Limit        Run
 =============================  ===========  ===========  ======
-Tile setup at SS               +1.9 ps      0            T7
-Tile hold at FF                +3.9 ps      0            T7
-Flat hold at FF                +1.2 ps      0            P12
-Port skew of ``clk`` at SS     43.0 ps      46.9 ps      P12
+Tile setup at SS               +1.9 ps      0            T8
+Tile hold at FF                +3.9 ps      0            T8
+Top hold at FF                 +2.2 ps      0            P14
+Flat hold at FF                +1.2 ps      0            P14
+Port skew of ``clk`` at SS     43.0 ps      46.9 ps      P14
 =============================  ===========  ===========  ======
 
 The top's figures in the table rest on the SRAM's typical-only view and
@@ -603,5 +605,5 @@ ratio of section 3.2.
 
 The following were not run. No ATPG patterns were made and no capture
 timing was checked. Current density in the grid is not judged by any run. The
-clock means of the gate groups were not measured on run P12, and the
+clock means of the gate groups were not measured on run P14, and the
 flat clock spread is met with 32 ps to spare.

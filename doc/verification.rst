@@ -291,7 +291,9 @@ hold of their sign-off runs at FF on the same paths (+3.9 ps from ``_25379_`` to
 
 The flat results on the final views of runs T7 and P12 are listed below.
 The ``func`` figures at SS and FF are those of ``make signoff`` (P12),
-and the script as changed gives the same figures.
+and the script as changed gives the same figures. The release run of
+1.2 (P14) ran all six inside one ``make signoff`` and gave the same
+setup, hold and spread at each.
 
 ======  ======  ==========  =========  ===================  ====
 Mode    Corner  Setup       Hold       Spread clk/apb_clk   Run
@@ -344,17 +346,16 @@ survivors.
 
 At both levels every check of sign-off has been run and passed, the
 gate-level simulation of the synthesized and routed netlists included,
-in one ``make signoff`` from a clean checkout of commit 0c37079 with an
-empty build folder (runs T7 and P12), with no pending item. The same run
-passed flat timing in ``func`` at SS and FF, the Vt share, the
-floorplan check, the idle power script, the scan shift simulation on the
-final netlists and the four-state reset simulation. Flat timing in
-``func`` at TT and in ``shift`` at SS, TT and FF, the model check of the
-12 timing views, the plain SDC check and the datasheet table check were
-run afterwards on the same databases, one by one and outside ``make
-signoff`` (section 2.2 and ``runs/r10_handoff_views.rst``). They have not
-yet run inside one ``make signoff`` from a clean checkout. The gate groups'
-clock means were not measured on P12.
+in one ``make signoff`` from a clean checkout of commit f61f403 beside
+the locked limits, with an empty build folder (runs T8 and P14,
+``runs/r11_release_1_2.rst``), with no pending item. The same run passed
+all 29 checks of the ``signoff`` target: flat timing in ``func`` and
+``shift`` at SS, TT and FF, the model check of the 12 timing views, the
+plain SDC check, the datasheet table check, the Vt share, the floorplan
+check, the idle power script, the scan shift simulation on the final
+netlists and the four-state reset simulation. ``signoff run --release``
+passed at both levels on that build. The gate groups' clock means were
+not measured on P14.
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is

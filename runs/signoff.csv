@@ -10,11 +10,11 @@ vcvt,core_area_um2,55468
 vcvt,die_area_um2,56558.9
 vcvt,excepted_endpoints,2192
 vcvt,exceptions,16
-vcvt,hold_slack_ns,0.004313
+vcvt,hold_slack_ns,0.002247
 vcvt,max_delays_ns,0.9375
 vcvt,period_ns,0.9375
-vcvt,power_mw,86.7303
-vcvt,setup_slack_ns,0.021416
+vcvt,power_mw,86.2076
+vcvt,setup_slack_ns,0.035132
 vcvt,synth_cells,15227
 vcvt,timed_endpoints,20264
 vcvt,wire_length_um,345595

@@ -16,63 +16,63 @@ placed eight times) and a top level (`vcvt`).
 
 ![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final.png)
 
-**Status: release 1.1 signed off; release 1.2 prepared, its release run
-not yet made.** One `make signoff THREADS=14` on a clean checkout of
-commit 0c37079, with `build/` pointing at an empty folder (runs T7 and
-P12), ends SIGNOFF PASS at `vcvt_tile` and at `vcvt`, with
-`signoff/pending` empty, and passes every project script. The top has
-setup +21.4 ps at SS, hold +4.3 ps at TT and +5.1 ps at FF and SS,
-clock-pin slew 24.4 ps at TT, port skew 43.0 ps against 46.9 ps and
-static IR drop 1.504% on VDD. Top figures rest on the SRAM's typical-only
-view and are estimates. The run is described in
-`runs/r09_clean_signoff.rst`, and the closure runs before it in
-`runs/r05_top_closure.rst` to `runs/r08_top_flat_eco.rst`.
+**Status: release 1.2 signed off.** One `make signoff THREADS=14` on a
+clean checkout of commit f61f403 that stood beside the locked limits,
+with `build/` pointing at an empty folder (runs T8 and P14), ends SIGNOFF
+PASS at `vcvt_tile` (28 passed) and at `vcvt` (30 passed), with the
+`lock` class judged and `signoff/pending` empty, and passes all 29 of its
+checks, the project's scripts included. `signoff run --release` passes at
+both levels on that build. The top has setup +35.1 ps at SS, hold
++4.3 ps at TT, +2.2 ps at FF and +5.1 ps at SS on the tile's `func`
+timing views, clock-pin slew 24.4 ps at TT, port skew 43.0 ps against
+46.9 ps and static IR drop 1.497% on VDD. Top figures rest on the SRAM's
+typical-only view and are estimates. The run is described in
+`runs/r11_release_1_2.rst`, and the closure runs before it in
+`runs/r05_top_closure.rst` to `runs/r10_handoff_views.rst`.
 
 Release 1.2 replaces the hand-off views of release 1.1, which chip
 integration could not use (Granby-VCVT Design Review, section 3). The
 timing views of both levels are written from the sign-off constraints of
-each mode, their checks, arcs and clock tree paths measured by STA, and
-all 12 match STA of their level within 0.07 ps. Plain SDCs for each
-mode and corner give the sign-off SDCs' port slacks within 0.001 ps.
-Flat timing runs in `func` and `shift` at SS, TT and FF and passes at
-every one, with every register clocked (hold +1.2 ps at FF, +4.3 ps at
-TT). The datasheet's tables of grid, bumps, pins, clocks, freeze copies
-and port budgets are generated from the final databases. Each of these
-checks is part of `make signoff` and ran on the databases of runs T7 and
-P12 (`runs/r10_handoff_views.rst`). The release run of 1.2, one `make
-signoff` from a clean checkout beside the locked limits, has not been
-made. The RTL and the outline are frozen (Granby-VCVT Specification,
-section 12.1).
+each mode, one corner a session, their checks, arcs and clock tree paths
+measured by STA, and all 12 match STA of their level within 0.07 ps.
+Plain SDCs for each mode and corner give the sign-off SDCs' port slacks
+within 0.001 ps. Flat timing runs in `func` and `shift` at SS, TT and FF
+and passes at every one, with every register clocked (hold +1.2 ps at
+FF, +4.3 ps at TT, +5.1 ps at SS). The datasheet's tables of grid,
+bumps, pins, clocks, freeze copies and port budgets are generated from
+the final databases. Each of these checks ran inside the release run.
+The RTL and the outline are frozen (Granby-VCVT Specification, section
+12.1).
 
 ## Targets and results
 
 The table below sets each target of the specification against the
-figures of runs T7 (tile) and P12 (top), the `make signoff` of commit
-0c37079 from a clean checkout, and of its `signoff run --record` at both
-levels. Run names refer to `runs/index.rst`. Top figures rest on the
+figures of runs T8 (tile) and P14 (top), the `make signoff` of commit
+f61f403 from a clean checkout beside the locked limits, and of its
+`signoff run --record` at both levels. Run names refer to `runs/index.rst`. Top figures rest on the
 tile's timing model and the SRAM's typical-only view, so they are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +21.4 ps; flat +1.9 ps (inside the tiles) | T7, P12 |
-| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +4.3 ps at TT, +5.1 ps at FF and SS (+2.2 ps at FF on the tile's corrected views, r10); flat +1.2 ps at FF, +4.3 ps at TT, +5.1 ps at SS, the same in `func` and `shift` | T7, P12 |
-| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 53.0 ps at TT, 56.7 ps at FF | P12 |
-| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T7, P12 |
+| Setup at SS | slack >= 0 at sign-off | tile +1.9 ps; top +35.1 ps; flat +1.9 ps (inside the tiles) | T8, P14 |
+| Hold | slack >= 0 at every corner | tile +3.9 ps at FF; top +2.2 ps at FF, +4.3 ps at TT, +5.1 ps at SS, on the tile's `func` views; flat +1.2 ps at FF, +4.3 ps at TT, +5.1 ps at SS, the same in `func` and `shift` | T8, P14 |
+| Clock skew across both levels | at most 100 ps over every register and SRAM clock pin, flat | 67.9 ps at SS, 53.0 ps at TT, 56.7 ps at FF | P14 |
+| Throughput, sustained workload | >= 99.9% of one wider-side vector a cycle | 100.0% (sign-off bench run `test=workload`) | T8, P14 |
 | Latency, last source read to port register | <= 12 cycles | 11 for each of the 606 vectors whose bound the bench checks | bench run of 2026-12-20 |
-| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T7 |
-| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 25,407 routed; taps and fill not counted | P12 |
-| Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T7 |
-| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P12 |
-| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P12 |
-| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T7, P12 |
-| SLVT share | at most 28% per level | tile 1.76%, top 0.23% (routed netlists) | T7, P12 |
-| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.504% (10.5 mV), VSS 1.485%, fed at the micro-bumps | T7, P12 |
-| Idle standard-cell power | at most 15% of full load | whole block 5.05% at TT (3.03 of 60.06 mW), 7.27% at SS (3.56 of 49.04 mW); standard cells, SRAMs left out | P12 |
-| Timing views against STA of their level | within the tolerances of the specification, section 11.4 (2 ps, 0.5 fF) | 12 views pass, largest difference 0.07 ps | r10 (T7, P12 databases) |
-| Plain SDCs against the sign-off SDCs | port slacks within 1 ps, no warning when read | 12 SDCs pass, largest difference 0.001 ps | r10 (T7, P12 databases) |
-| Flat timing, `func` and `shift` | slack >= 0 at SS, TT and FF, every register clocked | `func` hold +5.1 / +4.3 / +1.2 ps, `shift` the same, setup at least +1.9 ps | r10 (T7, P12 databases) |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed); top SIGNOFF PASS (29 passed), `signoff/pending` empty; from one `make signoff` on a clean checkout of commit 0c37079 | T7, P12 |
+| Cells per tile | about 24,000 (48,000 locked ceiling) | 13,883 at synthesis, 15,120 routed, SLOTS 4 | T8 |
+| Top's own cells | about 16,000 (32,000 locked ceiling) | 15,243 at synthesis, 25,407 routed; taps and fill not counted | P14 |
+| Tile starting utilization | 58% | 57.7% at the floorplan, 62.8% routed | T8 |
+| Channels between tiles | at most 12 um, buffers and routing only | 10.0 um, no logic (floorplan check on the routed top) | P14 |
+| Outline | twice as wide as tall, frozen | 336.24 x 168.21 um (56,558.9 um2, goal at most 56,560) | P14 |
+| Routing layers | M1-M6 tile, M1-M7 top, M8-M9 supply | as targeted on both routed databases (floorplan check) | T8, P14 |
+| SLVT share | at most 28% per level | tile 1.76%, top 0.23% (routed netlists) | T8, P14 |
+| Static IR drop | 3% (tile 1.0%, top 2.0%) | tile 0.42% (2.9 mV); top VDD 1.497% (10.5 mV), VSS 1.478%, fed at the micro-bumps | T8, P14 |
+| Idle standard-cell power | at most 15% of full load | whole block 5.05% at TT (3.03 of 60.06 mW), 7.27% at SS (3.56 of 49.04 mW); standard cells, SRAMs left out | P14 |
+| Timing views against STA of their level | within the tolerances of the specification, section 11.4 (2 ps, 0.5 fF) | 12 views pass, largest difference 0.07 ps | T8, P14 |
+| Plain SDCs against the sign-off SDCs | port slacks within 1 ps, no warning when read | 12 SDCs pass, largest difference 0.001 ps | T8, P14 |
+| Flat timing, `func` and `shift` | slack >= 0 at SS, TT and FF, every register clocked | `func` hold +5.1 / +4.3 / +1.2 ps, `shift` the same, setup at least +1.9 ps | P14 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed), `lock` judged, `signoff/pending` empty; from one `make signoff` on a clean checkout of commit f61f403; `--release` passes at both levels | T8, P14 |
 
 The plan estimated 24,000 cells per tile. The complete tile at the
 largest accepted `SLOTS` (4) synthesizes to 13,883 cells, so `SLOTS` is
@@ -101,11 +101,31 @@ not handed off.
 
 ## Release 1.2
 
-Release 1.2 is not yet declared. Its views and checks are in place and
-pass on the databases of runs T7 and P12 (`runs/r10_handoff_views.rst`).
-It is declared by one `make signoff` from a clean checkout that stands
-beside the locked limits, followed by `signoff run --record` if a figure
-moved and `signoff run --release` at both levels.
+Release 1.2 is the commit that adds this section, tagged `v1.2`. It
+differs from commit f61f403 only in documents, run records and the top's
+rows of `runs/signoff.csv`, which `signoff run --record` rewrote. Its
+views are those of runs T8 and P14, one `make signoff THREADS=14` on a
+clean checkout of commit f61f403 beside the locked limits with an empty
+build folder (`runs/r11_release_1_2.rst`); `make handoff` collects them
+in `build/handoff/` with their checksums, which the run record lists.
+The sign-off command gives:
+
+| Level | `signoff run` (make signoff) | `signoff run --release` |
+|---|---|---|
+| `vcvt_tile` | SIGNOFF PASS, 28 passed (T8) | SIGNOFF PASS, 28 passed |
+| `vcvt` | SIGNOFF PASS, 30 passed (P14) | SIGNOFF PASS, 30 passed |
+
+All 29 checks of `make signoff` pass: both sign-off runs, the model
+check of the 12 timing views, the plain SDC check, flat timing in `func`
+and `shift` at SS, TT and FF, the Vt share, idle power, floorplan, scan
+shift and four-state reset simulations and the datasheet table check.
+
+**Release 1.2 is signed off** at both levels. The integration datasheet
+is `doc/integration.rst`, with the figures of runs T8 and P14; its
+tables in `doc/tables/` are generated from those databases. Every top
+figure that rests on the SRAM's typical-only view is an estimate. HR-3,
+the top's hold buffers and repair margins, stays open as later power and
+area work (Granby-VCVT Design Review, section 3).
 
 ## Release 1.1
 
