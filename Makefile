@@ -209,7 +209,7 @@ TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 
 # TOP_ECO_SKIP=1 passes the routed top on without its hold ECO, as in run P6
 TOP_ECO_SKIP ?= 0
-ECO_FLAT := $(TILE)/final.v $(TILE)/final.spef scripts/flat_timing.sh scripts/flat_timing.tcl constraints/vcvt_func.sdc
+ECO_FLAT := $(TILE)/final.v $(TILE)/final.spef scripts/flat_timing.sh scripts/flat_timing.tcl scripts/kit_liberty.tcl constraints/vcvt_func.sdc
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))

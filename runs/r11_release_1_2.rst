@@ -197,7 +197,12 @@ items at the tile, 21 of 21 at the top):
 
 ``make handoff`` wrote ``build/handoff/SHA256SUMS`` over the 36 files of
 the hand-off. They are listed here so that a copy of the views can be
-matched to this run:
+matched to this run. Each SPEF holds the time it was written on its
+third line (``*DATE``) and each GDS in its library header, so a rebuild
+gives other sums for those four files even where their contents are
+equal. The Liberty views, LEFs, netlists and SDCs hold no date.
+Run record r10, section 7, calls P13's SPEF byte for byte equal to
+P12's, which can hold only past that line.
 
 .. code-block:: text
 
@@ -238,7 +243,27 @@ matched to this run:
    c00b17582207a77d033bd1eb94b1e60dc94549cc4d907a9b3faa089053f71337  vcvt_tile/vcvt_tile_shift_tt.lib
    b050fd23212bac7cf8d9d887019c7c69e880fd661646b5ab8d2308c34f55ed2a  vcvt_tile/vcvt_tile_shift_tt.sdc
 
-7 Not run and open
+7 Shared script parts after the release
+=======================================
+
+After the release commit (tag ``v1.2``), the kit's Liberty reading that
+``scripts/flat_timing.tcl``, ``scripts/model_check.tcl``,
+``scripts/datasheet_timing.tcl`` and ``scripts/handoff_open.tcl`` each
+held moved into ``scripts/kit_liberty.tcl``, and the checks that
+``tests/flat``, ``tests/model`` and ``tests/handoff`` each defined moved
+into ``tests/assert.sh``. Since the top's ECO stage runs the flat script,
+``make signoff THREADS=14`` ran again, from 03:33 to 04:56, on a copy of
+this run's build folder with that change. The ECO, final and view stages
+and every check ran again, and all 29 checks passed. The final DEF and
+netlist, the 12 timing views and every file of the hand-off but the
+top's SPEF are byte for byte this run's; the SPEF differs in its
+``*DATE`` line only. Every check's log gives the same figures, and both
+sign-off runs the same figures line. ``make flat-test`` (31 checks),
+``make model-test`` (28), ``make handoff-test`` (23) and ``make
+tables-test`` (6) passed on that folder. ``tests/assert.sh``, run by
+hand on three false conditions, counted each of them as failed.
+
+8 Not run and open
 ==================
 
 * HR-3 stays open: the top's 5,876 hold buffers and its repair margins

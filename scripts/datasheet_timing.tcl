@@ -39,18 +39,8 @@ sta::set_thread_count 1
 # -----------------------------------------------------------------------------
 # Liberty
 # -----------------------------------------------------------------------------
-if {![info exists ::env(KIT_LIB_DIR)]} {
-  set ::env(KIT_LIB_DIR) build/kit
-}
-source flow/common/kit.tcl
-suppress_msg 1212
-
-foreach file [kit_liberty $corner {LVT RVT SLVT}] {
-  if {![file readable $file]} {
-    set file [kit_dir]/lib/NLDM/[file tail $file].gz
-  }
-  read_liberty [need_file $file]
-}
+source scripts/kit_liberty.tcl
+read_kit_liberty $corner
 
 # The top reads the SRAM's typical view at every corner and the tile's
 # hand-off view (func) of this corner.

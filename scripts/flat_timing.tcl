@@ -103,21 +103,8 @@ puts "flat_timing: corner $corner, constraints $sdc, reports in $report_dir"
 # -----------------------------------------------------------------------------
 # One corner only, every Vt flavour. The tile's own Liberty model is never
 # read, so its registers are timed from its netlist.
-if {![info exists ::env(KIT_LIB_DIR)]} {
-  set ::env(KIT_LIB_DIR) build/kit
-}
-source flow/common/kit.tcl
-
-# The kit's timing groups on output ports (STA-1212) are harmless
-suppress_msg 1212
-
-foreach file [kit_liberty $corner {LVT RVT SLVT}] {
-  if {![file readable $file]} {
-    set file [kit_dir]/lib/NLDM/[file tail $file].gz
-  }
-  need_file liberty $file
-  read_liberty $file
-}
+source scripts/kit_liberty.tcl
+read_kit_liberty $corner
 
 # The SRAM has a typical view only. The mode's SDC derates it.
 read_liberty $sram_liberty

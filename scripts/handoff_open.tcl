@@ -3,6 +3,8 @@
 # Final netlist and parasitics of one level at one corner
 # =============================================================================
 
+source scripts/kit_liberty.tcl
+
 proc handoff_setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -27,26 +29,12 @@ proc handoff_open {level corner netlist spef macro_lefs macro_liberty} {
   if {$corner ni {SS TT FF}} {
     error "corner must be SS, TT or FF, not '$corner'"
   }
-  if {![info exists ::env(KIT_LIB_DIR)]} {
-    set ::env(KIT_LIB_DIR) build/kit
-  }
-  source flow/common/kit.tcl
-
-  # Kit timing groups on output ports (STA-1212)
-  suppress_message STA 1212
-
   # Libraries
   foreach file [concat [kit_lefs {LVT RVT SLVT}] $macro_lefs] {
     handoff_need_file $file
     read_lef $file
   }
-  foreach file [kit_liberty $corner {LVT RVT SLVT}] {
-    if {![file readable $file]} {
-      set file [kit_dir]/lib/NLDM/[file tail $file].gz
-    }
-    handoff_need_file $file
-    read_liberty $file
-  }
+  read_kit_liberty $corner
   foreach file $macro_liberty {
     handoff_need_file $file
     read_liberty $file

@@ -350,19 +350,8 @@ sta::set_thread_count [setting MODEL_CHECK_THREADS 2]
 # -----------------------------------------------------------------------------
 # Liberty
 # -----------------------------------------------------------------------------
-if {![info exists ::env(KIT_LIB_DIR)]} {
-  set ::env(KIT_LIB_DIR) build/kit
-}
-source flow/common/kit.tcl
-suppress_msg 1212
-
-foreach file [kit_liberty $corner {LVT RVT SLVT}] {
-  if {![file readable $file]} {
-    set file [kit_dir]/lib/NLDM/[file tail $file].gz
-  }
-  need_file liberty $file
-  read_liberty $file
-}
+source scripts/kit_liberty.tcl
+read_kit_liberty $corner
 
 if {$level eq "vcvt"} {
   set sram_liberty [setting MODEL_CHECK_SRAM_LIBERTY build/sram/fakeregfile_128x64.lib]

@@ -19,20 +19,7 @@ if [ -z "${FLAT_NO_TOP_SPEF:-}" ]; then
 fi
 work=build/flat/test
 mkdir -p $work
-failed=0
-
-check() {
-  if "$@"; then
-    echo "  ok: $*"
-  else
-    echo "  FAILED: $*"
-    failed=1
-  fi
-}
-
-has() { grep -qF -- "$2" "$1"; }
-lacks() { ! grep -qF -- "$2" "$1"; }
-exited() { [ "$(cat "$1")" -ne 0 ]; }
+source tests/assert.sh
 
 run_at() {
   local corner=$1 sdc=$2 name=$3
@@ -128,6 +115,7 @@ check has $work/tt_hold.out "ps at TT"
 check lacks $work/tt_hold.out "unconstrained endpoints, first"
 check lacks $work/tt_hold.out "FAIL setup slack"
 
+echo "tests/flat: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "tests/flat: FAIL"
   exit 1

@@ -15,20 +15,7 @@ cd "$(dirname "$0")/../.."
 work=${1:-build/hsdc/test}
 rm -rf "$work"
 mkdir -p "$work"
-failed=0
-
-check() {
-  if "$@"; then
-    echo "  ok: $*"
-  else
-    echo "  FAILED: $*"
-    failed=1
-  fi
-}
-
-has() { grep -qF -- "$2" "$1"; }
-exited() { [ "$(cat "$1")" -ne 0 ]; }
-passed() { [ "$(cat "$1")" -eq 0 ]; }
+source tests/assert.sh
 
 # One plain directory a case, holding one file of the tile in mode
 run() {
@@ -52,7 +39,7 @@ generated() {
   )
   check test -s "$level_file"
   run "$name"
-  check passed "$work/$name.status"
+  check succeeded "$work/$name.status"
   check has "$work/$name.out" "check_handoff_sdc: PASS"
 }
 
@@ -76,7 +63,7 @@ edit() {
   fi
   if cmp -s "$level_file" "$work/$name/$plain_file"; then
     echo "  FAILED: $name changed nothing"
-    failed=1
+    failed=$((failed + 1))
   fi
 }
 
@@ -115,7 +102,7 @@ check has "$level_file" "set_case_analysis 1 [get_pins {"
 check has "$level_file" "{scan enable is held in shift, gate SE pins free only to pass the clock}"
 if grep -qF "set_case_analysis 1 [get_ports {scan_en}]" "$level_file"; then
   echo "  FAILED: scan_en case left on the port"
-  failed=1
+  failed=$((failed + 1))
 fi
 
 echo "case case_on_port"
@@ -136,6 +123,7 @@ run missing_file
 check exited "$work/missing_file.status"
 check has "$work/missing_file.out" "check_handoff_sdc: FAIL"
 
+echo "handoff tests: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "handoff tests: FAIL"
   exit 1

@@ -15,23 +15,7 @@ model=${MODEL_TEST_VIEW:-build/vcvt_tile/vcvt_tile_ff.lib}
 work=build/mcheck/test
 mkdir -p $work
 export KIT_LIB_DIR=${KIT_LIB_DIR:-build/kit}
-passed=0
-failed=0
-
-check() {
-  if "$@"; then
-    echo "  ok: $*"
-    passed=$((passed + 1))
-  else
-    echo "  FAILED: $*"
-    failed=$((failed + 1))
-  fi
-}
-
-has() { grep -qF -- "$2" "$1"; }
-lacks() { ! grep -qF -- "$2" "$1"; }
-exited() { [ "$(cat "$1")" -ne 0 ]; }
-passed_with() { [ "$(cat "$1")" -eq 0 ]; }
+source tests/assert.sh
 
 # Failing rows of a differences file, as kind:port:edge
 beyond() { awk -F'\t' '$8 ~ /^FAIL/ { print $1 ":" $2 ":" $3 }' "$1" | sort | tr '\n' ' '; }
@@ -74,10 +58,10 @@ check lacks $work/release_view.out "session exit"
 echo "case same_view"
 measure $model "" $work/original.tsv > $work/original.log 2>&1
 echo $? > $work/original.status
-check passed_with $work/original.status
+check succeeded $work/original.status
 tclsh scripts/model_compare.tcl $work/original.tsv $work/original.tsv $work/same.tsv > $work/same.out 2>&1
 echo $? > $work/same.status
-check passed_with $work/same.status
+check succeeded $work/same.status
 check has $work/same.out "model_check: PASS"
 
 echo "case hold_arc"
@@ -111,7 +95,7 @@ full() { MODEL_CHECK_DIR=$work/$1 scripts/model_check.sh vcvt_tile FF func $2 > 
 
 echo "case good_view"
 full good_view $good
-check passed_with $work/good_view.status
+check succeeded $work/good_view.status
 check has $work/good_view.out "model_check: PASS"
 
 echo "case good_view_hold_arc"

@@ -127,6 +127,13 @@ figure that rests on the SRAM's typical-only view is an estimate. HR-3,
 the top's hold buffers and repair margins, stays open as later power and
 area work (Granby-VCVT Design Review, section 3).
 
+The commit after the tag moves the kit Liberty reading of four STA
+scripts into `scripts/kit_liberty.tcl` and the checks of three script
+tests into `tests/assert.sh`. `make signoff` on a copy of the release
+build with that change gives the same final database, views and
+figures, and the script tests pass (`runs/r11_release_1_2.rst`,
+section 7).
+
 ## Release 1.1
 
 Release 1.1 is the commit that adds this section, tagged `v1.1`. It
@@ -222,10 +229,10 @@ under `build/` and reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's SRAM model in `rtl/macro/` |
 | `tb/` | the self-checking top-level testbench and the tile unit bench |
 | `model/` | the Python reference model, its tests and the case generator |
-| `tests/` | generated bench cases, the four-state reset simulation and the scan shift simulation |
+| `tests/` | generated bench cases, the four-state reset simulation, the scan shift simulation, and the bad-input tests of the flat timing, model, plain SDC and datasheet table scripts with their shared checks (`tests/assert.sh`) |
 | `constraints/` | SDCs for the `func` and `shift` modes and for the flow, per level |
 | `flow/` | the Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, final stage and views, per level |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `scripts/` | the floorplan and scan target check, flat timing across both levels, the Vt share, the idle power ratio and breakdown, the bump feed points, the cell breakdown, the SRAM Liberty copy, the fit of the top's wire estimates to its extraction |
+| `scripts/` | the floorplan and scan target check, flat timing across both levels, the model check, the plain SDCs and their check, the datasheet tables, the kit Liberty reader that these STA scripts share, the Vt share, the idle power ratio and breakdown, the bump feed points, the cell breakdown, the SRAM Liberty copy, the fit of the top's wire estimates to its extraction |
 | `doc/` | specification, interface, integration datasheet, design review and verification |
 | `runs/` | the run table and the records of the runs that decided something |
