@@ -377,6 +377,12 @@ port-budgets:
 handoff-test:
 	$(HANDOFF_INPUTS) bash tests/handoff/run.sh $(BUILD)/handoff_test
 
+# Hold, clock, power and ECO figures of the top run in the build folder,
+# with the power of the last make signoff where there is one
+.PHONY: top-table
+top-table:
+	THREADS=1 TABLE_JOBS=$(THREADS) bash scripts/top_table.sh $(TOP) $(BUILD)/top_table $(wildcard $(CHECKS)/power)
+
 # -----------------------------------------------------------------------------
 # Stage runner and layout picture
 # -----------------------------------------------------------------------------
@@ -407,7 +413,7 @@ ci-flow: $(TILE)/global_place.odb
 # Model tests, the tile unit bench at both SLOTS values and the four-state
 # reset simulation. The sign-off checks run from .ci/run.
 test:
-	python3 -m pytest -q model/tests tests/power
+	python3 -m pytest -q model/tests tests/power tests/table
 	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 4 1 6
 	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 2 1 6
 	bash tests/xprop/run.sh

@@ -8,7 +8,8 @@
 # TILE_NETLIST, TILE_SPEF, TOP_NETLIST and TOP_SPEF default to final.v and
 # final.spef in TILE_BUILD_DIR and TOP_BUILD_DIR. An empty SPEF is left out.
 # POWER_LIMIT_PCT can only tighten the specification's 15%. The breakdown by
-# group and level goes to breakdown.txt in POWER_BUILD as well.
+# group and level, and of the top's own cells by origin, goes to
+# breakdown.txt in POWER_BUILD as well.
 
 set -euo pipefail
 

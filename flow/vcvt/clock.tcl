@@ -208,7 +208,9 @@ dict for {anchor pins} $far_groups {
 set ::clock_tree_built 1
 flow_read_sdc $flow_sdc
 detailed_placement
-estimate_parasitics -placement
+# The estimate is also written out, so that scripts/top_table.sh can read
+# each endpoint's hold slack before any repair.
+estimate_parasitics -placement -spef_file $build_dir/cts_tree.est.spef
 top_report_corners cts_tree
 flow_save cts_tree
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "cts_tree"} {

@@ -508,3 +508,43 @@ proc balance_groups {registers tile_pins tile_insertion window estimate prefix} 
   puts [format "clock: groups within %.1f ps below the latest at %.1f ps" $window $latest]
   return $latest
 }
+
+# Clock pins of the registers of clk that an input port reaches through
+# buffers and inverters alone, at their D or scan input
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
+            dict set names [$inst getName]/CLK 1
+          } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set pin [get_pins $name]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}

@@ -127,46 +127,6 @@ foreach pass {1} {
 # reason is also given in eco.tcl).
 flow_read_sdc $flow_sdc
 
-# Clock pins of the registers of clk that an input port reaches through
-# buffers and inverters alone, at their D or scan input
-proc port_register_clock_pins {} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[is_register $inst] && [[$iterm getMTerm] getName] in {D SI}} {
-            dict set names [$inst getName]/CLK 1
-          } elseif {[string match BUF* $master] || [string match INV* $master]} {
-            lappend next [[$inst findITerm Y] getNet]
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  set pins {}
-  foreach name [dict keys $names] {
-    set pin [get_pins $name]
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 # In run P5 hold at the SRAM inputs fell by 36 ps at FF from the global
 # routes to extraction, because their routed wires came out shorter. Their
 # clock pins carry 42 ps of hold uncertainty here in place of the clock's
@@ -236,6 +196,11 @@ if {[llength $misses] > 0} {
   puts "global_route: $count hold buffers placed at endpoint pins"
 }
 check_placement -verbose
+# The estimate is written out, so that scripts/top_table.sh can set each
+# endpoint's slack on the global routes beside its slack after extraction.
+# Read back from the database alone, the global routes gave a different
+# estimate (17.5 ps less setup at SS on run P14).
+estimate_parasitics -global_routing -spef_file $build_dir/global_route.est.spef
 
 # -----------------------------------------------------------------------------
 # Gate to detailed routing

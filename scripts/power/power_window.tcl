@@ -189,6 +189,48 @@ foreach cell [get_cells -hierarchical *] {
   lappend members($part,$group) $cell
 }
 
+# Top's own cells by origin, with the prefixes of scripts/cell_breakdown.tcl.
+# The clock test comes first and synthesis names next, so that a clock buffer
+# or a register whose wire begins like a repair prefix keeps its origin.
+set origins {clock_tree hold_buffers design_repair port_buffers logic}
+foreach origin $origins {
+  set origin_members($origin) {}
+}
+if {[llength $blocks] > 0} {
+  set origin_members(clock_tree) $members(top_own,clock)
+  foreach cell [concat $members(top_own,sequential) $members(top_own,combinational)] {
+    set name [get_full_name $cell]
+    if {[regexp {^_[0-9]+_$} $name] || [string match *_reg $name] || [string match *.* $name]} {
+      set origin logic
+    } elseif {[regexp {^(hold|eco_hold|hold_patch)} $name]} {
+      set origin hold_buffers
+    } elseif {[regexp {^(place|wire|max_cap|max_length|load_slew|fanout)[0-9]} $name]
+              || [regexp {^(rebuffer|split|clone|gate_clone)} $name]} {
+      set origin design_repair
+    } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+      set origin port_buffers
+    } else {
+      set origin logic
+    }
+    lappend origin_members($origin) $cell
+  }
+
+  # Cells are counted as well as their power, because in the idle window a
+  # small cell leaks less than the power check resolves
+  set origin_count 0
+  foreach origin $origins {
+    incr origin_count [llength $origin_members($origin)]
+  }
+  set own_count 0
+  foreach group $groups {
+    incr own_count [llength $members(top_own,$group)]
+  }
+  if {$origin_count != $own_count} {
+    puts "Error: $origin_count of the top's $own_count own cells have an origin"
+    exit 1
+  }
+}
+
 foreach corner $corners {
   set handle [open $out.$corner.json r]
   set text [read $handle]
@@ -229,9 +271,23 @@ foreach corner $corners {
     if {[llength $blocks] > 0} {
       breakdown $corner $part standard_cells $part_power
     }
+    set part_total($part) $part_power
   }
   foreach block_name [lsort -dictionary [dict keys $tile_names]] {
     breakdown $corner $block_name standard_cells [instance_power $corner [dict get $tile_names $block_name]]
+  }
+
+  # Top's own cells by origin
+  if {[llength $blocks] > 0} {
+    set origin_sum 0.0
+    foreach origin $origins {
+      set origin_power [instance_power $corner $origin_members($origin)]
+      set origin_sum [expr {$origin_sum + [dict get $origin_power total]}]
+      breakdown $corner top_origin $origin $origin_power
+    }
+    set own_leakage [dict get $part_total(top_own) leakage]
+    breakdown $corner top_origin leakage \
+      [dict create internal 0.0 switching 0.0 leakage $own_leakage total $own_leakage]
   }
 
   # Each group of the split must add up to the level's own, or a cell was
@@ -245,6 +301,16 @@ foreach corner $corners {
     if {abs($sum - $expected) > 1e-9 + 1e-4 * [dict get $standard total]} {
       puts [format "Error: the %s cells of %s at %s add up to %.6f mW, not %.6f mW" $group $::env(LEVEL) \
               $corner [expr {1e3 * $sum}] [expr {1e3 * $expected}]]
+      exit 1
+    }
+  }
+
+  # The origins must add up to the top's own cells within 1e-6 mW
+  if {[llength $blocks] > 0} {
+    set expected [dict get $part_total(top_own) total]
+    if {abs($origin_sum - $expected) > 1e-9} {
+      puts [format "Error: the origins of the top's own cells at %s add up to %.6f mW, not %.6f mW" $corner \
+              [expr {1e3 * $origin_sum}] [expr {1e3 * $expected}]]
       exit 1
     }
   }
