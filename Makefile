@@ -166,6 +166,9 @@ abstract-tile:     $(TILE_VIEWS) $(TILE_MODELS)
 # Top
 # -----------------------------------------------------------------------------
 TOP_SETUP := flow/vcvt/setup.tcl flow/vcvt/layer_rc.tcl $(COMMON)
+# The top's flow reads the tile's func views, which the model check holds
+# to STA of the routed tile.
+TOP_TILE_VIEWS := $(TILE)/vcvt_tile.lef $(foreach corner,ss tt ff,$(TILE)/vcvt_tile_func_$(corner).lib)
 TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/vcvt_tile.lef
 
 $(TOP)/synth.stamp: FORCE
@@ -175,14 +178,14 @@ $(TOP)/synth.v: $(TOP)/synth.stamp | $(KIT_LIBS)
 	  || { tail -20 $(TOP)/synth.log; exit 1; }
 	@grep -m1 'cells$$' $(TOP)/synth_cells.rpt
 
-$(TOP)/scan.stamp: $(TOP)/synth.v $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/synth.v flow/vcvt/scan.tcl $(TILE_VIEWS) $(TOP_SETUP))
+$(TOP)/scan.stamp: $(TOP)/synth.v $(TOP_TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/synth.v flow/vcvt/scan.tcl $(TOP_TILE_VIEWS) $(TOP_SETUP))
 $(TOP)/floorplan.stamp: $(TOP)/scan.odb FORCE
-	$(call stamp,$(TOP)/scan.odb flow/vcvt/floorplan.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
+	$(call stamp,$(TOP)/scan.odb flow/vcvt/floorplan.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.odb flow/vcvt/pdn.tcl $(TOP_SETUP))
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb flow/vcvt/place.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
+	$(call stamp,$(TOP)/pdn.odb flow/vcvt/place.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
 
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	$(call run_stage,$(TOP),vcvt,scan,)
@@ -212,15 +215,15 @@ TOP_ECO_SKIP ?= 0
 ECO_FLAT := $(TILE)/final.v $(TILE)/final.spef scripts/flat_timing.sh scripts/flat_timing.tcl scripts/kit_liberty.tcl constraints/vcvt_func.sdc
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
-	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+	$(call stamp,$(TOP)/place.odb flow/vcvt/clock.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 $(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
-	$(call stamp,$(TOP)/cts.odb flow/vcvt/global_route.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+	$(call stamp,$(TOP)/cts.odb flow/vcvt/global_route.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
 $(TOP)/eco.stamp: $(TOP)/route.odb $(TILE)/final.v $(TILE)/final.spef FORCE
-	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC) $(TOP_ECO_SKIP))
+	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl $(ECO) $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC) $(TOP_ECO_SKIP))
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,$(TOP),vcvt,clock,FLOW_SDC=$(TOP_SDC))

@@ -551,17 +551,23 @@ At the top the builder makes the register tree alone, with the 40 gates
 on ``clk`` and the 16 on ``apb_clk`` as inner nodes. The tiles and the
 SRAMs are taken off ``clk`` before it runs, because it would otherwise
 put them on one macro tree and delay every register behind the tiles'
-insertion delay. Each kind of macro then gets a trunk of its own from the
-clock port, a binary tree of ``BUFx12f`` buffers: one over the middle of
-its macros, one over each half and one over each pair. Each buffer is
-aimed at the mean position of the clock pins below it, moved 3 um north
-in the tile trunk and 3 um west in the SRAM trunk. The tiles' clock pins
-lie on their north edges, so the tile trunk runs just above the tiles.
-The SRAMs' clock pins lie near the north end of each pin edge, which is
-the west edge of an even SRAM (R0) and the east edge of an odd one (MY).
-The two pins of a back-to-back pair are therefore about 20.7 um apart,
-and the pair's buffer is aimed at a point over the even SRAM. Detailed
-placement then puts every trunk buffer on a legal site.
+insertion delay. The tiles then get a trunk from the clock port, a
+binary tree of ``BUFx12f`` buffers: one over the middle of the tiles'
+clock pins, one over each half and one over each pair, each aimed at the
+mean position of the pins below it and moved 3 um north. The tiles'
+clock pins lie on their north edges, so the trunk runs just above the
+tiles.
+
+The root of the tile trunk is the spine of the whole tree. The register
+tree and the SRAM trunk hang on its output, so every path between a top
+register, a tile and an SRAM shares the clock port's buffer, the root and
+its wire, and OCV is charged only below it. The SRAM trunk is built in
+the same way over the SRAMs' clock pins, moved 3 um west. The SRAMs'
+clock pins lie near the north end of each pin edge, which is the west
+edge of an even SRAM (R0) and the east edge of an odd one (MY), so the
+two pins of a back-to-back pair are about 20.7 um apart and the pair's
+buffer is aimed at a point over the even SRAM. Detailed placement then
+puts every trunk buffer on a legal site.
 
 The reset copies stand on the tiles' north edges and the ready copies
 beside the ``freeze`` pins on their south edges, away from the other
@@ -571,14 +577,22 @@ of the tree's root instead, behind repeaters along the path and an
 anchor buffer beside the leaf. Wide leaves are split and every leaf
 buffer is moved onto the centre of its registers before that.
 
-The trunks and the register tree are then balanced by strong buffers in
-series at their roots. The tiles' pins are aimed at the top registers'
-mean arrival less the tile's mean insertion delay at SS, and the SRAMs'
-pins 40 ps ahead of the registers, which leaves hold on the SRAM inputs
-and setup on the SRAM read data. Delays ahead of the far leaves' anchors
-aim them at the registers' mean arrival. The balance is done once on
-placement estimates and again on the global routes, where the gated
-branches came out about 55 ps later than the free one.
+The branches are then balanced by strong buffers in series, which can
+only add delay: between the spine and the register tree's root, between
+the spine and the tile trunk's branches, ahead of each clock gate's
+loads, ahead of the SRAM trunk and ahead of each far leaf's anchor. The
+tiles' pins are aimed at the top registers' mean arrival less the
+tile's mean insertion delay at SS, the gated groups within 30 ps below
+the latest, and the far leaves at the registers' mean. The SRAM trunk is
+aimed 95 ps ahead of the register window, whose aim lies 22 ps below the
+latest group. The lead gives hold to the SRAM inputs, whose view asks
+for 50 ps of hold, and it costs little elsewhere, because the read data
+leaves the SRAM 196 ps after its clock at the early derate. Run P14,
+aimed 40 ps ahead, left the SRAMs 17 to 20 ps ahead of the registers'
+mean, SRAM input hold at -27.2 ps at FF before repair, 440.7 ps of read
+setup at SS and 144.9 ps of setup at the SRAM inputs at SS, the
+binding figure for the lead. The balance is done once on placement
+estimates and again on the global routes.
 
 8.6 Power
 ---------
@@ -911,8 +925,9 @@ Corners and modes         one session for each corner and mode, with that corner
 Constraints               the mode's sign-off SDC, read while the clock is still ideal
 Data inputs               ideal edges of 15 ps, about the slew of the SDC's ``BUFx4_ASAP7_75t_R``, in
                           place of the driver, and no load
-Tile ``clk``              70, 55 and 48 ps of slew at SS, TT and FF, the slews that the top's trunk
-                          gave the tile pins in run P6 (65 to 90, 52 to 76 and 45 to 71 ps)
+Tile ``clk``              40, 36 and 34 ps of slew at SS, TT and FF, the middle of the slews that the
+                          top's trunk gives the tile pins with these views (run P16: 34.9 to 45.4,
+                          30.5 to 41.4 and 28.6 to 39.8 ps)
 Top clocks                ideal edges on ``clk`` and ``apb_clk``
 Outputs                   the SDC's 10 fF load
 ``scan_en`` in ``shift``  held at 1 on the scan flip-flops' SE pins (section 8.4)
@@ -932,11 +947,15 @@ fails when a check of the view is left without a measured value. The
 top's views rest on the SRAM's typical view and are estimates.
 
 The tile's flow views (``vcvt_tile_ss.lib``, ``_tt``, ``_ff``) are
-written from the flow constraints as in release 1.1 and are read only by
-the top's own flow, so that the top's layout stands. They read input hold
+written from the flow constraints as in release 1.1. They read input hold
 about 16 ps more kindly than the tile and carry each input's 10 fF load
-in its pin capacitance, and the top's hold repair margins allow for
-that. They are not handed off.
+in its pin capacitance, the clock pin's included. Up to release 1.2 the
+top's flow read them, and the trunk then gave the tile pins 62 to 86 ps
+of slew (run P14), which is where the earlier view slews of 48 to 70 ps
+came from. From release 1.3 the top's flow reads the ``func`` views,
+whose pins carry their own capacitance, and the flow views serve only
+``tests/model`` as a view the model check must reject. They are not
+handed off.
 
 The model check (``scripts/model_check.sh``) holds each view to STA of
 its own level. It times the view alone and the level's final netlist

@@ -45,7 +45,7 @@ done
 # the top at an ideal edge unless told otherwise.
 if [ -z "${MODEL_CHECK_CLOCK_SLEW:-}" ]; then
   if [ "$level" = vcvt_tile ]; then
-    case $corner in SS) MODEL_CHECK_CLOCK_SLEW=70 ;; TT) MODEL_CHECK_CLOCK_SLEW=55 ;; FF) MODEL_CHECK_CLOCK_SLEW=48 ;; esac
+    case $corner in SS) MODEL_CHECK_CLOCK_SLEW=40 ;; TT) MODEL_CHECK_CLOCK_SLEW=36 ;; FF) MODEL_CHECK_CLOCK_SLEW=34 ;; esac
   else
     MODEL_CHECK_CLOCK_SLEW=0
   fi

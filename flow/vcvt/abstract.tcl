@@ -14,14 +14,11 @@ set_thread_count $::env(THREADS)
 # One corner and mode a session, as for the tile, with the mode's
 # constraints read while the clocks are still ideal. The model rests on
 # the SRAM's typical view at every corner and on the tiles' models, so it
-# is an estimate. The tiles are timed by their sign-off views, not by the
-# flow views that the top's flow reads.
+# is an estimate. The tiles are timed by their func views in both modes,
+# as in the top's sign-off.
 set mode   $::env(MODE)
 set flow_sdc constraints/vcvt_$mode.sdc
 set ::timing_view 1
-dict for {view_corner files} $macro_liberty {
-  dict set macro_liberty $view_corner [string map [list vcvt_tile_[string tolower $view_corner].lib vcvt_tile_func_[string tolower $view_corner].lib] $files]
-}
 flow_open final $corner
 read_spef -corner $corner $build_dir/final.spef
 set_propagated_clock [all_clocks]

@@ -118,9 +118,21 @@ proc clock_trunk {name members offset input_net} {
   clock_trunk ${name}_1 [lrange $members $half end] $offset $net
 }
 
+# The tile trunk's root is the spine of the whole tree: the SRAM trunk and
+# the register tree hang on its output, so that every path between them
+# shares the clock port, the root and its wire. In run P14 they hung on the
+# clock port each, and OCV on their separate trunks and delay chains cost
+# hold on every path between the registers and the macros.
 set clock_port_net [[$block findBTerm clk] getNet]
 clock_trunk tile_clock  $tile_members [list 0 [expr {3 * $dbu}]] $clock_port_net
-clock_trunk sram_clock  $sram_members [list [expr {-3 * $dbu}] 0] $clock_port_net
+set spine_net [[[$block findInst tile_clock] findITerm Y] getNet]
+clock_trunk sram_clock  $sram_members [list [expr {-3 * $dbu}] 0] $spine_net
+foreach iterm [$clock_port_net getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "tile_clock"} {
+    $iterm disconnect
+    $iterm connect $spine_net
+  }
+}
 
 # Trunk branches longer than 45 um get repeaters, and the clock port a
 # strong buffer of its own that drives every root (reasons in
@@ -155,7 +167,7 @@ proc member_pins {members} {
   return $pins
 }
 
-set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
+set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib]
 set far_groups [far_leaf_pins]
 set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
 set tile_pins [member_pins $tile_members]
@@ -164,12 +176,13 @@ set tile_pins [member_pins $tile_members]
 # is delayed instead, by strong buffers between the clock port and the
 # builder's roots.
 set roots {}
-foreach iterm [$clock_port_net getITerms] {
-  if {![$iterm isOutputSignal] && ![regexp {^(tile|sram)_clock} [[$iterm getInst] getName]]} {
+foreach iterm [$spine_net getITerms] {
+  if {![$iterm isOutputSignal] && ![feeds_macro [$iterm getInst] vcvt_tile] &&
+      ![feeds_macro [$iterm getInst] $sram]} {
     lappend roots $iterm
   }
 }
-set port_box [[$block findBTerm clk] getBBox]
+lassign [[$block findInst tile_clock] getLocation] spine_x spine_y
 set root_delays 0
 while {1} {
   set register_mean [mean_arrival $registers]
@@ -180,7 +193,7 @@ while {1} {
   incr root_delays
   set input [[lindex $roots 0] getNet]
   set output [clock_buffer register_clock_delay_$root_delays \
-    {*}[chain_site [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}] $root_delays] $input]
+    {*}[chain_site $spine_x [expr {$spine_y - 2 * $dbu}] $root_delays] $input]
   foreach iterm $roots {
     $iterm disconnect
     $iterm connect $output
@@ -189,14 +202,14 @@ while {1} {
 }
 puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion %.1f ps" \
   $register_mean $root_delays $tile_insertion]
-balance_trunk tile_clock tile_clock_delay $tile_pins [expr {$register_mean - $tile_insertion}] placement
+delay_tile_trunk tile_trunk_delay $tile_pins [expr {$register_mean - $tile_insertion}] placement
 
 # The groups under the clock gates are then brought within 30 ps of the
 # latest, the SRAM trunk aimed at that window, and each far leaf at the
 # mean of the other registers under no gate.
 set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 placement gate_clock_delay]
 set aim [expr {$latest - 22.0}]
-balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$aim - 40.0}] placement
+balance_trunk sram_clock sram_clock_delay [member_pins $sram_members] [expr {$aim - $sram_lead}] placement
 set free_mean [mean_arrival [dict get [gate_groups $registers] free]]
 dict for {anchor pins} $far_groups {
   balance_trunk $anchor ${anchor}_delay $pins $free_mean placement
@@ -220,10 +233,10 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "cts_tree"} {
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# The tiles' clock pins carry the hold uncertainty of global_route.tcl,
-# which gives the reason.
-set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
-repair_timing -setup_margin 5 -hold_margin 8 -repair_tns 100
+# Hold is repaired on the global routes alone. On placement estimates
+# run P14 read hold at FF about 60 ps worse than its global routes did,
+# and this stage put in 3,776 of its 5,876 hold buffers.
+repair_timing -setup -setup_margin 5 -repair_tns 100
 global_connect
 
 # -----------------------------------------------------------------------------

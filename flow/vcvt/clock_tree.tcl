@@ -509,6 +509,67 @@ proc balance_groups {registers tile_pins tile_insertion window estimate prefix} 
   return $latest
 }
 
+# One strong buffer between the tile trunk's root and its branches, which
+# leaves the SRAM trunk and the register tree on the root's own output
+proc tile_trunk_delay {prefix index} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set root [$block findInst tile_clock]
+  set spine [[$root findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$spine getITerms] {
+    if {![$iterm isOutputSignal] && [feeds_macro [$iterm getInst] vcvt_tile]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$root getLocation] x y
+  set output [clock_buffer ${prefix}_$index {*}[chain_site $x [expr {$y + 2 * $dbu}] $index] $spine]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# A clock buffer whose buffers below reach a clock pin of a macro of the
+# master. The spine's repeaters are named after its net whichever branch
+# they serve.
+proc feeds_macro {inst macro} {
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq $macro} {
+        return 1
+      }
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Tile trunk delays until the tile pins' mean arrival comes within 8 ps of
+# the target
+proc delay_tile_trunk {prefix pins target estimate} {
+  set delays 0
+  while {1} {
+    set arrival [mean_arrival $pins]
+    if {$target - $arrival < 8.0 || $delays >= 24} {
+      break
+    }
+    incr delays
+    tile_trunk_delay $prefix $delays
+    estimate_parasitics -$estimate
+  }
+  puts [format "clock: tile trunk pins at %.1f ps against %.1f ps, %d delay buffers" $arrival $target $delays]
+}
+
 # Clock pins of the registers of clk that an input port reaches through
 # buffers and inverters alone, at their D or scan input
 proc port_register_clock_pins {} {

@@ -12,7 +12,7 @@ source flow/vcvt/report.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
-flow_open route {SS FF}
+flow_open route {SS TT FF}
 source flow/vcvt/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # -----------------------------------------------------------------------------
 # The routed wires into the SRAMs came out faster than their global routes,
 # so hold is judged again on extracted parasitics.
-eco_extract $build_dir/route.odb $build_dir/eco.before.spef {SS FF}
+eco_extract $build_dir/route.odb $build_dir/eco.before.spef {SS TT FF}
 # The port budgets name the register nearest the mean clock arrival when the
 # constraints are read, so they are read again on the extracted wires. Read
 # before extraction, with no wires, they named in run P8 a register whose
@@ -54,8 +54,13 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
 # each keeps the difference between its flat and its own slack as an offset
 # while buffers go in.
 write_verilog $build_dir/eco.before.v
-set flat_slack [dict create setup [dict create] hold [dict create]]
-foreach {corner check} {SS setup FF hold} {
+# TT joins the hold scenes, since it was the top's closest hold corner
+# in run P14 (+4.3 ps, against +5.1 ps at SS), and repair on the global
+# routes takes it too.
+set hold_corners {FF TT SS}
+set flat_slack [dict create]
+foreach {corner check} {SS setup FF hold TT hold} {
+  dict set flat_slack "$check $corner" [dict create]
   set file $build_dir/eco_flat_[string tolower $corner].tsv
   file delete -force $file
   catch {exec env FLAT_TOP_NETLIST=$build_dir/eco.before.v FLAT_TOP_SPEF=$build_dir/eco.before.spef \
@@ -69,11 +74,11 @@ foreach {corner check} {SS setup FF hold} {
   foreach line [split [read $handle] "\n"] {
     lassign [split $line "\t"] kind pin slack
     if {$kind eq $check} {
-      dict set flat_slack $check [string map {\\ {}} $pin] $slack
+      dict set flat_slack "$check $corner" [string map {\\ {}} $pin] $slack
     }
   }
   close $handle
-  puts "eco: [dict size [dict get $flat_slack $check]] top endpoints within 100 ps of $check flat at $corner"
+  puts "eco: [dict size [dict get $flat_slack "$check $corner"]] top endpoints within 100 ps of $check flat at $corner"
 }
 
 # -----------------------------------------------------------------------------
@@ -87,25 +92,27 @@ foreach {corner check} {SS setup FF hold} {
 # so the estimate errs toward more delay.
 proc flat_offset {pin check scene kind} {
   set name [string map {\\ {}} $pin]
-  if {![dict exists $::flat_slack $check $name]} {
+  if {![dict exists $::flat_slack "$check $scene" $name]} {
     return -1e30
   }
-  return [expr {[eco_slack $pin $scene $kind] - [dict get $::flat_slack $check $name]}]
+  return [expr {[eco_slack $pin $scene $kind] - [dict get $::flat_slack "$check $scene" $name]}]
 }
 
 set margin 5.0
 set setup_guard 5.0
 set endpoints [dict create]
-foreach pair [eco_hold_endpoints {FF SS} $margin] {
+foreach pair [eco_hold_endpoints $hold_corners $margin] {
   dict set endpoints [string map {\\ {}} [lindex $pair 0]] [lindex $pair 0]
 }
-dict for {name slack} [dict get $flat_slack hold] {
-  if {$slack < $margin && ![dict exists $endpoints $name]} {
-    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pins] != 1} {
-      utl::error FLW 55 "flat endpoint $name is not a pin of the top"
+foreach corner {FF TT} {
+  dict for {name slack} [dict get $flat_slack "hold $corner"] {
+    if {$slack < $margin && ![dict exists $endpoints $name]} {
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pins] != 1} {
+        utl::error FLW 55 "flat endpoint $name is not a pin of the top"
+      }
+      dict set endpoints $name [get_full_name $pins]
     }
-    dict set endpoints $name [get_full_name $pins]
   }
 }
 
@@ -115,11 +122,16 @@ set microns [$block getDbUnitsPerMicron]
 set count 0
 set skipped {}
 dict for {name pin} $endpoints {
-  set hold_offset [flat_offset $pin hold FF min]
+  set hold_offsets [dict create FF [flat_offset $pin hold FF min] TT [flat_offset $pin hold TT min]]
   set setup_offset [flat_offset $pin setup SS max]
   for {set step 1} {$step <= 8} {incr step} {
-    set hold [expr {min([eco_slack $pin FF min], [eco_slack $pin SS min],
-                        [eco_slack $pin FF min] - max(0.0, $hold_offset))}]
+    set hold 1e30
+    foreach corner $hold_corners {
+      set hold [expr {min($hold, [eco_slack $pin $corner min])}]
+    }
+    dict for {corner offset} $hold_offsets {
+      set hold [expr {min($hold, [eco_slack $pin $corner min] - max(0.0, $offset))}]
+    }
     if {$hold >= $margin} {
       break
     }

@@ -12,7 +12,7 @@ source flow/vcvt/clock_tree.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
-flow_open cts {SS FF}
+flow_open cts {SS TT FF}
 source flow/vcvt/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -98,14 +98,19 @@ proc delay_gate {gate prefix pins target estimate} {
 
 set far_groups [far_leaf_pins]
 set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
-set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_ss.lib]
+set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib]
 set tile_pins [macro_clock_pins vcvt_tile clk]
 foreach pass {1} {
   set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 global_routing gate_route${pass}_delay]
   set aim [expr {$latest - 22.0}]
-  balance_trunk tile_clock tile_route${pass}_delay $tile_pins [expr {$aim - $tile_insertion}] global_routing
+  set count [routed_delay_count $tile_pins [expr {$aim - $tile_insertion}]]
+  for {set index 1} {$index <= $count} {incr index} {
+    tile_trunk_delay tile_route${pass}_delay $index
+  }
+  puts [format "clock: tile trunk pins at %.1f ps against %.1f ps, %d delay buffers" \
+    [mean_arrival $tile_pins] [expr {$aim - $tile_insertion}] $count]
   balance_trunk sram_clock sram_route${pass}_delay [macro_clock_pins $sram {rclk wclk}] \
-    [expr {$aim - 40.0}] global_routing
+    [expr {$aim - $sram_lead}] global_routing
   set free_mean [mean_arrival [dict get [gate_groups $registers] free]]
   dict for {anchor pins} $far_groups {
     balance_trunk $anchor ${anchor}_route${pass}_delay $pins $free_mean global_routing
@@ -127,44 +132,44 @@ foreach pass {1} {
 # reason is also given in eco.tcl).
 flow_read_sdc $flow_sdc
 
-# In run P5 hold at the SRAM inputs fell by 36 ps at FF from the global
-# routes to extraction, because their routed wires came out shorter. Their
-# clock pins carry 42 ps of hold uncertainty here in place of the clock's
-# 8 ps, so that repair leaves that shift and a few ps more. Slew is repaired
-# with 30% in hand, because routed wires gave up to 38% more slew than
-# their global routes, and in run P7 one pin repaired with 20% in hand came
-# out 4% over the limit. Setup is repaired to 20 ps, since run P7 lost 15 ps
-# of setup at SS from the global routes (+1.9 ps, repaired to 5 ps) to
-# extraction (-13.8 ps), on staging-to-tile paths across the die.
-set_clock_uncertainty -hold 42 [macro_clock_pins $sram {rclk wclk}]
-
-# The tile's timing model reads hold at the tile's inputs more kindly than
-# flat timing does: in run P6 the top's own run found +8.9 ps at FF on a
-# staging-to-tile path where flat timing found -27.8 ps, about 16 ps from
-# the model's hold checks and the rest from the 10 fF that the model adds
-# to each input pin, which slows the top's drivers. The tiles' clock pins
-# carry 48 ps of hold uncertainty in repair, so that the 37 ps and a few ps
-# more stay after flat timing. Sign-off judges the model with the clock's
-# own 8 ps.
-set_clock_uncertainty -hold 48 [macro_clock_pins vcvt_tile clk]
-
-# Flat timing counts the input ports' budgets from the mean clock arrival of
-# both levels, which moves with the tiles' registers. Run P10 gave the
-# registers fed from input ports 32 ps of hold uncertainty here, and repair
-# padded the inputs into the staging load registers with weak buffers that
-# lost 48.5 ps of setup at SS after extraction. They carry 16 ps now, which
-# covers the route-to-extraction shift that run P8 measured on them (-5.6 ps
-# after extraction against +5.8 ps here), and the ECO stage settles the
-# rest from the top's and flat timing on the extracted wires.
+# Hold margins by endpoint class
+# Each class is repaired to the specified 8 ps plus the fall of its hold
+# slack from the global routes to extraction at FF, the 99th percentile
+# over its endpoints within 60 ps (scripts/top_table.sh). Repair's own
+# margin covers the top's registers, and the clock pins of the other
+# classes carry the rest as hold uncertainty in place of the clock's 8 ps.
+# The falls of run P14 were 9.6 ps for the top's registers and 15.6 and
+# 15.7 ps for the SRAM and tile inputs. The registers fed from input ports
+# keep 24 ps in all, because flat timing counts their budgets from the mean
+# arrival of both levels and read them up to 16 ps worse than the top's
+# own timing in run P8.
+set hold_margin 10.0
+set_clock_uncertainty -hold 14 [macro_clock_pins $sram {rclk wclk}]
+set_clock_uncertainty -hold 14 [macro_clock_pins vcvt_tile clk]
 set port_registers [port_register_clock_pins]
-set_clock_uncertainty -hold 16 $port_registers
+set_clock_uncertainty -hold 14 $port_registers
 puts "global_route: [llength $port_registers] registers fed from input ports"
 
-# Hold buffers from one round lengthen wires that the next round repairs, so
-# up to three rounds are run, each with incremental rerouting.
+# Slew is repaired with 30% in hand, because routed wires gave up to 38%
+# more slew than their global routes, and in run P7 one pin repaired with
+# 20% in hand came out 4% over the limit. Setup is repaired to 20 ps,
+# since run P7 lost 15 ps of setup at SS from the global routes (+1.9 ps,
+# repaired to 5 ps) to extraction (-13.8 ps), on staging-to-tile paths
+# across the die. Hold buffers from one round lengthen wires that the next
+# round repairs, so up to three rounds are run, each with incremental
+# rerouting.
+#
+# Hold repair may use the kit's RVT delay cells, which the kit's weak-cell
+# rule otherwise bars. HB4xp67 gives about 34 ps at FF against 13 ps for
+# BUFx2 at 1.4 times its area, and in run P14 the top's 5,876 hold buffers,
+# all BUFx2, drew 1.22 mW of its 13.32 mW at TT.
+set hold_delay_cells [get_lib_cells [lmap size {1 2 3 4} {string cat */ [kit_cell HB${size}xp67 RVT]}]]
 for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 30 -cap_margin 20
-  repair_timing -setup_margin 20 -hold_margin 8 -repair_tns 100
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -setup_margin 20 -hold_margin $hold_margin
+  set_dont_use $hold_delay_cells
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/global_route.congestion.rpt

@@ -15,8 +15,10 @@ set rtl_files    [concat $rtl_dir/vcvt_pkg.sv [lsort [lsearch -all -inline -not 
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
-# The tile enters as the abstract and timing models of its placed
-# database, so every top figure that rests on it is an estimate.
+# The tile enters as its abstract and its func timing views, which the
+# model check holds to STA of the routed tile. Until run P14 the flow read
+# the views that write_timing_model gives, whose input hold checks are
+# about 16 ps kinder than the tile's own timing.
 set tile_build   [expr {[info exists ::env(TILE_BUILD_DIR)] ? $::env(TILE_BUILD_DIR) : "build/vcvt_tile"}]
 set sram         fakeregfile_128x64
 set sram_lef     [kit_dir]/lef/$sram.lef
@@ -26,9 +28,9 @@ set black_box_liberty [list $sram_liberty]
 set black_box_parameters {SLOTS}
 set macro_lefs   [list $sram_lef $tile_build/vcvt_tile.lef]
 set macro_liberty [dict create \
-  SS [list $sram_liberty $tile_build/vcvt_tile_ss.lib] \
-  FF [list $sram_liberty $tile_build/vcvt_tile_ff.lib] \
-  TT [list $sram_liberty $tile_build/vcvt_tile_tt.lib]]
+  SS [list $sram_liberty $tile_build/vcvt_tile_func_ss.lib] \
+  FF [list $sram_liberty $tile_build/vcvt_tile_func_ff.lib] \
+  TT [list $sram_liberty $tile_build/vcvt_tile_func_tt.lib]]
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -58,6 +60,18 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set tap_cell     TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The SRAM trunk is aimed this far ahead of the register window. The
+# SRAMs' inputs need 50 ps of hold in their view, and their read data
+# leaves 196 ps after the clock at the early derate, so a lead gives the
+# inputs hold at little cost. Run P14 aimed 40 ps ahead, which left the
+# SRAMs 17 to 20 ps ahead of the registers' mean, SRAM input hold at FF
+# at -27.2 ps before repair, and 440.7 ps of read setup at SS and
+# 144.9 ps of SRAM input setup at SS.
+set sram_lead    95.0
 
 # -----------------------------------------------------------------------------
 # Routing layers

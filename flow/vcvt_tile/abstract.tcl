@@ -42,9 +42,12 @@ if {$mode eq "shift"} {
 }
 
 # The model's checks and clock-to-output arcs are scalars, taken at the
-# clock port's input slew. That slew is the one the top's trunk gave the
-# tile pins in run P6 (65 to 90 ps at SS, 52 to 76 at TT, 45 to 71 at FF).
-set clock_slew [dict get {SS 70.0 TT 55.0 FF 48.0} $corner]
+# clock port's input slew. That slew is the middle of what the top's trunk
+# gives the tile pins when the top reads these views (run P16: 34.9 to
+# 45.4 ps at SS, 30.5 to 41.4 at TT, 28.6 to 39.8 at FF). The slews of
+# release 1.2 came from the flow views, whose clock pin carried the
+# constraints' 10 fF input load.
+set clock_slew [dict get {SS 40.0 TT 36.0 FF 34.0} $corner]
 set_input_transition $clock_slew [get_ports clk]
 
 # write_timing_model ignores the derates, and its views from the flow

@@ -32,7 +32,7 @@ moved_by() {
 measure() {
   env MODEL_CHECK_ROLE=model MODEL_CHECK_LEVEL=vcvt_tile MODEL_CHECK_CORNER=FF \
     MODEL_CHECK_SDC=${2:-constraints/vcvt_tile_func.sdc} MODEL_CHECK_MODEL=$1 \
-    MODEL_CHECK_CLOCK_SLEW=48 MODEL_CHECK_OUTPUT=$3 MODEL_CHECK_THREADS=1 \
+    MODEL_CHECK_CLOCK_SLEW=34 MODEL_CHECK_OUTPUT=$3 MODEL_CHECK_THREADS=1 \
     sta -no_init -no_splash -exit scripts/model_check.tcl
 }
 
