@@ -9,6 +9,7 @@ source flow/common/stage.tcl
 source flow/common/eco.tcl
 source flow/vcvt/setup.tcl
 source flow/vcvt/report.tcl
+source flow/vcvt/eco_route.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
@@ -154,6 +155,7 @@ puts "eco: $count hold buffers placed at [dict size $endpoints] endpoints"
 
 if {$count > 0} {
   eco_place_and_route eco_hold $build_dir/eco.congestion.rpt
-  eco_detailed_route $build_dir/eco.drc.rpt
+  eco_route $build_dir/eco.drc.rpt
+} else {
+  flow_save eco
 }
-flow_save eco
