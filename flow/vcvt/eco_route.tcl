@@ -18,23 +18,26 @@
 # with ECO_ROUTE_RETRY set to the file that lists the failing pins.
 
 # Pins named in the DRT-1231 errors of a log text, as instance and
-# terminal names, or the word "unparsed" for an error line without one
+# terminal names. The error is seen twice, as the logged line with the pin
+# and as the Tcl error, whose text is the bare code, so the word
+# "unparsed" stands for the pins only when DRT-1231 is seen and no line
+# names a pin.
 proc eco_route_failing_pins {text} {
   set pins {}
+  set seen 0
   foreach line [split $text "\n"] {
     if {![string match *DRT-1231* $line]} {
       continue
     }
-    set found 0
+    set seen 1
     foreach token [regexp -all -inline {\S+/\S+} $line] {
       set token [string trim $token {.,;:()'"`}]
       set token [string map {\\ {}} $token]
       lappend pins $token
-      set found 1
     }
-    if {!$found} {
-      lappend pins unparsed
-    }
+  }
+  if {$seen && [llength $pins] == 0} {
+    lappend pins unparsed
   }
   return [lsort -unique $pins]
 }
