@@ -31,9 +31,7 @@ proc eco_route_failing_pins {text} {
     }
     set seen 1
     foreach token [regexp -all -inline {\S+/\S+} $line] {
-      set token [string trim $token {.,;:()'"`}]
-      set token [string map {\\ {}} $token]
-      lappend pins $token
+      lappend pins [string trim $token {.,;:()'"`}]
     }
   }
   if {$seen && [llength $pins] == 0} {
@@ -72,8 +70,16 @@ proc eco_route_destroy {pins} {
     }
   } else {
     foreach pin $pins {
+      # The database keeps the netlist's escapes, as in g_lane\[5\], and
+      # the log shows them; a name without them is tried both ways.
       set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
+      set plain [string map {\\ {}} $name]
+      set inst NULL
+      foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+        if {$inst eq "NULL"} {
+          set inst [$block findInst $candidate]
+        }
+      }
       if {$inst eq "NULL"} {
         puts "eco: DRT-1231 names $pin, whose cell is not in the database, so every wire goes"
         return [eco_route_destroy all]
