@@ -117,8 +117,35 @@ foreach corner {FF TT} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Setup on the extracted wires
+# -----------------------------------------------------------------------------
+# In run P20 the top's setup at SS fell from +21.3 ps on the global routes,
+# repaired there with 20 ps in hand, to -5.7 ps on the extracted wires:
+# eight endpoints of the pack's head tag lay under 10 ps, all behind one
+# net from tile 0's out_vec[2] whose far load saw a 226 ps slew, and the
+# capture clock of the register tree came 9 ps earlier than estimated.
+# Setup is repaired here first, to 10 ps, by buffering and by sizing or
+# swapping cells other than registers in place. Buffer removal, pin swaps
+# and gate cloning are left out, since they move pins between nets that
+# would keep their old wires. Every new or changed cell is then placed and
+# its nets routed again with the hold buffers.
 global_route -start_incremental
 set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+# The registers keep their masters, so that no clock net is changed.
+set registers [all_registers -cells]
+set_dont_touch $registers
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_dont_touch $registers
+set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+puts [format "eco: setup at SS %.1f ps before repair, %.1f ps after, on the wires of the changed nets left unextracted" \
+  $setup_before $setup_after]
+
 set microns [$block getDbUnitsPerMicron]
 set count 0
 set skipped {}
@@ -153,8 +180,10 @@ foreach line $skipped {
 }
 puts "eco: $count hold buffers placed at [dict size $endpoints] endpoints"
 
-if {$count > 0} {
-  eco_place_and_route eco_hold $build_dir/eco.congestion.rpt
+set changed [eco_changed_insts $masters]
+puts "eco: [llength $changed] cells new or changed, $count of them hold buffers"
+if {[llength $changed] > 0} {
+  eco_place_and_route_changed $changed $build_dir/eco.congestion.rpt
   eco_route $build_dir/eco.drc.rpt
 } else {
   flow_save eco

@@ -18,6 +18,62 @@
 # Sourced by eco.tcl (procedures only), and run on its own for the retry
 # with ECO_ROUTE_RETRY set.
 
+# -----------------------------------------------------------------------------
+# Placement of the changed cells
+# -----------------------------------------------------------------------------
+# The cells that the ECO added or changed in master, against the masters
+# by name taken before the edits
+proc eco_changed_insts {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# As eco_place_and_route of the common ECO procedures, for a list of cells
+# in place of a name prefix, since setup repair adds buffers under names
+# of its own and sizes cells in place: only the changed cells move, and
+# the wires of every net on them are removed before the incremental
+# global route.
+proc eco_place_and_route_changed {changed report} {
+  set locked {}
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] nets to reroute"
+  global_route -end_incremental -congestion_report_file $report
+}
+
+# -----------------------------------------------------------------------------
+# Detailed routing with a retry
+# -----------------------------------------------------------------------------
 # Pins named in the DRT-1231 errors of a log text, as instance and
 # terminal names. The error is seen twice, as the logged line with the pin
 # and as the Tcl error, whose text is the bare code, so the word
