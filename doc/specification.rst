@@ -594,6 +594,14 @@ setup at SS and 144.9 ps of setup at the SRAM inputs at SS, the
 binding figure for the lead. The balance is done once on placement
 estimates and again on the global routes.
 
+Run P20, aimed 95 ps ahead, left the SRAMs 41.3 ps ahead of the top
+registers' mean at SS and 28.7 ps at FF on the final database, with
+452.4 ps of read setup at SS and SRAM input hold at +1.9 ps at FF after
+the ECO. Flat at SS the clock pins of the SRAMs and of both levels'
+registers then spread over 108.4 ps, against the 100 ps limit, and the
+registers alone over 102.8 ps, so the spine tree does not yet meet the
+skew limit at SS.
+
 8.6 Power
 ---------
 
@@ -1001,6 +1009,49 @@ On the final databases of runs T7 and P12 the largest difference of any
 kind over the 12 views was 0.07 ps (a clock tree path), and 0.003 ps for
 checks and arcs, and the release run (runs T8 and P14) gave the same
 0.07 ps.
+
+11.5 Hold repair margins
+------------------------
+
+Hold is repaired at the top in two stages. The global route stage
+repairs every endpoint on the global routes' wire estimates, and the ECO
+stage repairs what is left on the extracted wires of the routed database,
+with buffers in front of each endpoint, at FF, TT and SS at the top and
+flat at FF and TT, to 5 ps. The ECO also repairs setup at SS to 10 ps
+before it places its hold buffers. An endpoint whose setup slack at SS
+would fall under 35 ps is left to the global route stage, whose hold
+repair keeps 20 ps of setup, and the ECO lists every endpoint it leaves.
+
+Every endpoint carries the clock's 8 ps of hold uncertainty (section
+8.1). The routed wires differ from the estimates, so the global route
+stage repairs each class of endpoints to the 8 ps plus the fall of its
+hold slack from the global routes to the extracted ECO input, measured
+on a routed and extracted run as the 99th percentile over the class's
+endpoints within 60 ps, at the class's worst corner
+(``scripts/top_table.sh``). Repair's own ``-hold_margin`` counts in the
+total, and the clock pins of the classes that need more carry the rest
+as hold uncertainty in place of the clock's 8 ps.
+
+=====================  =============================  ====================  ====================  ========
+Class                  Fall, 99th percentile (P14)    Target, 8 ps + fall   Setting               Total
+=====================  =============================  ====================  ====================  ========
+Top registers          9.6 ps at FF, 13.3 at SS       17.6 ps               margin 10, clock 8    18 ps
+SRAM inputs            15.6 ps at FF                  23.6 ps               margin 10, pin 14     24 ps
+Tile inputs            15.7 ps at FF                  23.7 ps               margin 10, pin 14     24 ps
+Port registers         8.6 ps at FF, 11.7 at SS,      24 ps                 margin 10, pin 14     24 ps
+                       and up to 16 ps flat (P8)
+=====================  =============================  ====================  ====================  ========
+
+The port registers take 16 ps more than their own fall, since flat
+timing counts their budgets from the mean clock arrival of both levels
+and read them up to 16 ps worse than the top's own timing in run P8. The
+falls of P14 were measured on the clock tree of release 1.2; those of the
+spine tree of release 1.3 are listed in the run record of the run that
+measured them, with the settings that follow from them. The SRAM class
+stays in the global route stage, since the ECO's detailed routing
+converges with tens of buffers and not with thousands. Until release 1.2
+the margins were 42, 48 and 16 ps of uncertainty on top of the 8 ps
+margin, so the real targets were 50, 56, 24 and 16 ps.
 
 =================
 12 Measured Sizes

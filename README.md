@@ -30,6 +30,15 @@ typical-only view and are estimates. The run is described in
 `runs/r11_release_1_2.rst`, and the closure runs before it in
 `runs/r05_top_closure.rst` to `runs/r10_handoff_views.rst`.
 
+Release 1.3, the top's power and area recovery (HR-3), is in progress on
+main and not declared. The signed-off release 1.2 is built from tag
+`v1.2`. The first run of the 1.3 flow to reach sign-off, P20
+(`runs/r13_top_eco_setup.rst`), cuts the top's hold buffers from 5,876
+to 2,270 and its own cells from 25,407 to 21,707, and passes the top's
+sign-off but for the figures on record. Flat timing at SS fails on it:
+the clock arrivals of both levels spread over 108.4 ps against 100 ps,
+and four input paths miss setup by up to 8.4 ps.
+
 Release 1.2 replaces the hand-off views of release 1.1, which chip
 integration could not use (Granby-VCVT Design Review, section 3). The
 timing views of both levels are written from the sign-off constraints of
