@@ -253,9 +253,15 @@ attempt on each target.
   final database the tile pins arrive at 322.1 ps and the top registers'
   mean at 466.3 ps at SS, so the tiles' registers come about 39 ps after
   the top's, and the global route stage had added five delay buffers to
-  the tile trunk (``tile_route1_delay_1`` to ``_5``). The tile trunk's
-  balance on the global routes is to be found and fixed, and the SRAM
-  lead set within what is left of the 100 ps.
+  the tile trunk (``tile_route1_delay_1`` to ``_5``). That stage takes
+  its window from the latest group of registers on the global routes'
+  estimate, 544.5 ps at SS, about 100 ps after the tile registers'
+  444.9 ps (the stage's clock report names the staging column 0 data
+  registers at 537.1 ps), and aims the tiles, the register tree (three
+  delay buffers) and the SRAM trunk (six) at it. On the final database
+  no top register comes later than 507.4 ps. The window is to be taken
+  from figures that hold after routing, and the SRAM lead set within
+  what is left of the 100 ps.
 - Flat setup at SS on the load ports: the ECO's setup repair is to take
   the flat slack of the top's endpoints, as its hold repair does.
 - Power: the top's clock tree has about 160 ``BUFx12f`` cells that only
