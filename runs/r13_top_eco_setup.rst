@@ -243,7 +243,44 @@ All four targets of release 1.3 miss in P20, each by less than a tenth,
 and flat timing at SS fails, so P20 cannot be released. It is the first
 attempt on each target.
 
-7 Open
+7 Trial P21: small delay buffers in the clock tree
+==================================================
+
+The top's clock tree balances its branches with chains of ``BUFx12f``
+used as pure delay, 160 of them in P20, each driving the next buffer's
+input. Trial P21 made every chain buffer whose only load is one buffer
+input within 20 um a ``BUFx2`` (LVT), which spends about 0.030 fJ of
+internal energy per ps of delay at TT against 0.18 fJ for ``BUFx12f``,
+and kept every buffer that drives real loads strong. It ran from P20's
+placement to the global route stage at 8 threads and was judged there,
+on the flow's wire estimates and with default activity, so its power
+figures are estimates that do not compare with the bench figures above.
+The flow change is not on main.
+
+========================================  ===================  ===================
+Global route stage                        P20                  P21
+========================================  ===================  ===================
+Delay-chain buffers                       160 BUFx12f          117 BUFx2, 1 BUFx12f
+Clock buffers, levels                     829, 21              787, 19
+Top clock power at TT, estimate           5.09 mW              4.52 mW
+Setup at SS, top and flat                 +21.3, +1.9 ps       +21.1, -10.7 ps
+Hold at FF, top and flat                  +2.8, +2.1 ps        +7.5, +3.9 ps
+Flat clock spread at SS, TT, FF           93.7, 77.3, 68.8 ps  102.9, 93.9, 93.0 ps
+Port skew at SS (limit 46.9 ps)           41.5 ps              46.5 ps
+========================================  ===================  ===================
+
+The clock power falls by about 0.57 mW, enough on this estimate to bring
+the top under 12.0 mW and both levels' clock trees under 16.54 mW, but
+the trial breaks the flat spread at global route already. A ``BUFx2``
+link delays 18 to 19 ps at SS against 16.5 ps for ``BUFx12f``, and the
+SRAM trunk, counted with the old step in a first version, came out 32 ps
+early. With the step at 19 ps the SRAMs sit 103 to 108 ps below the
+latest tile register, since P20's spread at global route leaned on its
+SRAM trunk overshooting its aim by 12 ps. The SRAM lead and the window of
+the balance on the global routes must therefore be set again before the
+smaller buffers can land.
+
+8 Open
 ======
 
 - Flat clock spread at SS: the spine tree's register window is 102.8 ps
@@ -264,9 +301,9 @@ attempt on each target.
   what is left of the 100 ps.
 - Flat setup at SS on the load ports: the ECO's setup repair is to take
   the flat slack of the top's endpoints, as its hold repair does.
-- Power: the top's clock tree has about 160 ``BUFx12f`` cells that only
-  drive the next buffer of a delay chain. Smaller cells there are the
-  next attempt on both power targets.
+- Power: smaller delay buffers (section 7) cut the top's clock power by
+  about 0.57 mW on the global route estimate. They are the second attempt
+  on both power targets and can land once the balance is set again.
 - Hold buffers and cells: 1,804 of the hold buffers feed top registers,
   whose own clock window is 53.6 ps wide at FF.
 - The ECO's first detailed routing stops on DRT-1231 at the same pin in
