@@ -73,6 +73,12 @@ flow_report $build_dir/cts.tree.rpt {
 # gave slews near 150 ps at SS.
 repair_clock_nets
 
+# The builder's own delay buffers (delaybuf_*) keep its BUFx12f, since its
+# latency balance rests on them. Made BUFx2 in a first try of the small
+# delay cells, its chain of seven ahead of the register tree's root, 11 to
+# 15 um apart, made the ungated registers 43 ps later at SS, and every
+# gate group then took two or three more delay buffers to follow them.
+
 # -----------------------------------------------------------------------------
 # Wide and far leaves
 # -----------------------------------------------------------------------------
@@ -152,7 +158,7 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Trunk delays
 # -----------------------------------------------------------------------------
-# Each trunk is delayed by strong buffers in series ahead of its root, until
+# Each trunk is delayed by buffers in series ahead of its root, until
 # its macros see the clock where the top's registers do. The tile's registers
 # follow its pin by the mean insertion delay in its SS timing model. The
 # SRAMs are aimed a little ahead of the registers, which leaves hold on their
@@ -173,8 +179,9 @@ set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
 set tile_pins [member_pins $tile_members]
 
 # Where the tile trunk is too slow for the register tree, the register tree
-# is delayed instead, by strong buffers between the clock port and the
-# builder's roots.
+# is delayed instead, by buffers between the clock port and the builder's
+# roots. Each new one goes in at the spine, so the first one keeps the
+# roots and is sized for them.
 set roots {}
 foreach iterm [$spine_net getITerms] {
   if {![$iterm isOutputSignal] && ![feeds_macro [$iterm getInst] vcvt_tile] &&
@@ -184,6 +191,7 @@ foreach iterm [$spine_net getITerms] {
 }
 lassign [[$block findInst tile_clock] getLocation] spine_x spine_y
 set root_delays 0
+set head $roots
 while {1} {
   set register_mean [mean_arrival $registers]
   set late [expr {[mean_arrival $tile_pins] + $tile_insertion - $register_mean}]
@@ -191,13 +199,15 @@ while {1} {
     break
   }
   incr root_delays
-  set input [[lindex $roots 0] getNet]
-  set output [clock_buffer register_clock_delay_$root_delays \
-    {*}[chain_site $spine_x [expr {$spine_y - 2 * $dbu}] $root_delays] $input]
-  foreach iterm $roots {
+  set name register_clock_delay_$root_delays
+  set input [[lindex $head 0] getNet]
+  lassign [chain_site $spine_x [expr {$spine_y - 2 * $dbu}] $root_delays] x y
+  set output [clock_buffer $name $x $y $input [delay_buffer_size $head $x $y]]
+  foreach iterm $head {
     $iterm disconnect
     $iterm connect $output
   }
+  set head [list [[$block findInst $name] findITerm A]]
   estimate_parasitics -placement
 }
 puts [format "clock: registers at %.1f ps after %d delay buffers, tile insertion %.1f ps" \

@@ -3,9 +3,9 @@
 # Top-level clock buffers, arrivals and trunk delays
 # =============================================================================
 
-proc clock_buffer {name x y input_net} {
+proc clock_buffer {name x y input_net {size BUFx12f}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [kit_cell BUFx12f LVT]]
+  set master [[ord::get_db] findMaster [kit_cell $size LVT]]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -17,13 +17,40 @@ proc clock_buffer {name x y input_net} {
 }
 
 # Location of the index-th buffer of a delay chain that starts at x y: the
-# buffers stand side by side to the west, a buffer's width apart, so that
-# legalization keeps each link short. Stacked at one point, as before run
-# P7, they were spread over several rows, and a chain of 11 came out about
-# 150 ps slower after routing than its estimate.
+# buffers stand side by side to the west, so that legalization keeps each
+# link short. Stacked at one point, as before run P7, they were spread
+# over several rows, and a chain of 11 came out about 150 ps slower after
+# routing than its estimate. The first site is a BUFx12f wide, since a
+# chain's load driver stands there, and the rest a BUFx2 wide.
 proc chain_site {x y index} {
-  set width [[[ord::get_db] findMaster [kit_cell BUFx12f LVT]] getWidth]
-  return [list [expr {$x - $index * $width}] $y]
+  set strong [[[ord::get_db] findMaster [kit_cell BUFx12f LVT]] getWidth]
+  set small [[[ord::get_db] findMaster [kit_cell BUFx2 LVT]] getWidth]
+  return [list [expr {$x - $strong - ($index - 1) * $small}] $y]
+}
+
+# A delay buffer at x y whose only load is one buffer input within 20 um,
+# the next buffer of its chain or the root of a branch, is a BUFx2. On the
+# global routes of run P20 such a link took 19 to 25 ps at SS against
+# 17 ps for a BUFx12f, and the BUFx2 takes about a sixth of the internal
+# energy per ps of delay (0.030 against 0.18 fJ/ps at TT) and a quarter
+# of the input capacitance. Every other delay buffer drives registers,
+# gates or a long branch and stays a BUFx12f. The HB delay cells take less
+# energy still, but driving a BUFx12f input they give 52 ps of slew at TT
+# against the 60 ps clock limit, and 81 ps at SS.
+proc delay_buffer_size {loads x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[llength $loads] != 1} {
+    return BUFx12f
+  }
+  set load [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$load getMaster] getName]]} {
+    return BUFx12f
+  }
+  lassign [box_center [$load getBBox]] load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) > 20 * $dbu} {
+    return BUFx12f
+  }
+  return BUFx2
 }
 
 proc net_driver {net} {
@@ -237,8 +264,10 @@ proc repeat_path {net iterm limit prefix} {
 # beside the leaf, ahead of which delays are added later. In run P7 the
 # tree reached the reset, column_valid and ready copies beside the tiles
 # from buffers in the middle of the die over 50 to 140 um of wire on M2 and
-# M3, and they were clocked 50 to 100 ps after the other registers. Returns
-# the anchors' names.
+# M3, and they were clocked 50 to 100 ps after the other registers. The
+# anchor stays a BUFx12f although it drives one leaf, because the far
+# leaves reach the other registers' mean with little or no delay in hand.
+# Returns the anchors' names.
 proc hang_far_leaves {root limit} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -300,7 +329,7 @@ proc ungated_clock_net {net} {
   return 1
 }
 
-# Strong buffers go in series ahead of the root until the pins' mean arrival
+# Delay buffers go in series ahead of the root until the pins' mean arrival
 # comes within 8 ps of the target.
 proc balance_trunk {root prefix pins target estimate} {
   set block [ord::get_db_block]
@@ -313,9 +342,10 @@ proc balance_trunk {root prefix pins target estimate} {
     }
     incr delays
     lassign [chain_site {*}[$trunk getLocation] $delays] x y
+    set size [delay_buffer_size [list [$trunk findITerm A]] $x $y]
     set input [[$trunk findITerm A] getNet]
     [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect [clock_buffer ${prefix}_$delays $x $y $input]
+    [$trunk findITerm A] connect [clock_buffer ${prefix}_$delays $x $y $input $size]
     estimate_parasitics -$estimate
   }
   puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $arrival $target $delays]
@@ -386,9 +416,10 @@ proc gate_groups {pins} {
   return $groups
 }
 
-# Strong buffers go in series right after a clock gate's output, ahead of
+# Delay buffers go in series right after a clock gate's output, ahead of
 # all its loads, until the pins' mean arrival comes within 8 ps of the
-# target. Returns the number of buffers.
+# target. Each new one goes in at the gate, so the first one keeps the
+# loads and is sized for them. Returns the number of buffers.
 proc delay_gate {gate prefix pins target estimate} {
   set block [ord::get_db_block]
   set inst [$block findInst $gate]
@@ -408,7 +439,9 @@ proc delay_gate {gate prefix pins target estimate} {
         lappend loads $iterm
       }
     }
-    set delayed [clock_buffer ${prefix}_$delays {*}[chain_site $x $y $delays] $net]
+    lassign [chain_site $x $y $delays] site_x site_y
+    set size [delay_buffer_size $loads $site_x $site_y]
+    set delayed [clock_buffer ${prefix}_$delays $site_x $site_y $net $size]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $delayed
@@ -509,8 +542,9 @@ proc balance_groups {registers tile_pins tile_insertion window estimate prefix} 
   return $latest
 }
 
-# One strong buffer between the tile trunk's root and its branches, which
-# leaves the SRAM trunk and the register tree on the root's own output
+# One delay buffer between the tile trunk's root and its branches, which
+# leaves the SRAM trunk and the register tree on the root's own output.
+# Each new one goes in at the root, so the first one keeps the branches.
 proc tile_trunk_delay {prefix index} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -523,7 +557,8 @@ proc tile_trunk_delay {prefix index} {
     }
   }
   lassign [$root getLocation] x y
-  set output [clock_buffer ${prefix}_$index {*}[chain_site $x [expr {$y + 2 * $dbu}] $index] $spine]
+  lassign [chain_site $x [expr {$y + 2 * $dbu}] $index] x y
+  set output [clock_buffer ${prefix}_$index $x $y $spine [delay_buffer_size $loads $x $y]]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output

@@ -40,10 +40,11 @@ top_report_corners global_route_initial
 # Routed, the branches under the clock gates came out at different times:
 # in run P6 the groups of registers under each gate had mean arrivals from
 # 410 to 490 ps at SS after extraction, each group within a few ps, and the
-# tiles' registers followed at 534 to 600 ps. The groups and the tiles are
-# brought within 30 ps of the latest of them (balance_groups), and the
-# trunks aimed at that window. Delays can only be added. The nets are
-# routed again from scratch after the edits, from a placement estimate,
+# tiles' registers followed at 534 to 600 ps. The gate groups are brought
+# within 30 ps of the latest of them (balance_groups), and once those nets
+# are routed again the trunks are aimed at the registers' mean. Delays can
+# only be added. The nets are routed again from scratch after the edits,
+# from a placement estimate,
 # since the routed estimate of nets edited after routing left the
 # parasitics in a state that repair refused (EST-0104).
 #
@@ -51,11 +52,14 @@ top_report_corners global_route_initial
 # keeps its old wire, and the new nets carry none, so re-estimating after
 # each buffer misjudged it: in a first try of run P7 five buffers on the tile
 # trunk moved its pins by 17 ps on the estimate and by 92 ps once rerouted.
-# Here the number of buffers follows from the delay of one strong buffer
-# driving the next, 16.5 ps late at SS on the global routes of that try, and
-# all are placed before the nets are routed again. These two procedures
-# take the place of the placement-stage ones of clock_tree.tcl.
-set delay_step 16.5
+# Here the number of buffers follows from the delay of one delay buffer
+# driving the next, and all are placed before the nets are routed again.
+# A BUFx2 added to a chain of BUFx2 moved the chain's end by 18.0 to
+# 18.3 ps at SS on the rerouted global routes, 19 ps with the late derate,
+# and 23.7 ps where it drove a BUFx12f root. A step of 20 ps gave the SRAM
+# trunk 4 buffers for 87 ps, which delivered 76. These two procedures take
+# the place of the placement-stage ones of clock_tree.tcl.
+set delay_step 19.0
 
 proc routed_delay_count {pins target} {
   set count [expr {int(round(($target - [mean_arrival $pins]) / $::delay_step))}]
@@ -67,9 +71,11 @@ proc balance_trunk {root prefix pins target estimate} {
   set before [mean_arrival $pins]
   set count [routed_delay_count $pins $target]
   for {set index 1} {$index <= $count} {incr index} {
+    lassign [chain_site {*}[$trunk getLocation] $index] x y
+    set size [delay_buffer_size [list [$trunk findITerm A]] $x $y]
     set input [[$trunk findITerm A] getNet]
     [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect [clock_buffer ${prefix}_$index {*}[chain_site {*}[$trunk getLocation] $index] $input]
+    [$trunk findITerm A] connect [clock_buffer ${prefix}_$index $x $y $input $size]
   }
   puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $before $target $count]
 }
@@ -87,7 +93,8 @@ proc delay_gate {gate prefix pins target estimate} {
         lappend loads $iterm
       }
     }
-    set delayed [clock_buffer ${prefix}_$index {*}[chain_site $x $y $index] $net]
+    lassign [chain_site $x $y $index] site_x site_y
+    set delayed [clock_buffer ${prefix}_$index $site_x $site_y $net [delay_buffer_size $loads $site_x $site_y]]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $delayed
@@ -100,27 +107,60 @@ set far_groups [far_leaf_pins]
 set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
 set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib]
 set tile_pins [macro_clock_pins vcvt_tile clk]
-foreach pass {1} {
-  set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 global_routing gate_route${pass}_delay]
-  set aim [expr {$latest - 22.0}]
-  set count [routed_delay_count $tile_pins [expr {$aim - $tile_insertion}]]
-  for {set index 1} {$index <= $count} {incr index} {
-    tile_trunk_delay tile_route${pass}_delay $index
-  }
-  puts [format "clock: tile trunk pins at %.1f ps against %.1f ps, %d delay buffers" \
-    [mean_arrival $tile_pins] [expr {$aim - $tile_insertion}] $count]
-  balance_trunk sram_clock sram_route${pass}_delay [macro_clock_pins $sram {rclk wclk}] \
-    [expr {$aim - $sram_lead}] global_routing
-  set free_mean [mean_arrival [dict get [gate_groups $registers] free]]
-  dict for {anchor pins} $far_groups {
-    balance_trunk $anchor ${anchor}_route${pass}_delay $pins $free_mean global_routing
-  }
+set sram_pins [macro_clock_pins $sram {rclk wclk}]
+
+proc reroute_clock_edits {stage} {
+  global build_dir
   detailed_placement
   estimate_parasitics -placement
   global_route -congestion_iterations 50 -congestion_report_file $build_dir/global_route.congestion.rpt
   estimate_parasitics -global_routing
-  top_report_corners global_route_balanced$pass
+  top_report_corners $stage
 }
+
+# The gate groups and the far leaves are balanced first, and the nets
+# routed again, so that the trunks are aimed at the registers' mean as the
+# rerouted estimate gives it, not at a count of delay buffers.
+set latest [balance_groups $registers $tile_pins $tile_insertion 30.0 global_routing gate_route1_delay]
+set free_mean [mean_arrival [dict get [gate_groups $registers] free]]
+dict for {anchor pins} $far_groups {
+  balance_trunk $anchor ${anchor}_route1_delay $pins $free_mean global_routing
+}
+reroute_clock_edits global_route_balanced1
+
+# The trunks are aimed at where the registers will be once extracted.
+# Until run P20 they were aimed 22 ps below the latest gate group on the
+# global routes (544.5 ps at SS in P20). On P20's global routes against its
+# extracted final database, at SS with the flow's derates, the top
+# registers' mean arrival fell by 24.8 ps (514.4 to 489.6 ps over 3,477
+# registers; by gate group from 20.6 to 36.8 ps), the SRAM clock pins' by
+# 10.3 ps and the tile clock pins' rose by 2.4 ps, so the tiles' registers
+# came 35 ps after the top's and the flat clock spread at SS was 108.4 ps
+# against its 100 ps limit. Each trunk's pins are aimed where, after
+# those falls, the tile's registers (pin plus the model's mean insertion)
+# meet the registers' mean and the SRAMs lead it by sram_routed_lead.
+# The SRAMs' lead is the one that P20 gave on its extracted final database
+# at SS with the flow's derates (446.3 ps against 489.6 ps), with which the
+# flat clock spread stays inside 100 ps once the tiles are no longer late.
+set register_fall 24.8
+set tile_fall -2.4
+set sram_fall 10.3
+set sram_routed_lead 43.3
+set register_mean [expr {[mean_arrival $registers] - $register_fall}]
+set tile_target [expr {$register_mean - $tile_insertion + $tile_fall}]
+set sram_target [expr {$register_mean - $sram_routed_lead + $sram_fall}]
+puts [format "clock: registers at %.1f ps on the global routes, %.1f ps expected once extracted" \
+  [mean_arrival $registers] $register_mean]
+set count [routed_delay_count $tile_pins $tile_target]
+for {set index 1} {$index <= $count} {incr index} {
+  tile_trunk_delay tile_route2_delay $index
+}
+puts [format "clock: tile trunk pins at %.1f ps against %.1f ps, %d delay buffers" \
+  [mean_arrival $tile_pins] $tile_target $count]
+balance_trunk sram_clock sram_route2_delay $sram_pins $sram_target global_routing
+reroute_clock_edits global_route_balanced2
+puts [format "clock: after balance, registers %.1f ps, tile pins %.1f ps, SRAM pins %.1f ps on the global routes" \
+  [mean_arrival $registers] [mean_arrival $tile_pins] [mean_arrival $sram_pins]]
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
