@@ -44,9 +44,8 @@ top_report_corners global_route_initial
 # within 30 ps of the latest of them (balance_groups), and once those nets
 # are routed again the trunks are aimed at the registers' mean. Delays can
 # only be added. The nets are routed again from scratch after the edits,
-# from a placement estimate,
-# since the routed estimate of nets edited after routing left the
-# parasitics in a state that repair refused (EST-0104).
+# from a placement estimate, since the routed estimate of nets edited after
+# routing left the parasitics in a state that repair refused (EST-0104).
 #
 # On the global routes, the estimate of a net that was edited after routing
 # keeps its old wire, and the new nets carry none, so re-estimating after
@@ -58,7 +57,9 @@ top_report_corners global_route_initial
 # 18.3 ps at SS on the rerouted global routes, 19 ps with the late derate,
 # and 23.7 ps where it drove a BUFx12f root. A step of 20 ps gave the SRAM
 # trunk 4 buffers for 87 ps, which delivered 76. These two procedures take
-# the place of the placement-stage ones of clock_tree.tcl.
+# the place of the placement-stage ones of clock_tree.tcl, and serve the
+# gate groups and the far leaves; the tile and SRAM trunks are delayed in
+# measured rounds below.
 set delay_step 19.0
 
 proc routed_delay_count {pins target} {
@@ -66,16 +67,21 @@ proc routed_delay_count {pins target} {
   return [expr {max(0, min($count, 24))}]
 }
 
+# One delay buffer ahead of a trunk's root, the index-th of its chain
+proc trunk_delay {trunk name index} {
+  lassign [chain_site {*}[$trunk getLocation] $index] x y
+  set size [delay_buffer_size [list [$trunk findITerm A]] $x $y]
+  set input [[$trunk findITerm A] getNet]
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect [clock_buffer $name $x $y $input $size]
+}
+
 proc balance_trunk {root prefix pins target estimate} {
   set trunk [[ord::get_db_block] findInst $root]
   set before [mean_arrival $pins]
   set count [routed_delay_count $pins $target]
   for {set index 1} {$index <= $count} {incr index} {
-    lassign [chain_site {*}[$trunk getLocation] $index] x y
-    set size [delay_buffer_size [list [$trunk findITerm A]] $x $y]
-    set input [[$trunk findITerm A] getNet]
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect [clock_buffer ${prefix}_$index $x $y $input $size]
+    trunk_delay $trunk ${prefix}_$index $index
   }
   puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $before $target $count]
 }
@@ -138,29 +144,61 @@ reroute_clock_edits global_route_balanced1
 # came 35 ps after the top's and the flat clock spread at SS was 108.4 ps
 # against its 100 ps limit. Each trunk's pins are aimed where, after
 # those falls, the tile's registers (pin plus the model's mean insertion)
-# meet the registers' mean and the SRAMs lead it by sram_routed_lead.
-# The SRAMs' lead is the one that P20 gave on its extracted final database
-# at SS with the flow's derates (446.3 ps against 489.6 ps), with which the
-# flat clock spread stays inside 100 ps once the tiles are no longer late.
+# meet the registers' mean and the SRAMs lead it by sram_routed_lead, the
+# lead that P20 gave on its extracted final database (446.3 ps against
+# 489.6 ps), with 452.4 ps of SRAM read setup at SS and SRAM input hold of
+# +1.9 ps at FF after 247 hold buffers there.
 set register_fall 24.8
 set tile_fall -2.4
 set sram_fall 10.3
 set sram_routed_lead 43.3
-set register_mean [expr {[mean_arrival $registers] - $register_fall}]
-set tile_target [expr {$register_mean - $tile_insertion + $tile_fall}]
-set sram_target [expr {$register_mean - $sram_routed_lead + $sram_fall}]
-puts [format "clock: registers at %.1f ps on the global routes, %.1f ps expected once extracted" \
-  [mean_arrival $registers] $register_mean]
-set count [routed_delay_count $tile_pins $tile_target]
-for {set index 1} {$index <= $count} {incr index} {
-  tile_trunk_delay tile_route2_delay $index
+
+# The trunks are delayed in rounds, each rerouted and measured (a global
+# route of the top takes under a minute). A round adds the whole steps of
+# the largest move per buffer that was seen, 24 ps, and once the gap is
+# under that, one buffer if the gap exceeds half the mean move. In the
+# first try of run P22, a single round of 7 buffers counted at 19 ps moved
+# the SRAM pins by 149.2 ps (21.3 ps a buffer) and overshot by 25 ps. In a
+# second try the SRAM pins moved by 10.8 ps a buffer over its first three
+# and by 18.7 ps with its sixth, and the rounds came within 11 ps.
+set delay_step_max 24.0
+set trunk_step 21.3
+proc gap_count {gap} {
+  if {$gap >= $::delay_step_max} {
+    return [expr {min(int($gap / $::delay_step_max), 24)}]
+  }
+  if {$gap >= $::trunk_step / 2.0} {
+    return 1
+  }
+  return 0
 }
-puts [format "clock: tile trunk pins at %.1f ps against %.1f ps, %d delay buffers" \
-  [mean_arrival $tile_pins] $tile_target $count]
-balance_trunk sram_clock sram_route2_delay $sram_pins $sram_target global_routing
-reroute_clock_edits global_route_balanced2
-puts [format "clock: after balance, registers %.1f ps, tile pins %.1f ps, SRAM pins %.1f ps on the global routes" \
-  [mean_arrival $registers] [mean_arrival $tile_pins] [mean_arrival $sram_pins]]
+
+set tile_delays 0
+set sram_delays 0
+set sram_root [[ord::get_db_block] findInst sram_clock]
+for {set round 2} {$round <= 8} {incr round} {
+  set register_mean [expr {[mean_arrival $registers] - $register_fall}]
+  set tile_target [expr {$register_mean - $tile_insertion + $tile_fall}]
+  set sram_target [expr {$register_mean - $sram_routed_lead + $sram_fall}]
+  set tile_count [gap_count [expr {$tile_target - [mean_arrival $tile_pins]}]]
+  set sram_count [gap_count [expr {$sram_target - [mean_arrival $sram_pins]}]]
+  puts [format "clock: round %d, registers at %.1f ps (%.1f expected once extracted), tile pins at %.1f against %.1f, SRAM pins at %.1f against %.1f ps, adding %d and %d delay buffers" \
+    $round [mean_arrival $registers] $register_mean [mean_arrival $tile_pins] $tile_target \
+    [mean_arrival $sram_pins] $sram_target $tile_count $sram_count]
+  if {$tile_count == 0 && $sram_count == 0} {
+    break
+  }
+  for {set index 1} {$index <= $tile_count} {incr index} {
+    tile_trunk_delay tile_route_delay [incr tile_delays]
+  }
+  for {set index 1} {$index <= $sram_count} {incr index} {
+    incr sram_delays
+    trunk_delay $sram_root sram_route_delay_$sram_delays $sram_delays
+  }
+  reroute_clock_edits global_route_balanced$round
+}
+puts [format "clock: %d tile trunk and %d SRAM trunk delay buffers; registers at %.1f ps, tile pins at %.1f ps, SRAM pins at %.1f ps on the global routes" \
+  $tile_delays $sram_delays [mean_arrival $registers] [mean_arrival $tile_pins] [mean_arrival $sram_pins]]
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
