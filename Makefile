@@ -185,7 +185,7 @@ $(TOP)/floorplan.stamp: $(TOP)/scan.odb FORCE
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.odb flow/vcvt/pdn.tcl $(TOP_SETUP))
 $(TOP)/place.stamp: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb flow/vcvt/place.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
+	$(call stamp,$(TOP)/pdn.odb flow/vcvt/place.tcl flow/vcvt/scan_order.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_SETUP),$(TOP_SDC))
 
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	$(call run_stage,$(TOP),vcvt,scan,)

@@ -8,6 +8,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/checks.tcl
 source flow/common/stitch.tcl
+source flow/vcvt/scan_order.tcl
 source flow/vcvt/setup.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
