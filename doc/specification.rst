@@ -577,30 +577,47 @@ of the tree's root instead, behind repeaters along the path and an
 anchor buffer beside the leaf. Wide leaves are split and every leaf
 buffer is moved onto the centre of its registers before that.
 
-The branches are then balanced by strong buffers in series, which can
-only add delay: between the spine and the register tree's root, between
-the spine and the tile trunk's branches, ahead of each clock gate's
-loads, ahead of the SRAM trunk and ahead of each far leaf's anchor. The
-tiles' pins are aimed at the top registers' mean arrival less the
-tile's mean insertion delay at SS, the gated groups within 30 ps below
-the latest, and the far leaves at the registers' mean. The SRAM trunk is
-aimed 95 ps ahead of the register window, whose aim lies 22 ps below the
-latest group. The lead gives hold to the SRAM inputs, whose view asks
-for 50 ps of hold, and it costs little elsewhere, because the read data
-leaves the SRAM 196 ps after its clock at the early derate. Run P14,
-aimed 40 ps ahead, left the SRAMs 17 to 20 ps ahead of the registers'
-mean, SRAM input hold at -27.2 ps at FF before repair, 440.7 ps of read
-setup at SS and 144.9 ps of setup at the SRAM inputs at SS, the
-binding figure for the lead. The balance is done once on placement
-estimates and again on the global routes.
+The branches are then balanced by buffers in series, which can only add
+delay: between the spine and the register tree's root, between the spine
+and the tile trunk's branches, ahead of each clock gate's loads, ahead of
+the SRAM trunk and ahead of each far leaf's anchor. A delay buffer whose
+only load is the next buffer of its chain within 20 um is a ``BUFx2``;
+every other is a ``BUFx12f``. On placement estimates the tiles' pins are
+aimed at the top registers' mean arrival less the tile's mean insertion
+delay at SS, the gated groups within 30 ps below the latest, the far
+leaves at the registers' mean and the SRAM trunk 95 ps ahead of the
+register window, whose aim lies 22 ps below the latest group.
 
-Run P20, aimed 95 ps ahead, left the SRAMs 41.3 ps ahead of the top
-registers' mean at SS and 28.7 ps at FF on the final database, with
+The balance is done again on the global routes. The gated groups and the
+far leaves are balanced first and routed again. The tile and SRAM trunks
+are then aimed at the registers' mean as it is expected after
+extraction: run P20's global routes, timed against its extracted final
+database at SS, read the top registers' mean arrival 24.8 ps late, the
+SRAM clock pins 10.3 ps late and the tile clock pins 2.4 ps early. The
+tiles' registers (pin plus the view's mean insertion) are aimed at that
+mean, and the SRAMs 43.3 ps ahead of it. The trunks are delayed in
+rounds, each routed again and measured, until each lies within half a
+buffer's delay of its aim.
+
+The SRAMs' lead gives hold to their inputs, whose view asks for 50 ps of
+hold, and it costs little elsewhere, because the read data leaves the
+SRAM 196 ps after its clock at the early derate. It is set from the read
+setup at SS and the input hold at FF after extraction. Run P14, aimed
+40 ps ahead, left the SRAMs 17 to 20 ps ahead of the registers' mean,
+SRAM input hold at -27.2 ps at FF before repair, 440.7 ps of read setup
+at SS and 144.9 ps of setup at the SRAM inputs at SS. Run P20, aimed
+95 ps ahead of the latest group, left them 41.3 ps ahead of the
+registers' mean at SS and 28.7 ps at FF on its final database, with
 452.4 ps of read setup at SS and SRAM input hold at +1.9 ps at FF after
-the ECO. Flat at SS the clock pins of the SRAMs and of both levels'
-registers then spread over 108.4 ps, against the 100 ps limit, and the
-registers alone over 102.8 ps, so the spine tree does not yet meet the
-skew limit at SS.
+the ECO, but its tiles' registers came about 35 ps after the top's, and
+flat at SS the clock pins of both levels spread over 108.4 ps, against
+the 100 ps limit. The lead of 43.3 ps at SS is the one P20 gave, now
+aimed at directly. Run P24 left the SRAMs 27.6 ps ahead of the
+registers' mean at SS, since its trunk ended 7.6 ps over its aim and the
+falls moved by 3 to 5 ps from P20's; its read setup at SS was 459.9 ps
+and its SRAM input hold -0.3 ps at FF after the ECO. Its tiles'
+registers came 11.4 ps after the top's mean, and flat the clock pins of
+both levels spread over 79.7, 78.0 and 81.1 ps at SS, TT and FF.
 
 8.6 Power
 ---------
@@ -647,6 +664,11 @@ Chains    Clock    Contents
 32 to 37  clk      top
 38        apb_clk  top, APB block
 ========  =======  ===============================
+
+Each chain is stitched as a serpentine over its slab of the core. At
+the top the registers under one clock gate stay together within a chain,
+so that a chain steps between clock groups about 200 times instead of
+about 1,260 and shift needs fewer hold buffers (``runs/r14_release_1_3.rst``).
 
 Shift mode runs ``clk`` and ``apb_clk`` at 100 MHz with ``scan_en`` and
 ``scan_mode`` held high. Before the chains are stitched, ``scan_out`` is
@@ -1049,7 +1071,16 @@ falls of P14 were measured on the clock tree of release 1.2; those of the
 spine tree of release 1.3 are listed in the run record of the run that
 measured them, with the settings that follow from them. The SRAM class
 stays in the global route stage, since the ECO's detailed routing
-converges with tens of buffers and not with thousands. Until release 1.2
+converges with tens of buffers and not with thousands.
+
+The spine tree's falls, measured on run P24 (``runs/r14_release_1_3.rst``),
+are 28.6 ps at FF (36.0 at SS) for the SRAM inputs, 30.4 ps at FF (35.1 at
+TT) for the tile inputs and 6.6 ps at FF (10.2 at SS) for the top's
+registers. By the rule above the SRAM and tile pins would carry 26.6 and
+28.4 ps of hold uncertainty from FF, and more at their worst corners. The
+flow of P24 still carries P14's settings, and its SRAM inputs ended at
+-0.3 ps of hold at FF after 146 ECO buffers; the settings from FF are
+tried in trial P25 of that record and are not on main. Until release 1.2
 the margins were 42, 48 and 16 ps of uncertainty on top of the 8 ps
 margin, so the real targets were 50, 56, 24 and 16 ps.
 

@@ -32,12 +32,19 @@ typical-only view and are estimates. The run is described in
 
 Release 1.3, the top's power and area recovery (HR-3), is in progress on
 main and not declared. The signed-off release 1.2 is built from tag
-`v1.2`. The first run of the 1.3 flow to reach sign-off, P20
-(`runs/r13_top_eco_setup.rst`), cuts the top's hold buffers from 5,876
-to 2,270 and its own cells from 25,407 to 21,707, and passes the top's
-sign-off but for the figures on record. Flat timing at SS fails on it:
-the clock arrivals of both levels spread over 108.4 ps against 100 ps,
-and four input paths miss setup by up to 8.4 ps.
+`v1.2`. The release run of 1.3, P24 (`runs/r14_release_1_3.rst`), one
+`make signoff THREADS=14` on a clean clone of commit 44bcbc9 beside the
+locked limits, cuts the top's hold buffers from 5,876 to 1,404 and its
+own cells from 25,407 to 20,809, and brings the flat clock spread at SS
+to 79.7 ps (P20: 108.4 ps). It is not signed off: the top's sign-off
+misses hold at FF by 0.3 ps at one SRAM input, and flat timing at SS
+misses setup by up to 3.9 ps on two paths from the staging columns into
+the tiles, whose timing views take every input check at a 15 ps data
+slew while those pins see up to 314 ps. The tile passes its sign-off.
+All four targets of 1.3 are met in P24: the top's own standard cells
+draw 11.70 mW at TT full load (P14: 13.32 mW) and the clock trees of
+both levels 15.87 mW (16.54 mW), by `scripts/power_ratio.sh` on the
+locked workload.
 
 Release 1.2 replaces the hand-off views of release 1.1, which chip
 integration could not use (Granby-VCVT Design Review, section 3). The
