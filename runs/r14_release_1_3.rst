@@ -348,7 +348,43 @@ P24 is not signed off, so release 1.3 is not declared.
 7 Trial P25
 ===========
 
-Trial P25 is described in the next commit of this record.
+Trial P25 (branch ``trial-margins``, commit 9975de4, not on main) takes
+the two causes of section 4 into the global route stage:
+
+- Every tile input but the clock whose slew at SS exceeds 60 ps on the
+  balanced global routes gets a ``BUFx4`` beside its pin, ahead of the
+  repair rounds, so that the long wire ends on a cell whose input slew
+  repair holds to the limit. 475 of the tiles' inputs were buffered.
+- The SRAM and tile clock pins carry 26.6 and 28.4 ps of hold
+  uncertainty, set from P24's falls at FF (28.6 and 30.4 ps) by the rule
+  of the specification, section 11.5, in place of 14 ps.
+
+It ran from P24's clock tree database: the global route stage and
+detailed routing at 8 threads, then the ECO stage at 14 threads, judged at
+its input. Against P24 (ps):
+
+=========================================  ====================  ====================
+Figure                                     P24                   P25
+=========================================  ====================  ====================
+Global route: setup at SS, hold at FF      +20.9, +5.9           +20.9, +5.4
+Global route: hold buffers                 1,266                 1,446
+Global route: own cells, no taps or fill   20,663                21,551
+ECO input: top setup at SS (TNS)           -9.8 (-18.0)          +9.7 (0)
+ECO input: top hold at FF, SS              -7.6, +3.0            -1.8, +3.1
+ECO input: flat setup at SS                -15.6 (4 endpoints)   +1.9 (0)
+ECO input: flat hold at FF, TT             -7.6 (50), -2.6 (3)   -1.8 (2), +1.4 (0)
+ECO input: flat clock spread at SS         79.7                  79.1
+ECO hold buffers                           146 at 137 endpoints  24 at 24 endpoints
+=========================================  ====================  ====================
+
+The flat setup misses into the tiles are gone at the ECO input, and the
+ECO's hold work falls from 146 buffers to 24, within the plan's tens. The
+475 tile input buffers, however, take the top's own cells to about
+21,575 with the ECO's, over the 21,500 target, so the slew threshold, or
+the choice of inputs to buffer (those on paths within reach of flat
+setup, or those over the kit's limit), is to be set again before the next
+release run. The trial's ECO routing and later stages were not judged in
+this record.
 
 8 Open
 ======
@@ -356,12 +392,15 @@ Trial P25 is described in the next commit of this record.
 - The top's hold at FF: the SRAM and tile pins carry hold margins from
   P14's falls (16 ps in all with repair's own margin), against falls of
   28.6 and 30.4 ps at FF in P24. Trial P25 (section 7) sets them from
-  P24's falls; it is not on main.
+  P24's falls; at its ECO input the ECO needed 24 hold buffers. It is
+  not on main.
 - Flat setup into the tiles: the tile's views take their input checks at
   a 15 ps data slew, and 112 tile data inputs see 200 ps or more at SS.
   Either the top holds the slew at the tile pins near the views' (trial
-  P25 buffers every tile input over 60 ps), or the views carry the slew,
-  as a table or as a limit on each input pin, which changes the hand-off.
+  P25 buffers every tile input over 60 ps, which clears flat setup at
+  the ECO input but costs 475 cells, over the cell target), or the views
+  carry the slew, as a table or as a limit on each input pin, which
+  changes the hand-off.
 - The ECO's retry keeps the ECO's own session (about 18 GB) in memory
   while the retry's (about 21 GB) runs, so a second large job on the
   machine can stop it, as in P24.
