@@ -210,6 +210,64 @@ puts [format "clock: %d tile trunk and %d SRAM trunk delay buffers; registers at
 # reason is also given in eco.tcl).
 flow_read_sdc $flow_sdc
 
+# -----------------------------------------------------------------------------
+# Tile input slews
+# -----------------------------------------------------------------------------
+# The tile's timing views take every input check at a 15 ps data slew, as
+# scalars, so a slow edge at a tile pin costs time inside the tile that the
+# top's own timing does not see. In run P24 a staging column's control bit
+# reached tile 6's in_data[4] over a long wire from an AOI22x1 with a
+# 314 ps slew at SS; the tile's first buffer then took 114 ps, and the path
+# read +53.6 ps at the top on the final database and -15.6 ps flat at the
+# ECO input. On P24's final database 112 of the 744 tile data inputs saw
+# 200 ps or more at SS, up to 473 ps, above the kit's 320 ps limit at the
+# tile's first cell, which neither level's sign-off sees. The scan inputs
+# and enables, which the top's func timing leaves unconstrained, saw up to
+# 1,034 ps.
+#
+# Trial P25 buffered every input over 60 ps at SS on the balanced global
+# routes (475 pins): flat setup at the ECO input rose from -15.6 to
+# +1.9 ps, but the top's own cells came to about 21,575, over the 21,500
+# of its cell target. On P24 every pin that saw more than 200 ps once
+# extracted read over 152 ps on the global routes, and no pin from 60 to
+# 150 ps there had less top setup slack than 0.3 times its slew plus 30 ps,
+# against the 57.5 ps that the 314 ps edge cost in_data[4]. A pin is
+# therefore buffered beside its pin when its slew at SS on the global
+# routes exceeds 150 ps, or exceeds 60 ps with less slack than that
+# (197 pins on P24), so that the long wire ends on a cell whose input slew
+# repair_design then holds to the limit.
+proc buffer_slow_tile_inputs {slew_limit slack_floor slack_per_slew} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [get_cells -filter "ref_name == vcvt_tile"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= 60.0} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slew <= $slew_limit && $slack >= $slack_floor + $slack_per_slew * $slew} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr count
+      insert_buffer -buffer_cell [kit_cell BUFx4 LVT] -load_pins $pin \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+        -buffer_name tile_input_$count -net_name tile_input_net_$count
+    }
+  }
+  return $count
+}
+global_route -start_incremental
+set tile_input_buffers [buffer_slow_tile_inputs 150.0 30.0 0.3]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+puts "global_route: $tile_input_buffers tile inputs buffered beside their pins"
+
 # Hold margins by endpoint class
 # Each class is repaired to the specified 8 ps plus the fall of its hold
 # slack from the global routes to extraction at FF, the 99th percentile
@@ -217,13 +275,17 @@ flow_read_sdc $flow_sdc
 # margin covers the top's registers, and the clock pins of the other
 # classes carry the rest as hold uncertainty in place of the clock's 8 ps.
 # The falls of run P14 were 9.6 ps for the top's registers and 15.6 and
-# 15.7 ps for the SRAM and tile inputs. The registers fed from input ports
-# keep 24 ps in all, because flat timing counts their budgets from the mean
-# arrival of both levels and read them up to 16 ps worse than the top's
-# own timing in run P8.
+# 15.7 ps for the SRAM and tile inputs. Those of run P24, on the spine
+# tree, were 6.6 ps for the top's registers (10.2 at SS), 28.6 ps for the
+# SRAM inputs and 30.4 ps for the tile inputs, and the SRAM inputs ended
+# P24 at -0.3 ps of hold at FF after 146 ECO buffers; the SRAM and tile
+# pins therefore carry 26.6 and 28.4 ps. The registers fed from input
+# ports keep 24 ps in all, because flat timing counts their budgets from
+# the mean arrival of both levels and read them up to 16 ps worse than the
+# top's own timing in run P8.
 set hold_margin 10.0
-set_clock_uncertainty -hold 14 [macro_clock_pins $sram {rclk wclk}]
-set_clock_uncertainty -hold 14 [macro_clock_pins vcvt_tile clk]
+set_clock_uncertainty -hold 26.6 [macro_clock_pins $sram {rclk wclk}]
+set_clock_uncertainty -hold 28.4 [macro_clock_pins vcvt_tile clk]
 set port_registers [port_register_clock_pins]
 set_clock_uncertainty -hold 14 $port_registers
 puts "global_route: [llength $port_registers] registers fed from input ports"
