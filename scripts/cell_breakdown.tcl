@@ -30,6 +30,7 @@ proc origin {inst} {
   }
   if {[regexp {^(hold|eco_hold|hold_patch)} $name]} { return "hold buffers" }
   if {[regexp {^(input|output)[0-9]+$} $name]} { return "port buffers" }
+  if {[string match tile_input_* $name]} { return "tile input buffers" }
   if {[regexp {^(rebuffer|split|clone|gate_clone)} $name]} { return "setup repair" }
   if {[regexp {^(place|wire|max_cap|max_length|load_slew|fanout)[0-9]} $name]} { return "design repair" }
   if {[regexp {^(scan|lockup|chain)} $name]} { return "scan" }

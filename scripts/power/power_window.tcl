@@ -192,6 +192,8 @@ foreach cell [get_cells -hierarchical *] {
 # Top's own cells by origin, with the prefixes of scripts/cell_breakdown.tcl.
 # The clock test comes first and synthesis names next, so that a clock buffer
 # or a register whose wire begins like a repair prefix keeps its origin.
+# The buffers that the global-route stage puts beside slow tile inputs
+# count as design repair here.
 set origins {clock_tree hold_buffers design_repair port_buffers logic}
 foreach origin $origins {
   set origin_members($origin) {}
@@ -205,7 +207,7 @@ if {[llength $blocks] > 0} {
     } elseif {[regexp {^(hold|eco_hold|hold_patch)} $name]} {
       set origin hold_buffers
     } elseif {[regexp {^(place|wire|max_cap|max_length|load_slew|fanout)[0-9]} $name]
-              || [regexp {^(rebuffer|split|clone|gate_clone)} $name]} {
+              || [regexp {^(rebuffer|split|clone|gate_clone|tile_input_)} $name]} {
       set origin design_repair
     } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
       set origin port_buffers
