@@ -8,23 +8,7 @@
 # its flow times it, with the flow constraints and the tile views that
 # flow/vcvt/setup.tcl names, and with the clock's own hold uncertainty, so
 # the repair margins of the flow are left out.
-set build_dir [file dirname $::env(TABLE_ODB)]
-set corner $::env(TABLE_CORNER)
-source flow/common/kit.tcl
-source flow/common/stage.tcl
-source flow/vcvt/setup.tcl
-source flow/vcvt/clock_tree.tcl
-source [kit_dir]/liberty_suppressions.tcl
-set_thread_count $::env(THREADS)
-
-read_db $::env(TABLE_ODB)
-flow_read_liberty [list $corner] $flow_vts $macro_liberty
-flow_set_parasitics
-source flow/vcvt/layer_rc.tcl
-read_spef -corner $corner $::env(TABLE_SPEF)
-set ::clock_tree_built 1
-flow_read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
+source scripts/top_sta_open.tcl
 
 set out [open $::env(TABLE_OUT) w]
 proc row {args} {
