@@ -226,18 +226,18 @@ the final databases of runs T7 and P12. The release run of 1.2, one
 |        |           |                                    | datasheet lists every port group's | on bad files.                  |                  |
 |        |           |                                    | budget from the clock port.        |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| HR-3   | moderate  | The top carries 5,876 hold buffers | None in release 1.2. Release 1.3   | Cell breakdown, run table and  | open: P24 has    |
-|        |           | against 15,007 synthesized cells.  | hangs the SRAM trunk and the       | power per run.                 | 1,404 hold       |
-|        |           | Repair ran with hold margins of 42 | register tree on the tile trunk's  |                                | buffers, 20,809  |
-|        |           | ps at the SRAM clock pins, 48 ps   | root, gives the top's flow the     |                                | cells, 11.70 mW  |
-|        |           | at the tile pins and 16 ps at the  | func views and sets each class's   |                                | and clock trees  |
-|        |           | port registers, against 8 ps       | margin from 8 ps and its measured  |                                | of 15.87 mW, all |
-|        |           | specified, and tiles, SRAMs and    | fall (specification, sections 8.5  |                                | four targets     |
-|        |           | far registers hang on separate     | and 11.5).                         |                                | met, but is not  |
-|        |           | trunks with little common path.    |                                    |                                | signed off (hold |
-|        |           |                                    |                                    |                                | -0.3 ps at FF,   |
-|        |           |                                    |                                    |                                | flat setup -3.9  |
-|        |           |                                    |                                    |                                | ps at SS) (r14)  |
+| HR-3   | moderate  | The top carries 5,876 hold buffers | None in release 1.2. Release 1.3   | Cell breakdown, run table and  | passed: P27, the |
+|        |           | against 15,007 synthesized cells.  | hangs the SRAM trunk and the       | power per run.                 | release run of   |
+|        |           | Repair ran with hold margins of 42 | register tree on the tile trunk's  |                                | 1.3, has 1,461   |
+|        |           | ps at the SRAM clock pins, 48 ps   | root, gives the top's flow the     |                                | hold buffers,    |
+|        |           | at the tile pins and 16 ps at the  | func views and sets each class's   |                                | 21,345 cells,    |
+|        |           | port registers, against 8 ps       | margin from 8 ps and its measured  |                                | 11.85 mW and     |
+|        |           | specified, and tiles, SRAMs and    | fall (specification, sections 8.5  |                                | clock trees of   |
+|        |           | far registers hang on separate     | and 11.5).                         |                                | 15.87 mW, all    |
+|        |           | trunks with little common path.    |                                    |                                | four targets     |
+|        |           |                                    |                                    |                                | met, and SIGNOFF |
+|        |           |                                    |                                    |                                | PASS at both     |
+|        |           |                                    |                                    |                                | levels (r15)     |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | HR-4   | serious   | Hold across both levels was judged | Flat timing at TT too, and in      | Flat func at SS, TT and FF and | passed: all six  |
 |        |           | flat at SS and FF only, and shift  | shift at SS, TT and FF. In shift   | flat shift at SS, TT and FF in | in the release   |
@@ -270,65 +270,69 @@ the final databases of runs T7 and P12. The release run of 1.2, one
 The plan of release 1.3, power and area recovery at the top (HR-3), was
 read against the budgets before any run. Its five findings are listed
 below with the fix taken into the plan. Run P20 (``runs/r13_top_eco_setup.rst``)
-is the first run of that plan to reach sign-off. Run P24, the release
-run (``runs/r14_release_1_3.rst``), meets the plan's four targets and
-fails the top's sign-off and flat timing, so release 1.3 is not
-declared.
+is the first run of that plan to reach sign-off. Run P24
+(``runs/r14_release_1_3.rst``) met the plan's four targets and failed
+the top's sign-off and flat timing. Run P27, the release run of 1.3
+(``runs/r15_release_1_3.rst``), meets the four targets and ends SIGNOFF
+PASS at both levels, and release 1.3 is declared from it.
 
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 | ID     | Severity  | Failing case                       | Fix, or reason for none            | Covered by                     | Status           |
 +========+===========+====================================+====================================+================================+==================+
-| PR-1   | serious   | The plan aligned each SRAM's clock | The SRAMs keep their lead. It is   | Run table of each top run      | open: P24 lead   |
-|        |           | to its registers. The SRAM trunk   | set from the read-data setup at SS | (scripts/top_table.sh): SRAM   | 27.6 ps at SS    |
+| PR-1   | serious   | The plan aligned each SRAM's clock | The SRAMs keep their lead. It is   | Run table of each top run      | passed: P27 lead |
+|        |           | to its registers. The SRAM trunk   | set from the read-data setup at SS | (scripts/top_table.sh): SRAM   | 26.0 ps at SS    |
 |        |           | is aimed ahead of the register     | and the SRAM input hold at FF      | read setup at SS and SRAM      | (aimed 43.3),    |
-|        |           | window on purpose (specification,  | after extraction: 95 ps on         | input hold at FF, TT and SS    | read setup 459.9 |
+|        |           | window on purpose (specification,  | after extraction: 95 ps on         | input hold at FF, TT and SS    | read setup 455.3 |
 |        |           | section 8.5): the lead gives hold  | placement estimates, and on the    | after extraction, and the SRAM | ps at SS, SRAM   |
-|        |           | to the SRAM inputs and setup to    | global routes 43.3 ps on the       | lead.                          | input hold -0.3  |
+|        |           | to the SRAM inputs and setup to    | global routes 43.3 ps on the       | lead.                          | input hold +6.2  |
 |        |           | the read data. Aligning would take | registers' mean as expected after  |                                | ps at FF after   |
-|        |           | about 40 ps of read setup at SS    | extraction, the lead that P20 gave |                                | the ECO, which   |
-|        |           | and about 25 ps of hold at FF from | (specification, section 8.5).      |                                | fails the top's  |
-|        |           | the SRAM inputs.                   |                                    |                                | sign-off (r14)   |
+|        |           | about 40 ps of read setup at SS    | extraction, the lead that P20 gave |                                | the ECO (r15)    |
+|        |           | and about 25 ps of hold at FF from | (specification, section 8.5).      |                                |                  |
+|        |           | the SRAM inputs.                   |                                    |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| PR-2   | serious   | With margins cut to 8 ps plus a    | TT joins the hold scenes of the    | Top and flat hold at TT after  | open: P24 top    |
-|        |           | fall, thousands of endpoints sit   | global route stage and of the ECO, | the ECO in each run record;    | hold at TT +9.0  |
-|        |           | near the ECO's 5 ps floor, which   | at the top and flat. Each class's  | release run: top sign-off and  | ps, flat +12.8   |
+| PR-2   | serious   | With margins cut to 8 ps plus a    | TT joins the hold scenes of the    | Top and flat hold at TT after  | passed: P27 top  |
+|        |           | fall, thousands of endpoints sit   | global route stage and of the ECO, | the ECO in each run record;    | hold at TT +8.1  |
+|        |           | near the ECO's 5 ps floor, which   | at the top and flat. Each class's  | release run: top sign-off and  | ps, flat +12.3   |
 |        |           | it guaranteed at FF and SS only,   | margin is set at its worst corner. | flat func and shift at TT.     | ps in func and   |
 |        |           | while TT was the top's tightest    | The global route stage repairs     |                                | shift, no        |
 |        |           | hold corner (+4.3 ps in P14). The  | hold on endpoints inside the ECO's |                                | endpoint left    |
 |        |           | ECO skips endpoints inside its     | setup guard, keeping 20 ps of      |                                | for setup by the |
-|        |           | setup guard, and no stage was      | setup, and the ECO lists each      |                                | ECO; hold at FF  |
-|        |           | named for them.                    | endpoint it leaves (specification, |                                | -0.3 ps (r14)    |
+|        |           | setup guard, and no stage was      | setup, and the ECO lists each      |                                | ECO (r15)        |
+|        |           | named for them.                    | endpoint it leaves (specification, |                                |                  |
 |        |           |                                    | section 11.5).                     |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| PR-3   | serious   | Moving the SRAM inputs' repair to  | The SRAM class stays in the global | Buffers placed by the ECO, its | open: P24 ECO    |
-|        |           | the routed database overloads the  | route stage. Its fall is measured  | routing iterations and         | 146 buffers at   |
-|        |           | ECO: repair on routed wires at 8   | on the new tree, and the ECO stays | attempts in each run record.   | 137 endpoints,   |
-|        |           | ps (P5) began detailed routing     | at tens of buffers; a trial that   |                                | more than tens,  |
-|        |           | with 363,337 markers, and the      | needs more fails at the ECO input. |                                | routed on the    |
-|        |           | ECO's routing converged with 36    | The ECO's detailed routing is      |                                | retry (r14)      |
+| PR-3   | serious   | Moving the SRAM inputs' repair to  | The SRAM class stays in the global | Buffers placed by the ECO, its | passed: P27 ECO  |
+|        |           | the routed database overloads the  | route stage. Its fall is measured  | routing iterations and         | 24 buffers at 24 |
+|        |           | ECO: repair on routed wires at 8   | on the new tree, and the ECO stays | attempts in each run record.   | endpoints,       |
+|        |           | ps (P5) began detailed routing     | at tens of buffers; a trial that   |                                | routed clean on  |
+|        |           | with 363,337 markers, and the      | needs more fails at the ECO input. |                                | the retry after  |
+|        |           | ECO's routing converged with 36    | The ECO's detailed routing is      |                                | DRT-1231 (r15)   |
 |        |           | buffers and failed with 753.       | retried after DRT-1231 from the    |                                |                  |
 |        |           |                                    | saved global routes with every     |                                |                  |
 |        |           |                                    | wire removed.                      |                                |                  |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| PR-4   | serious   | The plan measured margins before   | The tree changes first, with the   | Margin derivation in the       | open: P24 falls  |
-|        |           | replacing the clock tree, although | old margins (P15). The margins are | specification, section 11.5,   | 28.6 ps (SRAM),  |
-|        |           | the falls move with the trunks,    | then set from the specified 8 ps   | from the named run.            | 30.4 ps (tile)   |
-|        |           | and its baseline left out repair's | plus each class's fall, with       |                                | and 6.6 ps       |
-|        |           | own -hold_margin of 8 ps, so the   | -hold_margin counted in them, and  |                                | (registers) at   |
-|        |           | real targets were 50, 56, 24 and   | each class's fall is measured      |                                | FF; margins set  |
-|        |           | 16 ps.                             | again on a routed and extracted    |                                | from them only   |
-|        |           |                                    | run of the new tree.               |                                | in trial P25     |
-|        |           |                                    |                                    |                                | (r14)            |
+| PR-4   | serious   | The plan measured margins before   | The tree changes first, with the   | Margin derivation in the       | passed: margins  |
+|        |           | replacing the clock tree, although | old margins (P15). The margins are | specification, section 11.5,   | set from P24's   |
+|        |           | the falls move with the trunks,    | then set from the specified 8 ps   | from the named run.            | falls            |
+|        |           | and its baseline left out repair's | plus each class's fall, with       |                                | (specification,  |
+|        |           | own -hold_margin of 8 ps, so the   | -hold_margin counted in them, and  |                                | section 11.5);   |
+|        |           | real targets were 50, 56, 24 and   | each class's fall is measured      |                                | P27 falls 29.8   |
+|        |           | 16 ps.                             | again on a routed and extracted    |                                | ps (SRAM), 31.7  |
+|        |           |                                    | run of the new tree.               |                                | ps (tile) and    |
+|        |           |                                    |                                    |                                | 7.1 ps           |
+|        |           |                                    |                                    |                                | (registers) at   |
+|        |           |                                    |                                    |                                | FF (r15)         |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
-| PR-5   | serious   | The plan held tile insertion       | The tile's views are written at    | Run table of each top run; the | P24 flat spread  |
-|        |           | delay, which the top cannot        | the middle of the slews that the   | release run's clock, model and | 79.7, 78.0 and   |
-|        |           | change, and checked no clock limit | top's trunk gives the tile pins    | datasheet table checks.        | 81.1 ps at SS,   |
-|        |           | before sign-off. The tile's views  | (34, 36 and 40 ps at FF, TT and    |                                | TT and FF, port  |
-|        |           | are written at one clock slew at   | SS). Port skew, tile pin slews and |                                | skew 36.8 ps,    |
-|        |           | the tile pin, so a trunk that      | the top's mean register arrival    |                                | tile pin slews   |
-|        |           | changes it goes unseen, and the    | per corner are in each run's       |                                | 33.5 to 49.9 ps  |
-|        |           | top's insertion delay is a         | table. A change of the top's       |                                | (r14); datasheet |
-|        |           | hand-off figure.                   | insertion delay goes into the      |                                | tables not yet   |
-|        |           |                                    | hand-off and the datasheet.        |                                | regenerated      |
+| PR-5   | serious   | The plan held tile insertion       | The tile's views are written at    | Run table of each top run; the | passed: P27 flat |
+|        |           | delay, which the top cannot        | the middle of the slews that the   | release run's clock, model and | spread 78.4,     |
+|        |           | change, and checked no clock limit | top's trunk gives the tile pins    | datasheet table checks.        | 74.3 and 77.2 ps |
+|        |           | before sign-off. The tile's views  | (34, 36 and 40 ps at FF, TT and    |                                | at SS, TT and    |
+|        |           | are written at one clock slew at   | SS). Port skew, tile pin slews and |                                | FF, port skew    |
+|        |           | the tile pin, so a trunk that      | the top's mean register arrival    |                                | 29.7 ps, tile    |
+|        |           | changes it goes unseen, and the    | per corner are in each run's       |                                | pin slews 33.4   |
+|        |           | top's insertion delay is a         | table. A change of the top's       |                                | to 48.8 ps;      |
+|        |           | hand-off figure.                   | insertion delay goes into the      |                                | datasheet tables |
+|        |           |                                    | hand-off and the datasheet.        |                                | generated from   |
+|        |           |                                    |                                    |                                | P27 (r15)        |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 

@@ -27,7 +27,7 @@ vcvt_tile  30.78 x 98.28       3,025.06     0.54 um      one 64-bit lane, 15,120
 vcvt       336.24 x 168.21     56,558.93    1.08 um      eight tiles, eight SRAMs, top logic
 =========  ==================  ===========  ===========  ==================================
 
-The cell count is that of the routed tile in runs T5 to T8. The die is twice as
+The cell count is that of the routed tile in runs T5 to T8 and T12. The die is twice as
 wide as tall. The tiles stand in one row at y = 19.93 um, all in R0, with
 a channel of about 10 um between neighbours and at both ends of the row.
 Above them lies the 50 um north band, which holds the SRAMs 6 um below
@@ -72,7 +72,7 @@ whose paths are cut, as described in section 11.
 
 Each level has one timing view for each mode and corner. The chip's STA
 reads the view of the mode that it times, with that mode's SDC. The
-views are written from the final netlists and SPEF of runs T8 and P14,
+views are written from the final netlists and SPEF of runs T12 and P27,
 each in its own mode's sign-off constraints, and the top's views of both
 modes read each tile as its ``func`` view of the same corner. The tile's
 ``func`` and ``shift`` views differ by less than 0.001 ps in every
@@ -125,7 +125,7 @@ release 1.1 (``vcvt_ss.lib``, ``_tt``, ``_ff``) are replaced by the
 
 The signal pins of ``vcvt`` lie on the north, south and west edges, and
 the east edge has none. The counts of both levels by edge and layer,
-read from the final databases of runs T8 and P14, are listed below. Each
+read from the final databases of runs T12 and P27, are listed below. Each
 level's supply pins are its straps on the top layer of its grid (section
 3.1).
 
@@ -162,7 +162,7 @@ The positions are measured from the tile's lower-left corner.
 The block has one supply domain with the nets VDD and VSS. The top's
 supply pins are its M9 straps, and the tile's supply pins are its M6
 straps. The SRAMs' supply pins are M4 bars across each macro. The stripes
-and rails of both levels, as the final databases of runs T8 and P14 hold
+and rails of both levels, as the final databases of runs T12 and P27 hold
 them, are listed below. The pitch is that of one net, so each VDD strap
 has a VSS strap beside it, and the first strap of each net is given by
 its centre from the lower-left corner of the level's outline. The top's
@@ -200,39 +200,39 @@ sign-off runs are listed below.
 =========  =====  ===============================================  ================  ======
 Level      Share  Load in the run                                  Measured          Run
 =========  =====  ===============================================  ================  ======
-vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T8
-vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.497% (10.5 mV)  P14
-Total      3.0%   the two drops add                                1.92%             T8, P14
+vcvt_tile  1.0%   its own cells at full load, 6.48 mW at TT        0.42% (2.9 mV)    T12
+vcvt       2.0%   its own cells, 2 mW per SRAM, 6.48 mW per tile   1.429% (10.0 mV)  P27
+Total      3.0%   the two drops add                                1.85%             T12, P27
 =========  =====  ===============================================  ================  ======
 
 Both figures are those of VDD, the worse rail. VSS reads 0.40% (2.8 mV)
-in the tile and 1.478% (10.3 mV) at the top, so both rails meet their
+in the tile and 1.259% (8.8 mV) at the top, so both rails meet their
 shares. The top's figures rest on the SRAMs taken as 2 mW each and are
 estimates (section 10).
 
 The power figures below come from the idle power script
 (``scripts/power_ratio.sh``) on the final netlists and parasitics of
-runs T8 and P14, over the sustained workload and the idle window of the
+runs T12 and P27, over the sustained workload and the idle window of the
 bench. They count the SRAMs at the locked 2 mW each, which rests on the
 SRAM's typical-only view, so the totals are estimates.
 
 =====================================  ==========  ==========  ==========  ==========
 Figure (mW)                            Full, TT    Idle, TT    Full, SS    Idle, SS
 =====================================  ==========  ==========  ==========  ==========
-Top's own standard cells               13.32       2.93        10.89       2.63
+Top's own standard cells               11.85       2.63        9.74        2.38
 Eight tiles' standard cells            46.74       0.10        38.16       0.94
-Standard cells, both levels            60.06       3.03        49.04       3.56
-of which clock tree                    16.54       1.99        13.25       1.75
+Standard cells, both levels            58.59       2.73        47.89       3.32
+of which clock tree                    15.87       1.69        12.70       1.50
 of which leakage                       0.10        0.13        0.92        1.20
 Eight SRAMs at 2 mW                    16.00       16.00       16.00       16.00
-Whole block                            76.06       19.03       65.04       19.56
+Whole block                            74.59       18.73       63.89       19.32
 =====================================  ==========  ==========  ==========  ==========
 
-Idle standard-cell power is 5.05% of full load at TT and 7.27% at SS
-(run P14), against the specification's 15%. The sign-off power run of
-P14 reads 86.2 mW at TT over the same workload, of which 69.1 mW is the
+Idle standard-cell power is 4.67% of full load at TT and 6.93% at SS
+(run P27), against the specification's 15%. The sign-off power run of
+P27 reads 84.5 mW at TT over the same workload, of which 69.2 mW is the
 macro group. Of that, 51.8 mW is the eight tiles, each counted with the
-6.48 mW of run T8, and 17.3 mW is the eight SRAMs, which is the locked
+6.48 mW of run T12, and 17.3 mW is the eight SRAMs, which is the locked
 2 mW each with the leakage and output switching of the SRAM's Liberty
 copy. This figure is an estimate for the same reason as the totals
 above.
@@ -290,19 +290,23 @@ with 5% OCV at every corner. Setup is closed at SS (0.63 V, 100 C) and
 hold at FF, and sign-off times both at SS, TT and FF.
 
 At the top, the tree builder makes the register tree of ``clk``, with
-the clock gates as inner nodes. The tiles and the SRAMs each get a trunk
-of their own from the port, a binary tree of ``BUFx12f`` buffers. Leaves
-of the register tree that stand more than 45 um from their driver, such
-as those of the reset and ready copies beside the tiles, hang on the
-tree's root behind repeaters and an anchor buffer beside the leaf. Strong
-buffers in series at the roots and delays ahead of the anchors balance
-the trunks and far leaves against the register tree. The tiles' clock
-pins are aimed at the mean register arrival less the tile's mean
-insertion delay, and the SRAMs' pins 40 ps ahead of the registers
-(Granby-VCVT Specification, section 8.5).
+the clock gates as inner nodes. The tiles get a trunk from the port, a
+binary tree of ``BUFx12f`` buffers, and the root of that trunk is the
+spine of the whole tree: the register tree and the SRAMs' trunk hang on
+its output, so every path between a top register, a tile and an SRAM
+shares the port's buffer and the root. Leaves of the register tree that
+stand more than 45 um from their driver, such as those of the reset and
+ready copies beside the tiles, hang on the tree's root behind repeaters
+and an anchor buffer beside the leaf. Delays ahead of the trunks, the
+gated groups and the far leaves balance them on the global routes
+against the registers' mean arrival as it is expected after extraction:
+the tiles' registers at that mean and the SRAMs' pins 43.3 ps ahead of it
+(Granby-VCVT Specification, section 8.5). On the final database of run
+P27 the SRAMs lead the registers' mean by 26.0 ps at SS and 31.6 ps at
+FF.
 
 The clock arrivals at each corner are listed below, from STA of the
-final netlists and parasitics of runs P14 and T8 in the ``func``
+final netlists and parasitics of runs P27 and T12 in the ``func``
 constraints. The arrival of a pin is the mean of its early and late
 rising arrival, so the 5% derates cancel. The top's rows count from the
 edge at its ``clk`` or ``apb_clk`` port, with each tile read as its
@@ -316,14 +320,16 @@ and are estimates.
 
 .. include:: tables/clock_arrivals.rst
 
-The tile ``clk`` pins arrive about 10 ps earlier here than when the top
-is timed with the tile's flow view, whose ``clk`` pin carries the
-constraints' 10 fF as well. Their mean moves by 9.3 to 10.4 ps.
+On run P14's database the tile ``clk`` pins arrived about 10 ps earlier
+with the ``func`` views than when the top was timed with the tile's flow
+view, whose ``clk`` pin carries the constraints' 10 fF as well (mean
+moved by 9.3 to 10.4 ps). From release 1.3 the top's flow reads the
+``func`` views too; this comparison was not repeated on run P27.
 
-The flat timing of run P14 over both levels places the tile registers at
-451.6 to 498.7 ps at SS and 273.9 to 308.4 ps at FF. Over every register
-and SRAM clock pin of both levels the arrivals spread over 67.9 ps at SS,
-53.0 ps at TT and 56.7 ps at FF, against the specification's 100 ps.
+The flat timing of run P27 over both levels places the tile registers at
+447.9 to 494.3 ps at SS and 271.7 to 305.9 ps at FF. Over every register
+and SRAM clock pin of both levels the arrivals spread over 78.4 ps at SS,
+74.3 ps at TT and 77.2 ps at FF, against the specification's 100 ps.
 These figures are estimates for the same reason.
 
 The clock tree paths that the Liberty views carry at each clock port are
@@ -337,7 +343,8 @@ The hand-off views' paths span the earliest early and the latest late
 arrival over the level's registers, so the minimum path is always the
 shorter. The top's ``clk`` views of release 1.1 carried a maximum rising
 path shorter than the minimum (278.3 against 387.1 ps at SS) and are
-replaced.
+replaced. Release 1.3's tree moved the top's ``clk`` paths at SS from
+367.8 to 537.9 ps (release 1.2, run P14) to 357.4 to 520.0 ps.
 
 Every port budget of section 7 counts from the mean clock arrival at the
 block's registers, not from the edge at the clock port. The budgets hold
@@ -493,15 +500,17 @@ Scan is mux-D with ``SDFH`` cells, which the flow swaps in for all
 flip-flops. ``scan_en`` drives the SE pins of the scan flip-flops and the
 test enables of the clock gates. ``scan_mode`` bypasses both reset
 synchronizers. The chains are stitched after global placement, in a
-serpentine by location, and no chain mixes clocks. The chains are listed
+serpentine by location, and no chain mixes clocks. From release 1.3 the
+top's serpentine keeps the registers of each clock gate together within
+a chain (Granby-VCVT Specification, section 9). The chains are listed
 below.
 
 ========  ===========  ===============================  ===================================
 Chains    Clock        Contents                         Flip-flops
 ========  ===========  ===============================  ===================================
-0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T8)
-32 to 37  ``clk``      top                              579 or 580 each (run P14)
-38        ``apb_clk``  top, APB block                   563 (run P14)
+0 to 31   ``clk``      tile j, chain c is chain 4j + c  356 or 357 each (run T12)
+32 to 37  ``clk``      top                              579 or 580 each (run P27)
+38        ``apb_clk``  top, APB block                   563 (run P27)
 ========  ===========  ===============================  ===================================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on the west edge,
@@ -544,13 +553,17 @@ Top figures up to run P4            They rest on the tile's placed timing view.
 11 Open Items and Not Run
 ==========================
 
-Runs T8 (tile) and P14 (top) are one ``make signoff`` from a clean
-checkout of commit f61f403 beside the locked limits, which rebuilt both
-levels from the RTL and ran all 29 checks of the ``signoff`` target.
-The full sign-off ends SIGNOFF PASS at both levels, the top's on the
-tile's ``func`` timing views, ``signoff run --release`` passes at both
-levels, and no pending item remains. Their stage results are those of
-runs T8 and P14 (``runs/r11_release_1_2.rst``).
+Runs T12 (tile) and P27 (top) are one ``make signoff`` from a clean
+clone of commit 7deebf0 beside the locked limits and testbench, which
+rebuilt both levels from the RTL and ran all 29 checks of the
+``signoff`` target. 27 passed in the run; the top's sign-off failed only
+on its ``record`` class, whose figures release 1.3 moves on purpose, and
+the datasheet table check on the four tables the new tree changes,
+which were then generated from the same build and pass. After ``signoff
+run --record`` the full sign-off ends SIGNOFF PASS at both levels, the
+top's on the tile's ``func`` timing views, ``signoff run --release``
+passes at both levels, and no pending item remains
+(``runs/r15_release_1_3.rst``).
 
 The project's flat timing across both levels (``scripts/flat_timing.tcl``)
 runs ``func`` and ``shift`` at SS, TT and FF. The kit's clock gate
@@ -562,23 +575,21 @@ and every register behind a gate is left without a clock. These are
 top alone at FF, and 14,720 of 15,464 flat at SS. Flat timing in ``shift`` therefore holds ``scan_en`` on the
 SE pins of the scan flip-flops instead of the port
 (``flow/common/shift_case.tcl``), so every register is clocked. The flat
-results of ``make signoff`` in run P14 are listed below; they equal
-those that r10 records on the databases of runs T7 and P12.
+results of ``make signoff`` in run P27 are listed below.
 
 ======  ======  ==========  =========  ==============
 Mode    Corner  Setup       Hold       ``clk`` spread
 ======  ======  ==========  =========  ==============
-func    SS      +1.9 ps     +5.1 ps    67.9 ps
-func    TT      +126.5 ps   +4.3 ps    53.0 ps
-func    FF      +183.3 ps   +1.2 ps    56.7 ps
-shift   SS      +541.6 ps   +5.1 ps    67.9 ps
-shift   TT      +673.3 ps   +4.3 ps    53.0 ps
-shift   FF      +744.6 ps   +1.2 ps    56.7 ps
+func    SS      +1.9 ps     +16.9 ps   78.4 ps
+func    TT      +126.9 ps   +12.3 ps   74.3 ps
+func    FF      +185.9 ps   +3.9 ps    77.2 ps
+shift   SS      +549.4 ps   +16.9 ps   78.4 ps
+shift   TT      +674.8 ps   +12.3 ps   74.3 ps
+shift   FF      +742.3 ps   +3.9 ps    77.2 ps
 ======  ======  ==========  =========  ==============
 
-Setup in ``func`` is closest at SS, inside the tiles, and hold at FF, on
-a path from a staging column register into the classify register of
-tile 6. The clock spread is within the specification's 100 ps at every
+Setup in ``func`` is closest at SS and hold at FF, both inside the
+tiles, at the tile's own closest margins (+1.9 and +3.9 ps). The clock spread is within the specification's 100 ps at every
 corner. The flat
 figures rest on the SRAM's typical-only view and are estimates.
 
@@ -587,11 +598,11 @@ The closest margins of both runs are listed below.
 =============================  ===========  ===========  ======
 Check                          Figure       Limit        Run
 =============================  ===========  ===========  ======
-Tile setup at SS               +1.9 ps      0            T8
-Tile hold at FF                +3.9 ps      0            T8
-Top hold at FF                 +2.2 ps      0            P14
-Flat hold at FF                +1.2 ps      0            P14
-Port skew of ``clk`` at SS     43.0 ps      46.9 ps      P14
+Tile setup at SS               +1.9 ps      0            T12
+Tile hold at FF                +3.9 ps      0            T12
+Top hold at FF                 +5.7 ps      0            P27
+Flat hold at FF                +3.9 ps      0            P27
+Port skew of ``clk`` at SS     29.7 ps      46.9 ps      P27
 =============================  ===========  ===========  ======
 
 The top's figures in the table rest on the SRAM's typical-only view and
@@ -600,10 +611,13 @@ are estimates (section 10).
 The project's own scripts pass on the final views of both runs. They
 are the scan shift simulation (39 chains, 1,740 shift cycles), the
 four-state reset simulation, the floorplan check at both levels, the Vt
-share (SLVT 1.76% in the tile, 0.23% at the top) and the idle power
+share (SLVT 1.76% in the tile, 0.57% at the top) and the idle power
 ratio of section 3.2.
 
 The following were not run. No ATPG patterns were made and no capture
 timing was checked. Current density in the grid is not judged by any run. The
-clock means of the gate groups were not measured on run P14, and the
-flat clock spread is met with 32 ps to spare.
+flat clock spread of run P27 is met with 21.6 ps to spare. The tile's
+views take every input check at a 15 ps data slew; the top's buffers
+hold the tile inputs to at most 192.2 ps at SS in run P27, and no
+sign-off judges a slew at a view pin (Granby-VCVT Specification, section
+11.4).

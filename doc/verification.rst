@@ -306,6 +306,24 @@ shift   TT      +673.3 ps   +4.3 ps    53.0/27.4 ps         P12
 shift   FF      +744.6 ps   +1.2 ps    56.7/24.6 ps         P12
 ======  ======  ==========  =========  ===================  ====
 
+The release run of 1.3 (P27, ``runs/r15_release_1_3.rst``), with the
+new clock tree and hold margins of the top, gave:
+
+======  ======  ==========  =========  ===================  ====
+Mode    Corner  Setup       Hold       Spread clk/apb_clk   Run
+======  ======  ==========  =========  ===================  ====
+func    SS      +1.9 ps     +16.9 ps   78.4/28.1 ps         P27
+func    TT      +126.9 ps   +12.3 ps   74.3/25.0 ps         P27
+func    FF      +185.9 ps   +3.9 ps    77.2/24.0 ps         P27
+shift   SS      +549.4 ps   +16.9 ps   78.4/28.1 ps         P27
+shift   TT      +674.8 ps   +12.3 ps   74.3/25.0 ps         P27
+shift   FF      +742.3 ps   +3.9 ps    77.2/24.0 ps         P27
+======  ======  ==========  =========  ===================  ====
+
+In P27 the worst setup and the worst hold at FF lie inside the tiles, at
+the tile's own margins (+1.9 ps at SS, +3.9 ps at FF). The paths named
+below are those of P12.
+
 At SS and TT the worst hold path lies in the top, from
 ``u_write_port.g_column[4].column_data[5]_reg`` to
 ``u_pack.info_tag_entry[107]_reg``. At TT it has +4.3 ps, the same path
@@ -346,16 +364,21 @@ survivors.
 
 At both levels every check of sign-off has been run and passed, the
 gate-level simulation of the synthesized and routed netlists included,
-in one ``make signoff`` from a clean checkout of commit f61f403 beside
-the locked limits, with an empty build folder (runs T8 and P14,
-``runs/r11_release_1_2.rst``), with no pending item. The same run passed
-all 29 checks of the ``signoff`` target: flat timing in ``func`` and
+in one ``make signoff`` from a clean clone of commit 7deebf0 beside the
+locked limits and testbench, with an empty build folder (runs T12 and
+P27, ``runs/r15_release_1_3.rst``), with no pending item; the top's
+``record`` class passed once ``signoff run --record`` had taken the
+figures that release 1.3 moves, and the datasheet table check once the
+four tables it changes were generated from that build and committed.
+Release 1.2's run (runs T8 and P14, ``runs/r11_release_1_2.rst``, commit
+f61f403) passed all 29 checks of the ``signoff`` target as well: flat timing in ``func`` and
 ``shift`` at SS, TT and FF, the model check of the 12 timing views, the
 plain SDC check, the datasheet table check, the Vt share, the floorplan
 check, the idle power script, the scan shift simulation on the final
 netlists and the four-state reset simulation. ``signoff run --release``
-passed at both levels on that build. The gate groups' clock means were
-not measured on P14.
+passed at both levels on both builds. The gate groups' clock means were
+not measured on P14; from release 1.3 the global route stage balances
+them and logs each.
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is
