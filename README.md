@@ -20,9 +20,9 @@ placed eight times) and a top level (`vcvt`).
 clean clone of commit 7deebf0 that stood beside the locked limits and
 testbench, with `build/` pointing at an empty folder (runs T12 and P27,
 `runs/r15_release_1_3.rst`), ends SIGNOFF PASS at `vcvt_tile` (28
-passed) and, once `signoff run --record` had taken the new figures, at
-`vcvt` (`signoff run --release`, 30 passed), with `signoff/pending` empty. 27 of its 29 checks
-passed inside the run; the other two failed only on figures that
+passed). The top ends SIGNOFF PASS (30 passed) on the same build once
+`signoff run --record` had taken the new figures, and `signoff/pending`
+is empty. 27 of the run's 29 checks passed inside it; the other two failed only on figures that
 release 1.3 moves on purpose: the top's sign-off on the `record` class
 (cell area and wire length recorded by release 1.2), and the datasheet
 table check on four tables that the new clock tree changes. The tables
