@@ -234,26 +234,69 @@ def blocks(text, pattern):
         yield text[match.end():index - 1]
 
 
-def clock_tree_paths(path, pin_name):
-    """min and max clock tree paths of one pin of a Liberty view, rise and fall."""
+def numbers(text):
+    return [float(value) for value in text.replace("\\", " ").replace('"', " ").replace(",", " ").split()]
+
+
+def clock_tree_paths(path, pin_name, tables=True):
+    """min and max clock tree paths of one pin of a Liberty view, rise and
+    fall, as {"index": slews, (side, edge): values}. With tables, each path
+    must be a table over the clock pin's slew, all four on one index.
+    Without, each must be a scalar, and the index is None."""
     with open(need(path)) as handle:
         text = handle.read()
     bodies = list(blocks(text, r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin_name)))
     if len(bodies) != 1:
         raise InputError(f"{path}: {len(bodies)} pins named {pin_name}")
-    found = {}
+    found = {"index": None}
+    indices = []
     for timing in blocks(bodies[0], r"timing\s*\(\s*\)\s*\{"):
         kind = re.search(r"timing_type\s*:\s*(\w+)", timing)
         if not kind or kind.group(1) not in {"min_clock_tree_path", "max_clock_tree_path"}:
             continue
+        name = kind.group(1)
+        if (name[:3], "rise") in found:
+            raise InputError(f"{path}: {pin_name} has more than one {name}")
         for edge in ["rise", "fall"]:
-            value = re.search(r'cell_%s\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"' % edge, timing)
-            if not value:
-                raise InputError(f"{path}: {kind.group(1)} of {pin_name} has no scalar cell_{edge}")
-            found[(kind.group(1)[:3], edge)] = float(value.group(1))
-    if len(found) != 4:
+            table = list(blocks(timing, r"cell_%s\s*\(\s*(\w+)\s*\)\s*\{" % edge))
+            if len(table) != 1:
+                raise InputError(f"{path}: {name} of {pin_name} has {len(table)} cell_{edge} tables")
+            template = re.search(r"cell_%s\s*\(\s*(\w+)\s*\)" % edge, timing).group(1)
+            if tables:
+                variable = re.search(r"lu_table_template\s*\(\s*%s\s*\)\s*\{\s*variable_1\s*:\s*(\w+)\s*;"
+                                     % re.escape(template), text)
+                if not variable or variable.group(1) != "input_net_transition":
+                    raise InputError(f"{path}: {name} cell_{edge} of {pin_name} is not a table over the clock slew")
+            index = re.search(r"index_1\s*\(([^)]*)\)", table[0])
+            values = re.search(r"values\s*\(([^)]*)\)", table[0])
+            if not values:
+                raise InputError(f"{path}: {name} cell_{edge} of {pin_name} has no values")
+            try:
+                values = numbers(values.group(1))
+                index = numbers(index.group(1)) if index else None
+            except ValueError:
+                raise InputError(f"{path}: {name} cell_{edge} of {pin_name} is unreadable")
+            if tables:
+                if index is None or len(index) < 2:
+                    raise InputError(f"{path}: {name} cell_{edge} of {pin_name} is not a table over the clock slew")
+                if len(values) != len(index) or index != sorted(set(index)):
+                    raise InputError(f"{path}: {name} cell_{edge} of {pin_name} has {len(index)} indices "
+                                     f"and {len(values)} values")
+                indices.append(index)
+            elif index is not None or len(values) != 1:
+                raise InputError(f"{path}: {name} cell_{edge} of {pin_name} is not a scalar")
+            found[(name[:3], edge)] = values
+    if len(found) != 5:
         raise InputError(f"{path}: pin {pin_name} lacks min or max clock tree paths")
+    if tables:
+        if any(index != indices[0] for index in indices):
+            raise InputError(f"{path}: the clock tree paths of {pin_name} lie on different indices")
+        found["index"] = indices[0]
     return found
+
+
+def slew_span(index):
+    return f"{index[0]:g} to {index[-1]:g} ps"
 
 
 def freeze_budget(sdc):
@@ -536,25 +579,33 @@ def clock_rows(timing, args):
                 raise InputError(f"{corner}: no {name}")
             rows.append([corner.upper(), name, str(len(values)), ps(min(values)),
                          ps(statistics.fmean(values)), ps(max(values))])
-        for name, pattern in [("tile flip-flops, func view, hand-off", args.tile_views),
-                              ("tile flip-flops, flow view, top's flow only", args.tile_flow_views)]:
-            view = clock_tree_paths(pattern.format(corner=corner), "clk")
-            rows.append([corner.upper(), name, "none", ps(view[("min", "rise")]), "none", ps(view[("max", "rise")])])
+        # The func view's row spans its whole clock index: the earliest
+        # minimum and the latest maximum path over it.
+        view = clock_tree_paths(args.tile_views.format(corner=corner), "clk")
+        rows.append([corner.upper(), f"tile flip-flops, func view over {slew_span(view['index'])}, hand-off", "none",
+                     ps(min(view[("min", "rise")])), "none", ps(max(view[("max", "rise")]))])
+        view = clock_tree_paths(args.tile_flow_views.format(corner=corner), "clk", tables=False)
+        rows.append([corner.upper(), "tile flip-flops, flow view, top's flow only", "none",
+                     ps(view[("min", "rise")][0]), "none", ps(view[("max", "rise")][0])])
     header = ["Corner", "Clock sinks", "Pins", "Earliest (ps)", "Mean (ps)", "Latest (ps)"]
     return simple_table(header, rows)
 
 
 def clock_views_table(args):
     rows = []
-    for level, views, pattern, ports in [("vcvt", "func, hand-off", args.top_views, ["clk", "apb_clk"]),
-                                         ("vcvt_tile", "func, hand-off", args.tile_views, ["clk"]),
-                                         ("vcvt_tile", "flow, top's flow only", args.tile_flow_views, ["clk"])]:
+    for level, views, pattern, ports, tables in [
+            ("vcvt", "func, hand-off", args.top_views, ["clk", "apb_clk"], True),
+            ("vcvt_tile", "func, hand-off", args.tile_views, ["clk"], True),
+            ("vcvt_tile", "flow, top's flow only", args.tile_flow_views, ["clk"], False)]:
         for port in ports:
             for corner in CORNERS:
-                view = clock_tree_paths(pattern.format(corner=corner), port)
-                rows.append([level, views, port, corner.upper()] +
-                            [ps(view[(side, edge)]) for side in ["min", "max"] for edge in ["rise", "fall"]])
-    header = ["Level", "Views", "Port", "Corner", "Min rise (ps)", "Min fall (ps)", "Max rise (ps)", "Max fall (ps)"]
+                view = clock_tree_paths(pattern.format(corner=corner), port, tables)
+                slews = [ps(slew) for slew in view["index"]] if tables else ["scalar"]
+                for point, slew in enumerate(slews):
+                    rows.append([level, views, port, corner.upper(), slew] +
+                                [ps(view[(side, edge)][point]) for side in ["min", "max"] for edge in ["rise", "fall"]])
+    header = ["Level", "Views", "Port", "Corner", "Clock slew (ps)", "Min rise (ps)", "Min fall (ps)",
+              "Max rise (ps)", "Max fall (ps)"]
     return simple_table(header, rows)
 
 

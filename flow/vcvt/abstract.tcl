@@ -31,21 +31,26 @@ if {$mode eq "shift"} {
   shift_case scan_en 1
 }
 
-# Clock-tree paths reach into the tiles through their own models
+# Clock tree paths reach into the tiles through their own views, each read
+# at the slew at that tile's clk pin
 set suffix [string tolower $corner]
 set tile_lib [lsearch -inline [dict get $macro_liberty $corner] *vcvt_tile_func_$suffix.lib]
 source flow/common/model.tcl
 set inner [dict create vcvt_tile [model_tree_of $tile_lib clk]]
 
+# The clock index starts at 0 ps, where a consumer's clock tree synthesis
+# reads a macro's tree path. The load index follows the tile's.
 set peripheral [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[38]}]
 set core [delete_from_list [all_inputs] [concat [get_ports {clk apb_clk}] $peripheral]]
 set name vcvt_${mode}_$suffix
-model_write $build_dir/$name.lib ${name}_estimate vcvt {
-  model_tree $model_table clk $inner
-  model_tree $model_table apb_clk
-  model_checks $model_table $core clk
-  model_checks $model_table $peripheral apb_clk
-}
+model_write $build_dir/$name.lib ${name}_estimate vcvt [dict create \
+  clocks      [dict create clk $core apb_clk $peripheral] \
+  clock_slews {0 20 40 60 80} \
+  data_slews  {5 10 20 40 80 160 320} \
+  loads       {1.44 2.16 2.88 4.32 5.76 8.64 11.52 14.4 17.28 20.16 23.04} \
+  corner      $corner \
+  spef        $build_dir/final.spef \
+  inner       $inner]
 
 if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/vcvt.lef.tmp

@@ -173,10 +173,10 @@ proc member_pins {members} {
   return $pins
 }
 
-set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib]
 set far_groups [far_leaf_pins]
 set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
 set tile_pins [member_pins $tile_members]
+set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib $tile_pins]
 
 # Where the tile trunk is too slow for the register tree, the register tree
 # is delayed instead, by buffers between the clock port and the builder's

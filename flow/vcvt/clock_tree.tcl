@@ -351,19 +351,57 @@ proc balance_trunk {root prefix pins target estimate} {
   puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $arrival $target $delays]
 }
 
-proc tile_insertion_delay {model_file} {
+# Mean insertion delay of the tiles at SS: for each tile the mean of its
+# view's earliest and latest rising clock tree paths, each read at the
+# slew of its own analysis at that tile's clk pin. The tables are
+# extrapolated past their index as STA reads them, with a warning, and a
+# view without tables over the clock slew stops the stage.
+proc tile_insertion_delay {model_file pins} {
   set model [open $model_file r]
   set text [read $model]
   close $model
-  set insertion {}
-  set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+  set tables {}
   foreach kind {min max} {
-    if {![regexp $kind$pattern $text -> value]} {
-      utl::error FLW 62 "no ${kind}_clock_tree_path in $model_file"
+    set pattern [string map [list @KIND@ $kind] {@KIND@_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> index values]} {
+      utl::error FLW 62 "no ${kind}_clock_tree_path table over the clock slew in $model_file"
     }
-    lappend insertion $value
+    set index [lmap value [split $index ,] {string trim $value}]
+    set values [lmap value [split $values ,] {string trim $value}]
+    if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+      utl::error FLW 62 "${kind}_clock_tree_path in $model_file has [llength $index] indices and [llength $values] values"
+    }
+    dict set tables $kind [list $index $values]
   }
-  return [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+  if {![llength $pins]} {
+    utl::error FLW 64 "no tile clock pins for the insertion delay"
+  }
+
+  set scene [list [sta::find_scene SS]]
+  set total 0.0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    foreach kind {min max} {
+      lassign [dict get $tables $kind] index values
+      set slew [$vertex slew_scenes_string rise $scene $kind 0 4]
+      if {![string is double -strict $slew]} {
+        utl::error FLW 64 "no $kind slew at [get_full_name $pin] at SS"
+      }
+      if {$slew < [lindex $index 0] || $slew > [lindex $index end]} {
+        utl::warn FLW 65 "[get_full_name $pin] sees $slew ps, outside the view's clock index [lindex $index 0] to [lindex $index end] ps"
+      }
+      set segment 1
+      while {$segment < [llength $index] - 1 && [lindex $index $segment] < $slew} {
+        incr segment
+      }
+      set low [lindex $index [expr {$segment - 1}]]
+      set high [lindex $index $segment]
+      set first [lindex $values [expr {$segment - 1}]]
+      set second [lindex $values $segment]
+      set total [expr {$total + ($first + ($second - $first) * ($slew - $low) / ($high - $low)) / 2.0}]
+    }
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 proc macro_clock_pins {master names} {

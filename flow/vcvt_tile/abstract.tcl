@@ -41,39 +41,46 @@ if {$mode eq "shift"} {
   shift_case scan_en 1
 }
 
-# The model's checks and clock-to-output arcs are scalars, taken at the
-# clock port's input slew. That slew is the middle of what the top's trunk
-# gives the tile pins when the top reads these views (run P16: 34.9 to
-# 45.4 ps at SS, 30.5 to 41.4 at TT, 28.6 to 39.8 at FF). The slews of
-# release 1.2 came from the flow views, whose clock pin carried the
-# constraints' 10 fF input load.
-set clock_slew [dict get {SS 40.0 TT 36.0 FF 34.0} $corner]
-set_input_transition $clock_slew [get_ports clk]
-
-# write_timing_model ignores the derates, and its views from the flow
-# constraints read hold at the inputs about 16 ps more kindly than the
-# tile and carry each input's 10 fF load in the pin. The top's repair
-# margins allow for that. The func and shift views take their checks,
-# arcs and clock-tree paths from STA of this session (model.tcl).
+# The flow views are scalars, taken at the clock port's input slew. That
+# slew is the middle of what the top's trunk gives the tile pins when the
+# top reads these views (run P16: 34.9 to 45.4 ps at SS, 30.5 to 41.4 at
+# TT, 28.6 to 39.8 at FF). write_timing_model ignores the derates, and its
+# views from the flow constraints read hold at the inputs about 16 ps more
+# kindly than the tile and carry each input's 10 fF load in the pin. The
+# top's repair margins allow for that.
 set suffix [string tolower $corner]
 if {$mode eq "flow"} {
+  set_input_transition [dict get {SS 40.0 TT 36.0 FF 34.0} $corner] [get_ports clk]
   write_timing_model -library_name vcvt_tile_${suffix} -cell_name vcvt_tile \
     $build_dir/vcvt_tile_$suffix.lib.tmp
   file rename -force $build_dir/vcvt_tile_$suffix.lib.tmp $build_dir/vcvt_tile_$suffix.lib
-} else {
-  source flow/common/model.tcl
-  set name vcvt_tile_${mode}_$suffix
-  model_write $build_dir/$name.lib $name vcvt_tile {
-    model_tree $model_table clk
-    model_checks $model_table [delete_from_list [all_inputs] [get_ports clk]] clk
-  }
+
+  utl::teeStringBegin
+  report_clock_latency -digits 1
+  set text [utl::teeStringEnd]
+  regexp -line {^\s*(\S+)\s+(\S+) latency$} $text -> early late
+  puts "abstract: clock latency at $corner $early to $late ps"
 }
 
-utl::teeStringBegin
-report_clock_latency -digits 1
-set text [utl::teeStringEnd]
-regexp -line {^\s*(\S+)\s+(\S+) latency$} $text -> early late
-puts "abstract: clock latency at $corner $early to $late ps"
+# The func and shift views carry tables measured by STA of this session
+# (model.tcl). The clock index covers the 38.1 to 48.8 ps that the top's
+# trunk gave the tile pins at SS in run P27, and the data index ends at
+# the kit's 320 ps limit. Output transitions bend between octave points of
+# load, so the load index is halved above 11.52 fF. It ends at 23.04 fF,
+# because OpenSTA's delay of the output drivers steps near 42.5 fF by up
+# to 1.6 ps (4.9 ps in transition), which no table can follow, and the
+# pins' max_capacitance makes the top buffer heavier loads.
+if {$mode ne "flow"} {
+  source flow/common/model.tcl
+  set name vcvt_tile_${mode}_$suffix
+  model_write $build_dir/$name.lib $name vcvt_tile [dict create \
+    clocks      [dict create clk [delete_from_list [all_inputs] [get_ports clk]]] \
+    clock_slews {20 40 60 80} \
+    data_slews  {5 10 20 40 80 160 320} \
+    loads       {1.44 2.16 2.88 4.32 5.76 8.64 11.52 14.4 17.28 20.16 23.04} \
+    corner      $corner \
+    spef        $build_dir/final.spef]
+}
 
 if {$corner eq "SS" && $mode eq "flow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/vcvt_tile.lef.tmp

@@ -65,6 +65,40 @@ cp -r "$generated/raw" "$work/view/raw"
 check view fail "lacks min or max clock tree paths" \
   tables generate --reuse --out "$work/view" --tile-views "$work/vcvt_tile_func_{corner}.lib"
 
+# A tile func view with release 1.3's scalar clock tree paths
+for corner in ss tt ff; do
+  python3 - build/vcvt_tile/vcvt_tile_func_$corner.lib "$work/scalar_func_$corner.lib" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = r'cell_(rise|fall)\((\w+)\) \{\s*index_1\("[^"]*"\);\s*values\("([^",]+),[^"]*"\);\s*\}'
+text, count = re.subn(pattern, r'cell_\1(scalar) {\n          values("\3");\n        }', text)
+if count != 4:
+    sys.exit(f"{sys.argv[1]}: {count} clock tree tables, not 4")
+open(sys.argv[2], "w").write(text)
+PY
+done
+mkdir -p "$work/scalar"
+cp -r "$generated/raw" "$work/scalar/raw"
+check scalar fail "is not a table over the clock slew" \
+  tables generate --reuse --out "$work/scalar" --tile-views "$work/scalar_func_{corner}.lib"
+
+# A tile func view whose latest rising tree path has lost an index point
+for corner in ss tt ff; do
+  python3 - build/vcvt_tile/vcvt_tile_func_$corner.lib "$work/short_func_$corner.lib" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("timing_type : max_clock_tree_path;")
+found = re.compile(r'index_1\("[^",]+, ').search(text, start)
+if not found:
+    sys.exit(f"{sys.argv[1]}: no max_clock_tree_path table to shorten")
+open(sys.argv[2], "w").write(text[:found.start()] + 'index_1("' + text[found.end():])
+PY
+done
+mkdir -p "$work/short"
+cp -r "$generated/raw" "$work/short/raw"
+check short fail "indices and" \
+  tables generate --reuse --out "$work/short" --tile-views "$work/short_func_{corner}.lib"
+
 # The tile's flow views missing
 mkdir -p "$work/flow"
 cp -r "$generated/raw" "$work/flow/raw"
