@@ -111,8 +111,8 @@ proc delay_gate {gate prefix pins target estimate} {
 
 set far_groups [far_leaf_pins]
 set registers [register_clock_pins clk [concat {*}[dict values $far_groups]]]
-set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib]
 set tile_pins [macro_clock_pins vcvt_tile clk]
+set tile_insertion [tile_insertion_delay $tile_build/vcvt_tile_func_ss.lib $tile_pins]
 set sram_pins [macro_clock_pins $sram {rclk wclk}]
 
 proc reroute_clock_edits {stage} {
@@ -213,60 +213,14 @@ flow_read_sdc $flow_sdc
 # -----------------------------------------------------------------------------
 # Tile input slews
 # -----------------------------------------------------------------------------
-# The tile's timing views take every input check at a 15 ps data slew, as
-# scalars, so a slow edge at a tile pin costs time inside the tile that the
-# top's own timing does not see. In run P24 a staging column's control bit
-# reached tile 6's in_data[4] over a long wire from an AOI22x1 with a
-# 314 ps slew at SS; the tile's first buffer then took 114 ps, and the path
-# read +53.6 ps at the top on the final database and -15.6 ps flat at the
-# ECO input. On P24's final database 112 of the 744 tile data inputs saw
-# 200 ps or more at SS, up to 473 ps, above the kit's 320 ps limit at the
-# tile's first cell, which neither level's sign-off sees. The scan inputs
-# and enables, which the top's func timing leaves unconstrained, saw up to
-# 1,034 ps.
-#
-# Trial P25 buffered every input over 60 ps at SS on the balanced global
-# routes (475 pins): flat setup at the ECO input rose from -15.6 to
-# +1.9 ps, but the top's own cells came to about 21,575, over the 21,500
-# of its cell target. On P24 every pin that saw more than 200 ps once
-# extracted read over 152 ps on the global routes, and no pin from 60 to
-# 150 ps there had less top setup slack than 0.3 times its slew plus 30 ps,
-# against the 57.5 ps that the 314 ps edge cost in_data[4]. A pin is
-# therefore buffered beside its pin when its slew at SS on the global
-# routes exceeds 150 ps, or exceeds 60 ps with less slack than that
-# (197 pins on P24), so that the long wire ends on a cell whose input slew
-# repair_design then holds to the limit.
-proc buffer_slow_tile_inputs {slew_limit slack_floor slack_per_slew} {
-  set microns [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  foreach inst [get_cells -filter "ref_name == vcvt_tile"] {
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] eq "clk"} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew <= 60.0} {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {$slew <= $slew_limit && $slack >= $slack_floor + $slack_per_slew * $slew} {
-        continue
-      }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      incr count
-      insert_buffer -buffer_cell [kit_cell BUFx4 LVT] -load_pins $pin \
-        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
-        -buffer_name tile_input_$count -net_name tile_input_net_$count
-    }
-  }
-  return $count
-}
-global_route -start_incremental
-set tile_input_buffers [buffer_slow_tile_inputs 150.0 30.0 0.3]
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/global_route.congestion.rpt
-estimate_parasitics -global_routing
-puts "global_route: $tile_input_buffers tile inputs buffered beside their pins"
+# Tile inputs are left to repair. Their views take each check over the data
+# slew up to the kit's 320 ps and carry that limit as max_transition, so
+# timing repair sees what a slow edge costs inside the tile and design
+# repair holds the slew. Release 1.3 buffered every tile input over 150 ps
+# here, or over 60 ps with little slack, in place of that cost (250 pins
+# in P27). On the same views, trial P29 with those buffers (170 pins) read
+# 2.8 ps less setup slack at SS than trial P28 without them, with the
+# same hold slack and hold buffers.
 
 # Hold margins by endpoint class
 # Each class is repaired to the specified 8 ps plus the fall of its hold
