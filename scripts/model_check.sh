@@ -6,10 +6,11 @@
 #
 # Usage: scripts/model_check.sh vcvt_tile|vcvt SS|TT|FF func|shift MODEL.lib
 # The corner may be given in lower case.
-# Optional environment: MODEL_CHECK_CLOCK_SLEW (ps at the clock ports),
-# MODEL_CHECK_DIR, MODEL_CHECK_TILE_MODEL, MODEL_CHECK_NETLIST,
-# MODEL_CHECK_SPEF, MODEL_CHECK_SRAM_LIBERTY, MODEL_CHECK_THREADS and the
-# tolerances MODEL_CHECK_CHECK_TOL, _ARC_TOL, _TREE_TOL (ps),
+# Optional environment: MODEL_CHECK_DIR, MODEL_CHECK_TILE_MODEL,
+# MODEL_CHECK_NETLIST, MODEL_CHECK_SPEF, MODEL_CHECK_SRAM_LIBERTY,
+# MODEL_CHECK_THREADS, the point lists MODEL_CHECK_CLOCK_SLEWS,
+# _DATA_SLEWS (ps) and _LOADS (fF) in place of the view's own indices, and
+# the tolerances MODEL_CHECK_CHECK_TOL, _ARC_TOL, _TREE_TOL, _SLEW_TOL (ps),
 # _CAP_TOL (fF) and _CAP_PCT (%).
 
 set -u
@@ -41,42 +42,60 @@ for tool in sta tclsh; do
   fi
 done
 
-# The tile is timed at the slew that the top's trunk gives its clock pins,
-# the top at an ideal edge unless told otherwise.
-if [ -z "${MODEL_CHECK_CLOCK_SLEW:-}" ]; then
-  if [ "$level" = vcvt_tile ]; then
-    case $corner in SS) MODEL_CHECK_CLOCK_SLEW=40 ;; TT) MODEL_CHECK_CLOCK_SLEW=36 ;; FF) MODEL_CHECK_CLOCK_SLEW=34 ;; esac
-  else
-    MODEL_CHECK_CLOCK_SLEW=0
-  fi
-fi
-
 name=$(basename "$model" .lib)
 dir=${MODEL_CHECK_DIR:-build/mcheck/${level}_${mode}_$(echo "$corner" | tr A-Z a-z)_$name}
 mkdir -p "$dir"
-rm -f "$dir"/reference.tsv "$dir"/model.tsv
+rm -f "$dir"/reference*.tsv "$dir"/model.tsv "$dir"/reference*.log
 
-export MODEL_CHECK_LEVEL=$level MODEL_CHECK_CORNER=$corner MODEL_CHECK_SDC=$sdc
-export MODEL_CHECK_MODEL=$model MODEL_CHECK_CLOCK_SLEW
+export MODEL_CHECK_LEVEL=$level MODEL_CHECK_CORNER=$corner MODEL_CHECK_SDC=$sdc MODEL_CHECK_MODEL=$model
 export KIT_LIB_DIR=${KIT_LIB_DIR:-build/kit}
-threads=${MODEL_CHECK_THREADS:-3}
-echo "model_check: $level $corner $mode, model $model, clock slew $MODEL_CHECK_CLOCK_SLEW ps, work in $dir"
 
-# Reference and model sessions side by side
-MODEL_CHECK_ROLE=reference MODEL_CHECK_OUTPUT=$dir/reference.tsv MODEL_CHECK_THREADS=$threads \
-  sta -no_init -no_splash -exit scripts/model_check.tcl > "$dir/reference.log" 2>&1 &
-reference=$!
-MODEL_CHECK_ROLE=model MODEL_CHECK_OUTPUT=$dir/model.tsv MODEL_CHECK_THREADS=1 \
-  sta -no_init -no_splash -exit scripts/model_check.tcl > "$dir/model.log" 2>&1 &
-session=$!
-reference_status=0
-model_status=0
-wait $reference || reference_status=$?
-wait $session || model_status=$?
+# Session split
+# The model session takes one thread. The reference's checks take one
+# session and its load points the others, since each load point reads
+# the SPEF again; one thread left over goes to the checks.
+threads=${MODEL_CHECK_THREADS:-3}
+if ! [ "$threads" -ge 1 ] 2> /dev/null; then
+  echo "model_check: FAIL MODEL_CHECK_THREADS '$threads' is not a count"
+  exit 1
+fi
+if [ "$threads" -le 2 ]; then
+  load_parts=0
+  grid_threads=1
+else
+  load_parts=$((threads - 2))
+  [ $load_parts -gt 6 ] && load_parts=6
+  grid_threads=$((threads - 1 - load_parts))
+fi
+echo "model_check: $level $corner $mode, model $model, $threads threads, work in $dir"
+start=$(date +%s)
+
+pids=()
+sides=()
+run_session() {
+  local side=$1
+  shift
+  env "$@" MODEL_CHECK_OUTPUT=$dir/$side.tsv sta -no_init -no_splash -exit scripts/model_check.tcl \
+    > "$dir/$side.log" 2>&1 &
+  pids+=($!)
+  sides+=($side)
+}
+run_session model MODEL_CHECK_ROLE=model MODEL_CHECK_TASK=all MODEL_CHECK_THREADS=1
+if [ $load_parts -eq 0 ]; then
+  run_session reference MODEL_CHECK_ROLE=reference MODEL_CHECK_TASK=all MODEL_CHECK_THREADS=1
+else
+  run_session reference_grid MODEL_CHECK_ROLE=reference MODEL_CHECK_TASK=grid MODEL_CHECK_THREADS=$grid_threads
+  for part in $(seq 1 $load_parts); do
+    run_session reference_loads_$part MODEL_CHECK_ROLE=reference MODEL_CHECK_TASK=loads \
+      MODEL_CHECK_PART=$part/$load_parts MODEL_CHECK_THREADS=1
+  done
+fi
 
 status=0
-for side in reference model; do
-  eval side_status=\$${side}_status
+for index in "${!pids[@]}"; do
+  side=${sides[$index]}
+  side_status=0
+  wait ${pids[$index]} || side_status=$?
   grep -E '^(model_check|Error)' "$dir/$side.log" | sed "s/^/$side: /"
   if [ "$side_status" -ne 0 ] || [ ! -s "$dir/$side.tsv" ]; then
     echo "model_check: FAIL $side session exit $side_status, log $dir/$side.log"
@@ -84,7 +103,13 @@ for side in reference model; do
   fi
 done
 [ $status -eq 0 ] || exit 1
+if [ $load_parts -gt 0 ]; then
+  cat "$dir"/reference_grid.tsv "$dir"/reference_loads_*.tsv > "$dir/reference.tsv"
+  rm -f "$dir"/reference_grid.tsv "$dir"/reference_loads_*.tsv
+fi
 
 tclsh scripts/model_compare.tcl "$dir/reference.tsv" "$dir/model.tsv" "$dir/differences.tsv" \
-  | tee "$dir/compare.log"
-exit "${PIPESTATUS[0]}"
+  "$dir/points.tsv" | tee "$dir/compare.log"
+status=${PIPESTATUS[0]}
+echo "model_check: wall time $(( $(date +%s) - start )) s on $threads threads"
+exit $status
