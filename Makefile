@@ -334,6 +334,7 @@ signoff: handoff
 	$(call check,flat_shift_ss,$(call FLAT,shift,SS))
 	$(call check,flat_shift_tt,$(call FLAT,shift,TT))
 	$(call check,flat_shift_ff,$(call FLAT,shift,FF))
+	$(call check,hier_flat,$(HIER_FLAT_RUN) HIER_FLAT_STRICT=1 bash scripts/hier_flat.sh $(BUILD) $(CHECKS)/hier_flat)
 	$(call check,vt_share_vcvt_tile,python3 scripts/vt_share.py $(TILE)/final.v)
 	$(call check,vt_share_vcvt,python3 scripts/vt_share.py $(TOP)/final.v)
 	$(call check,power_ratio,THREADS=$(THREADS) TILE_BUILD_DIR=$(TILE) TOP_BUILD_DIR=$(TOP) POWER_BUILD=$(CHECKS)/power bash scripts/power_ratio.sh vcvt)
@@ -347,9 +348,21 @@ signoff: handoff
 
 # The model check, seen to fail on bad views
 .PHONY: model-test
-model-test: $(TILE_VIEWS) $(TILE_MODELS) final-tile
-	MODEL_CHECK_NETLIST=$(TILE)/final.v MODEL_CHECK_SPEF=$(TILE)/final.spef \
-	  MODEL_TEST_VIEW=$(TILE)/vcvt_tile_ff.lib MODEL_TEST_GOOD=$(TILE)/vcvt_tile_func_ff.lib bash tests/model/run.sh
+model-test: $(TILE_VIEWS) $(TILE_MODELS) $(TOP_VIEWS) final-tile final-top
+	MODEL_CHECK_NETLIST=$(TILE)/final.v MODEL_CHECK_SPEF=$(TILE)/final.spef MODEL_CHECK_THREADS=$(THREADS) \
+	  MODEL_TEST_VIEW=$(TILE)/vcvt_tile_ff.lib MODEL_TEST_GOOD=$(TILE)/vcvt_tile_func_ff.lib \
+	  MODEL_TEST_TOP_NETLIST=$(TOP)/final.v MODEL_TEST_TOP_SPEF=$(TOP)/final.spef \
+	  MODEL_TEST_TOP_VIEW=$(TOP)/vcvt_func_ff.lib bash tests/model/run.sh
+
+# The top's slack through the tile views against flat at the tile pins,
+# and the script seen to fail on each of four bad inputs
+HIER_FLAT_RUN = THREADS=$(shell echo $$(( ($(THREADS) + 1) / 2 ))) HIER_FLAT_JOBS=2
+.PHONY: hier-flat hier-flat-test
+hier-flat: final-tile final-top
+	$(HIER_FLAT_RUN) bash scripts/hier_flat.sh $(BUILD) $(BUILD)/hier_flat
+
+hier-flat-test: final-tile final-top
+	bash tests/hier_flat/run.sh $(BUILD) $(BUILD)/hier_flat_test
 
 # The flat timing script, seen to fail on each of seven bad inputs
 flat-test: final-tile final-top
