@@ -140,7 +140,17 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] 
 # The registers keep their masters, so that no clock net is changed.
 set registers [all_registers -cells]
 set_dont_touch $registers
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# In run P30 buffering stopped with RSZ-0074 on a net whose global route
+# reached one of its three pins, so setup repair is then repeated with
+# sizing and Vt swaps alone.
+set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+if {[catch {repair_timing -setup -setup_margin 10 {*}$setup_moves} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: setup repair stopped on RSZ-0074, repeated without buffering"
+  repair_timing -setup -setup_margin 10 {*}$setup_moves -skip_buffering
+}
 unset_dont_touch $registers
 set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 puts [format "eco: setup at SS %.1f ps before repair, %.1f ps after, on the wires of the changed nets left unextracted" \
