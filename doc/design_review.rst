@@ -336,3 +336,78 @@ PASS at both levels, and release 1.3 is declared from it.
 |        |           |                                    |                                    |                                | P27 (r15)        |
 +--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
 
+================================
+5 Review of the Release 1.4 Plan
+================================
+
+The plan of release 1.4 gives the timing views tables over slew and
+load. Its review found the four faults listed below, each with the fix
+taken into the plan and the run or check that covers it.
+
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| ID     | Severity  | Failing case                       | Fix, or reason for none            | Covered by                     | Status           |
++========+===========+====================================+====================================+================================+==================+
+| VR-1   | serious   | The plan measured output arcs at   | Every load point is set before the | Model check at every load      | open: the model  |
+|        |           | several loads in one session.      | first timing of its session, or    | index. A model test whose view | check at every   |
+|        |           | OpenSTA times a load set after the | the SPEF is read again after it,   | has a flattened load axis.     | load index and   |
+|        |           | session's first timing wrongly     | in the view writer, the model      | Hierarchical-against-flat      | the flattened-   |
+|        |           | until the SPEF is read again, and  | check and the measuring script.    | table of the release run.      | load test passed |
+|        |           | the view writer and the model      | The comparison takes every path    |                                | on views of T12  |
+|        |           | check's reference both set it      | through a tile pin, into inputs    |                                | and P27 (r16);   |
+|        |           | after timing, so both would carry  | and out of outputs.                |                                | the              |
+|        |           | the same stale arcs and the check  |                                    |                                | hierarchical-    |
+|        |           | would pass. The comparison of      |                                    |                                | against-flat     |
+|        |           | hierarchical and flat slack took   |                                    |                                | table of a       |
+|        |           | tile inputs only, while the worst  |                                    |                                | table-view       |
+|        |           | setup path across the boundary in  |                                    |                                | release run has  |
+|        |           | P20 ran from a tile output         |                                    |                                | not been run     |
+|        |           | (``g_tile[0].u_tile/out_vec[2]``   |                                    |                                |                  |
+|        |           | to ``u_pack.head_tag[6]_reg/D``,   |                                    |                                |                  |
+|        |           | -3.9 ps).                          |                                    |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| VR-2   | serious   | Four procedures, used in five      | Each reader takes the table at     | Top clock and global route     | open: the tile-  |
+|        |           | places, take the tile's clock tree | each tile's own ``clk`` pin slew,  | stages of the release run. A   | latency test     |
+|        |           | path as a scalar: the trunk's aim  | or OpenSTA's latency report with   | model test whose reference     | passed, and the  |
+|        |           | (``tile_insertion_delay``, clock   | the macro's internal latency, and  | tile latency differs from      | clock and global |
+|        |           | and global route stages), the      | the trunk's aim uses that value. A | OpenSTA's. Datasheet table     | route stages     |
+|        |           | top's view writer                  | model test compares the            | check.                         | read the tables  |
+|        |           | (``model_tree_of``), the datasheet | reference's tile latency with      |                                | in P28, P29 and  |
+|        |           | tables and the model check's       | OpenSTA's.                         |                                | P30; the         |
+|        |           | ``internal_latencies``. On a table |                                    |                                | datasheet table  |
+|        |           | the first three stop, and the      |                                    |                                | check has not    |
+|        |           | top's clock stage would end the    |                                    |                                | been run on      |
+|        |           | release run there. The last takes  |                                    |                                | table views      |
+|        |           | the value at the smallest clock    |                                    |                                |                  |
+|        |           | index without failing, while the   |                                    |                                |                  |
+|        |           | tile pins see 38.1 to 48.8 ps at   |                                    |                                |                  |
+|        |           | SS (P27), so the top views'        |                                    |                                |                  |
+|        |           | reference would be wrong and still |                                    |                                |                  |
+|        |           | pass.                              |                                    |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| VR-3   | moderate  | The plan limited each input at its | Every input of every view gets a   | The model check's presence     | open: the        |
+|        |           | table's largest data slew. That    | ``max_transition``. A data input   | test, which fails on an input  | presence test    |
+|        |           | gave no limit to clock pins, whose | takes its largest data index, a    | without a ``max_transition``   | passed; the      |
+|        |           | axis is the clock slew, or to      | clock pin its largest clock index  | or an output without a         | electrical       |
+|        |           | inputs that reach no check         | and an unchecked input the kit's   | ``max_capacitance``. Both      | checks of a      |
+|        |           | (``scan_en``, ``scan_mode``, the   | limit. Every output gets a         | levels' electrical checks on   | release run on   |
+|        |           | top's reset pins). The tile's scan | ``max_capacitance`` at its largest | the release run.               | the table views  |
+|        |           | inputs and enables saw up to 1,034 | load. The top's clock index starts |                                | have not been    |
+|        |           | ps in P24 with only the buffer     | at 0 ps. The buffer rule is        |                                | run              |
+|        |           | rule holding them. A clock index   | derived again with the tile's scan |                                |                  |
+|        |           | that starts above 0 ps is          | pins judged by their own slew and  |                                |                  |
+|        |           | extrapolated by a consumer's clock | limit.                             |                                |                  |
+|        |           | tree synthesis, which reads a      |                                    |                                |                  |
+|        |           | macro's tree path at a zero slew.  |                                    |                                |                  |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+
+| VR-4   | moderate  | The plan held the top's slack      | The model check's tolerances are   | Model check of the 12 views at | open: the model  |
+|        |           | through the views to within 2 ps   | split so that a passing view meets | 1.0 ps and 0.25 fF.            | check at 1.0 ps  |
+|        |           | of flat, but let the model check   | the 2 ps by construction. Each     | Hierarchical-against-flat      | and 0.25 fF      |
+|        |           | pass a view at 2 ps per check and  | check, arc and tree path must be   | table of the release run.      | passed on the    |
+|        |           | 0.5 fF of pin capacitance (about 1 | within 1.0 ps, interpolation       |                                | tile's func SS   |
+|        |           | ps of driver delay at SS). A       | included, and pin capacitance      |                                | and the top's    |
+|        |           | passing view could then differ     | within 0.25 fF (5% on a pin whose  |                                | func FF views    |
+|        |           | from flat by 3 ps, and             | own net exceeds 10 fF). Index      |                                | from T12 and P27 |
+|        |           | interpolation between data slews   | points are added where the error   |                                | (r16); the       |
+|        |           | of 15 and 320 ps would take most   | between two of them would exceed   |                                | release run has  |
+|        |           | of the 2 ps.                       | these.                             |                                | not been run     |
++--------+-----------+------------------------------------+------------------------------------+--------------------------------+------------------+

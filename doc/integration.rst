@@ -72,49 +72,66 @@ whose paths are cut, as described in section 11.
 
 Each level has one timing view for each mode and corner. The chip's STA
 reads the view of the mode that it times, with that mode's SDC. The
-views are written from the final netlists and SPEF of runs T12 and P27,
-each in its own mode's sign-off constraints, and the top's views of both
-modes read each tile as its ``func`` view of the same corner. The tile's
-``func`` and ``shift`` views differ by less than 0.001 ps in every
-value. The groups that the views carry are listed below.
+views are written from the final netlists and SPEF of each level, each
+in its own mode's sign-off constraints, and the top's views of both
+modes read each tile as its ``func`` view of the same corner. Every
+check, arc, transition and clock tree path is a table over the slews at
+the view's pins and the load at its outputs, measured by STA at each
+index point. The groups that the views carry are listed below.
 
 =================  ==========================================================================
 Group              Contents
 =================  ==========================================================================
 Setup and hold     For each data input, clock and data edge, the worst register or clock-gate
-                   check from STA with the 5% derates, counted from the edge at the clock port.
+                   check from STA with the 5% derates, counted from the edge at the clock pin,
+                   as a table over the clock pin's transition and the data pin's transition.
                    An input that reaches no register check in the mode carries none. These
                    are ``scan_en`` and ``scan_mode`` in both modes, and in the top's ``func``
                    views the reset pins, whose paths end in a maximum delay (section 7).
 Clock to output    Two arcs for each output, one from the latest path and one from the
-                   earliest, at nominal delay and the 10 fF output load of the constraints.
-                   The earliest arc carries ``sdf_cond : "earliest_path"``.
-Clock tree paths   At each clock port, the earliest rising and falling arrival at the level's
+                   earliest, at nominal delay, with their output transitions, as tables over
+                   the clock pin's transition and the output load. The earliest arc carries
+                   ``sdf_cond : "earliest_path"``.
+Clock tree paths   At each clock pin, the earliest rising and falling arrival at the level's
                    register clock pins with the 0.95 early derate as the minimum path, and
-                   the latest with the 1.05 late derate as the maximum. At the top they also
-                   cover the SRAM clock pins, and the ``clk`` paths include the tile registers
-                   through the tile view's own paths.
+                   the latest with the 1.05 late derate as the maximum, as tables over the
+                   clock pin's transition. At the top they also cover the SRAM clock pins,
+                   and the ``clk`` paths include the tile registers through the tile view's
+                   own paths.
 Pin capacitance    The pin's own port net and loads, without the 10 fF that the constraints
                    place on each input.
+Limits             A ``max_transition`` on every input and a ``max_capacitance`` on every
+                   output, at the ends of the tables below.
 =================  ==========================================================================
 
 An STA tool derates the clock-to-output arcs as cell delays, and takes
 the later arc in late analysis and the earlier one in early analysis.
 The checks and the clock tree paths already hold the derates and are
 used as written, because OpenSTA adds a macro's clock tree path to the
-arrival at its clock pin without derating it. The top's views are taken
-at an ideal edge on ``clk`` and ``apb_clk``, so their checks and arcs do
-not follow the slew of the chip's clock at the pins. The conditions
-under which the views are written, and the tolerances within which the
-model check holds every view to STA of its own netlist and parasitics,
-are given in the Granby-VCVT Specification, section 11.4.
+arrival at its clock pin without derating it. Each view holds the range
+of slews and loads listed below. A consumer must keep every pin within
+its limit, since a value beyond the table is extrapolated. The
+conditions under which the views are written, the reasons for the index
+points, and the tolerances within which the model check holds every view
+to STA of its own netlist and parasitics are given in the Granby-VCVT
+Specification, section 11.4.
+
+=====================================  ==============================  ===============================
+Pin                                    Range of the tables             Limit
+=====================================  ==============================  ===============================
+Data inputs, both levels               5 to 320 ps                     ``max_transition`` 320 ps
+Tile ``clk``                           20 to 80 ps                     ``max_transition`` 80 ps
+Top ``clk`` and ``apb_clk``            0 to 80 ps                      ``max_transition`` 80 ps
+Inputs without a check                 none                            ``max_transition`` 320 ps
+Outputs, both levels                   1.44 to 23.04 fF of load        ``max_capacitance`` 23.04 fF
+                                                                       plus the pin's capacitance
+=====================================  ==============================  ===============================
 
 The tile's flow views (``vcvt_tile_ss.lib``, ``_tt``, ``_ff``) are
-written from the flow constraints as in release 1.1, with the 10 fF
-input load in each pin, and only the top's own flow reads them, so that
-the top's layout stands. They are not handed off. The top's views of
-release 1.1 (``vcvt_ss.lib``, ``_tt``, ``_ff``) are replaced by the
-``func`` and ``shift`` views.
+written from the flow constraints as in release 1.1, as scalars, and
+serve only the model check's tests. They are not handed off. The top's
+views of release 1.1 (``vcvt_ss.lib``, ``_tt``, ``_ff``) are replaced by
+the ``func`` and ``shift`` views.
 
 ======
 2 Pins
@@ -616,8 +633,7 @@ ratio of section 3.2.
 
 The following were not run. No ATPG patterns were made and no capture
 timing was checked. Current density in the grid is not judged by any run. The
-flat clock spread of run P27 is met with 21.6 ps to spare. The tile's
-views take every input check at a 15 ps data slew; the top's buffers
-hold the tile inputs to at most 192.2 ps at SS in run P27, and no
-sign-off judges a slew at a view pin (Granby-VCVT Specification, section
-11.4).
+flat clock spread of run P27 is met with 21.6 ps to spare. The views
+handed off with release 1.3 take every input check at a 15 ps data slew,
+and no sign-off judges a slew at their pins. The table views of section
+1.1 have not yet been through a release run.

@@ -959,86 +959,116 @@ Item                      Condition when the views are written
 ========================  ===========================================================================
 Corners and modes         one session for each corner and mode, with that corner alone loaded
 Constraints               the mode's sign-off SDC, read while the clock is still ideal
-Data inputs               ideal edges of 15 ps, about the slew of the SDC's ``BUFx4_ASAP7_75t_R``, in
-                          place of the driver, and no load
-Tile ``clk``              40, 36 and 34 ps of slew at SS, TT and FF, the middle of the slews that the
-                          top's trunk gives the tile pins with these views (run P16: 34.9 to 45.4,
-                          30.5 to 41.4 and 28.6 to 39.8 ps)
-Top clocks                ideal edges on ``clk`` and ``apb_clk``
-Outputs                   the SDC's 10 fF load
+Data inputs               an ideal edge at each data slew of the index, in place of the SDC's driver,
+                          and no load
+Clock pins                an edge at each clock slew of the index
+Outputs                   each load of the index, set with the SPEF read again, since OpenSTA times a
+                          load set after the session's first timing wrongly until then
 ``scan_en`` in ``shift``  held at 1 on the scan flip-flops' SE pins (section 8.4)
-Tiles in the top          the tile's ``func`` view of the same corner, in both modes
+Tiles in the top          the tile's ``func`` view of the same corner in both modes, its clock tree
+                          path read at each tile's own ``clk`` slew
 SRAMs in the top          the typical view at every corner, derated by 10% each way
 ========================  ===========================================================================
 
-The inputs get an ideal edge and no load because the model writer adds
-an input's driver to every arc and its load to the pin's capacitance,
-and a check at a pin must not hold the driver's delay into the level's
-own port net. The writer also leaves out the derates and gives each
-output one arc, from its latest path. The checks, the clock tree paths
-and both clock-to-output arcs of every output are therefore measured by
-STA in the same session and written into the view
-(``flow/common/model.tcl``, ``scripts/model_patch.py``), and the stage
-fails when a check of the view is left without a measured value. The
-top's views rest on the SRAM's typical view and are estimates.
+Every setup and hold check, clock tree path, clock-to-output arc and
+output transition is measured by STA in the writing session at each
+index point and written as a table (``flow/common/model.tcl``,
+``scripts/model_patch.py``). The checks and tree paths carry the 5%
+derates and the arcs are at nominal delay, because a consumer derates a
+macro's arcs as cell delays and adds its tree path without a derate. A
+check is the worst register or clock-gate check behind the pin, counted
+from the edge at the clock pin. It is found by path enumeration at the
+first index point and read from the port's slack at the others, which
+the stage accepts only where the two agree within 0.01 ps at the first
+point. The stage fails when a check of the view is left without a
+measured value. The top's views rest on the SRAM's typical view and are
+estimates.
 
-The views' input checks are scalars taken at that 15 ps edge, so a
-slower edge at a tile pin costs time inside the tile that the view does
-not show: in run P24 a 314 ps edge at tile 6's ``in_data[4]`` cost that
-path 57.5 ps flat against the top's reading, and flat setup at SS failed
-by 3.9 ps. From release 1.3 the top's global route stage puts a
-``BUFx4`` beside each tile input whose slew at SS on the global routes
-exceeds 150 ps, or exceeds 60 ps with less setup slack than 0.3 times
-its slew plus 30 ps (``flow/vcvt/global_route.tcl``). On the final
-database of run P27 the tile inputs see at most 192.2 ps at SS and 27 of
-the 792 see more than 150 ps, against 1,034 ps and 230 in P24
-(``scripts/tile_input_slews.tcl``). Flat timing times these pins with
-their real slews; neither level's sign-off judges a slew at a view pin.
+The index points are listed below.
 
-The tile's flow views (``vcvt_tile_ss.lib``, ``_tt``, ``_ff``) are
-written from the flow constraints as in release 1.1. They read input hold
-about 16 ps more kindly than the tile and carry each input's 10 fF load
-in its pin capacitance, the clock pin's included. Up to release 1.2 the
-top's flow read them, and the trunk then gave the tile pins 62 to 86 ps
-of slew (run P14), which is where the earlier view slews of 48 to 70 ps
-came from. From release 1.3 the top's flow reads the ``func`` views,
-whose pins carry their own capacitance, and the flow views serve only
-``tests/model`` as a view the model check must reject. They are not
-handed off.
+==========================  ========================================  =================================================
+Axis                        Points                                    Reason
+==========================  ========================================  =================================================
+Data slew, both levels      5, 10, 20, 40, 80, 160, 320 ps            the kit's own axis, up to its 320 ps limit
+Tile ``clk`` slew           20, 40, 60, 80 ps                         the top's trunk gave the tile pins 38.1 to 48.8 ps
+                                                                      at SS in run P27, with 18 ps of room below and
+                                                                      31 ps above
+Top ``clk``, ``apb_clk``    0, 20, 40, 60, 80 ps                      a consumer's clock tree synthesis reads a
+                                                                      macro's tree path at 0 ps
+Output load, both levels    1.44, 2.16, 2.88, 4.32, 5.76, 8.64,       the octave points of the kit's driver tables and
+                            11.52, 14.4, 17.28, 20.16, 23.04 fF       their centres, halved again above 11.52 fF
+==========================  ========================================  =================================================
+
+The load axis ends at 23.04 fF. OpenSTA's delay of an output driver
+steps where the driver's load crosses a point of the driver's own table,
+by up to 1.6 ps in delay and 4.9 ps in transition near 42.5 fF (the
+tile's ``out_data[51]``), and a table interpolated across such a step
+errs by half of it however close its points lie. Between 23.04 and
+46.08 fF the arcs then erred by 1.2 to 1.6 ps. The smaller steps below
+23.04 fF leave output transitions within 1.25 ps. Each pin carries the
+limits below, so that the level that reads a view buffers a heavier load
+and drives no pin beyond its index.
+
+=================================================  ==========================================================
+Pin                                                Limit
+=================================================  ==========================================================
+Data input                                         ``max_transition`` 320 ps, the largest data slew
+Clock pin                                          ``max_transition`` 80 ps, the largest clock slew
+Input that reaches no check (``scan_en``,          ``max_transition`` 320 ps, the kit's limit
+``scan_mode``, the top's reset pins in ``func``)
+Output                                             ``max_capacitance`` 23.04 fF plus the pin's capacitance
+=================================================  ==========================================================
+
+The top's flow reads the tile's ``func`` views, so timing repair sees
+what a slow edge costs inside a tile, and design repair holds every tile
+pin within its limit with the 30% slew margin and 20% capacitance margin
+of the global route stage. Release 1.3 buffered every tile input whose
+slew at SS on the global routes exceeded 150 ps, or 60 ps with little
+setup slack, in place of that cost. On the table views the rule buffered
+170 pins and left 2.8 ps less setup slack at global route, with the same
+hold slack and hold buffers (trials P29 and P28), so it was removed and
+no rule stands in its place. The tile's scan inputs and enables are held
+by their 320 ps limit like every other input.
 
 The model check (``scripts/model_check.sh``) holds each view to STA of
 its own level. It times the view alone and the level's final netlist
-and SPEF in the same mode and corner and at the same clock slew, and
-compares every check, arc and clock tree path of the view, and its
-input pin capacitance, with the figures of STA. ``make signoff`` runs it
-at SS, TT and FF for both levels and both modes. It fails when any
-difference exceeds the tolerances listed below, and ``tests/model``
-shows it failing on bad views.
+and SPEF in the same mode and corner at every index point of the view
+and at the centre of every table cell, so that both sides of each
+interior point are timed, with each load set before timing or with the
+SPEF read again. ``make signoff`` runs it at SS, TT and FF for both
+levels and both modes. It fails when any difference exceeds the
+tolerances listed below, and ``tests/model`` shows it failing on bad
+views.
 
-The tolerances are set by what a model error costs the level that reads
-the view. An error in a check or an arc enters that level's slack one for
-one, and the smallest margin the specification leaves at an interface is
-the 8 ps of hold uncertainty, so a view may move a slack by at most a
-quarter of it. A pin capacitance error moves the delay of the net that
-drives the pin. At SS a ``BUFx4_ASAP7_75t_R`` gains about 2 ps per fF
-below 12 fF of load, so 0.5 fF keeps that delay within about 1 ps, inside
-the same 2 ps. The 5% figure covers the few pins whose own net exceeds
-10 fF. The
-clock tree paths are compared as a consumer reads them, derated, because
-OpenSTA adds a macro's clock tree path to its clock pin's arrival without
-a derate.
-
-==========================  ================  =====================================================
+==========================  ================  ===============================================================
 Compared item               Tolerance         Held against
-==========================  ================  =====================================================
-Setup and hold checks       2.0 ps            worst slack at each input, rise and fall
-Clock-to-output arcs        2.0 ps            latest and earliest arrival at each output, and its
-                                              setup and hold slack
-Clock tree paths            2.0 ps            earliest and latest register clock arrival, derated
-Input pin capacitance       0.5 fF or 5%      the pin's net in the SPEF with its loads
-Presence                    none              every check and arc of STA is in the view, and the
-                                              reverse, and no maximum lies below its minimum
-==========================  ================  =====================================================
+==========================  ================  ===============================================================
+Setup and hold checks       1.0 ps            worst slack at each input, rise and fall, at every point
+Clock-to-output arcs        1.0 ps            latest and earliest arrival at each output, and its setup and
+                                              hold slack
+Output transitions          1.5 ps            largest and smallest transition at each output
+Clock tree paths            1.0 ps            earliest and latest register clock arrival, derated; at the top
+                                              each tile's tree path at its own ``clk`` slew, and OpenSTA's
+                                              report with the tiles' internal latency
+Input pin capacitance       0.25 fF or 5%     the pin's net in the SPEF with its loads
+Limits                      none              the limits above on every input and output
+Presence                    none              every check and arc of STA is in the view, and the reverse, and
+                                              no maximum lies below its minimum
+==========================  ================  ===============================================================
+
+The tolerances are set by the hierarchical target: the top's slack
+through a view pin may differ from flat timing of the same path by at
+most 2 ps. A path into a tile input takes the check's error and the
+error in the delay of the net that drives the pin. At SS a
+``BUFx4_ASAP7_75t_R`` gains about 2 ps per fF below 12 fF of load, so
+0.25 fF adds 0.5 ps to the check's 1.0 ps. A path from a tile output
+takes the arc's error and the effect of the transition's error on the
+next stage, whose delay rises by at most 0.38 ps per ps of input slew
+(the same buffer at SS, 20 to 40 ps), so 1.5 ps adds 0.6 ps to the
+arc's 1.0 ps. The 5% figure covers the few pins whose own net exceeds
+10 fF. The tile's clock tree path in the top's reference is held to
+OpenSTA's report only where a tile holds the earliest or latest clock
+arrival, since the report gives only those.
 
 The top's resets (``rst_n``, ``apb_rst_n``) are bounded in ``func`` by a
 ``set_max_delay`` to their synchronizers alone, which no check in a view
@@ -1046,11 +1076,23 @@ can carry. The model check requires that every path from them ends on
 that bound in STA and that the view holds no check there. In ``shift``
 ``scan_en`` is held, and neither side may time it.
 
-On the final databases of runs T7 and P12 the largest difference of any
-kind over the 12 views was 0.07 ps (a clock tree path), and 0.003 ps for
-checks and arcs, and the release run of 1.2 (runs T8 and P14) gave the
-same 0.07 ps. In the release run of 1.3 (runs T12 and P27) the largest
-difference of a check, arc or clock tree path was 0.004 ps.
+Up to release 1.3 each check was one scalar, taken at a 15 ps data edge
+and one clock slew, and each output had one-dimensional arcs at the
+writer's transitions. Timed at 15 to 320 ps of data slew, 25 to 55 ps at
+the tile's ``clk`` (0 to 80 ps at the top's clocks) and 2 to 40 fF, the
+views of release 1.3 (runs T12 and P27) erred by up to +60.9 ps in setup
+and -55.2 ps in hold at the tile and +104.8 and -94.7 ps at the top, at a
+320 ps edge. Their arcs erred by up to 34.2 ps at 40 fF and their output
+transitions lay up to 131 ps below STA's, since the writer's transitions
+leave out the port net. ``scripts/hier_flat.sh`` set the top's slack
+through those views beside flat timing at every tile pin on P27 and read
+up to +24.0 ps at SS setup (``g_tile[0].u_tile/out_valid``, 39 fF) and
+-5.4 to +2.9 ps at FF hold.
+
+The tile's flow views (``vcvt_tile_ss.lib``, ``_tt``, ``_ff``) are
+written from the flow constraints as in release 1.1, as scalars, and
+serve only ``tests/model`` as views the model check must reject. They
+are not handed off.
 
 11.5 Hold repair margins
 ------------------------
