@@ -55,11 +55,18 @@ module vcvt_apb_core
   // ---------------------------------------------------------------------------
   // The payload has been stable since the request rose, two edges before the
   // synchronized request is seen, so it is copied at that edge.
+  //
+  // The request falls before the acknowledge rises only when the APB side is
+  // reset. The copy is then an orphan: it is still applied once, but raises no
+  // acknowledge, so that the acknowledge always answers the request that is
+  // up now and a request that rises afterwards is taken as a new update.
   state_t state;
   logic   copy;
   logic   copy_defaults;
   logic   copy_seeds;
   logic   copy_clear;
+  logic   orphan;
+  logic   orphan_seen;
 
   assign copy          = (state == IDLE) & request_sync;
   assign copy_defaults = copy & (kind == KIND_DEFAULTS);
@@ -67,6 +74,7 @@ module vcvt_apb_core
   assign copy_clear    = copy & (kind != KIND_DEFAULTS) & (kind != KIND_SEEDS);
 
   assign seed_request = (state == SEED_ISSUE);
+  assign orphan_seen  = orphan | !request_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +101,7 @@ module vcvt_apb_core
           end
         end
         default: begin
-          if (acknowledge & !request_sync) begin
+          if (orphan_seen) begin
             state <= IDLE;
           end
         end
@@ -101,13 +109,25 @@ module vcvt_apb_core
     end
   end
 
-  // Acknowledge rises one edge after the state, behind defaults_valid
+  // Set when the request is seen low while a copy is held and not yet
+  // acknowledged; cleared in IDLE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan <= 1'b0;
+    end
+    else begin
+      orphan <= (state != IDLE) & !acknowledge & orphan_seen;
+    end
+  end
+
+  // Acknowledge rises one edge after the state, behind defaults_valid, and
+  // only for a copy whose request is still up
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end
     else begin
-      acknowledge <= (state == DONE) & !(acknowledge & !request_sync);
+      acknowledge <= (state == DONE) & !orphan_seen;
     end
   end
 

@@ -82,6 +82,7 @@ module vcvt_apb_regs
   // ---------------------------------------------------------------------------
   // Access
   // ---------------------------------------------------------------------------
+  logic        handshake;
   logic        busy;
   logic        sample;
   logic        complete;
@@ -93,7 +94,11 @@ module vcvt_apb_regs
   logic        fresh;
   logic        start_automatic;
 
-  assign busy     = request | acknowledge_sync;
+  // After an APB reset, busy stays high from the reset on until the core has
+  // acknowledged the automatic defaults update, so that no access sees it low
+  // while the core can still hold a copy from before the reset.
+  assign handshake = request | acknowledge_sync;
+  assign busy      = handshake | fresh;
   assign sample   = psel & !(penable & pready);
   assign complete = psel & penable & pready;
 
@@ -179,7 +184,7 @@ module vcvt_apb_regs
   // ---------------------------------------------------------------------------
   // Defaults are resent by themselves after either reset. A write access
   // holds the automatic update back so that its error flag stays correct.
-  assign start_automatic = !busy & (fresh | !defaults_ready_sync) & !(psel & pwrite);
+  assign start_automatic = !handshake & (fresh | !defaults_ready_sync) & !(psel & pwrite);
 
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
