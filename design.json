@@ -71,6 +71,7 @@
       "+test=freeze",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=apb_reset_update",
       "+test=apb",
       "+test=workload"
     ]

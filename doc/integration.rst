@@ -411,7 +411,9 @@ on the lowest row above the tile next to its ``rst_n`` pin, so every tile
 register takes its reset value at the same edge as the top's.
 
 At power-on both resets must be asserted with both clocks running,
-because the flip-flops start in unknown states. After that the two resets
+because the flip-flops start in unknown states, and ``rst_n`` must stay
+low until ``apb_clk`` has risen four times since ``apb_rst_n`` fell.
+After that the two resets
 can be asserted and released in any order, and a reset of one domain
 leaves the other alone (Granby-VCVT Interface, sections 7 and 8). After
 either reset the APB side sends its default modes to the core by itself,
@@ -420,7 +422,9 @@ held low after a core reset, ops are therefore accepted but not decoded,
 and ``op_ready`` falls once the four-entry queue is full.
 
 With ``scan_mode`` high both synchronizers are bypassed, and the reset
-pins act on the port handshakes and the logic directly.
+pins act on the port handshakes and the logic directly. With
+``scan_mode`` high the reset pins act at the next edge, the edge table
+does not apply, and transfers around a reset are not defined.
 
 ==============
 7 Port Budgets

@@ -214,7 +214,9 @@ are both high. ``ld_ready`` is registered and never depends on
 ``ld_valid``, so the sender may raise or drop ``ld_valid`` and change
 ``ld_data`` in any cycle, and only the transfer edge counts. ``ld_ready``
 is low only when the staging buffer would be full and around a core reset
-(section 8). It does not depend on freeze. Every transfer fills one
+(section 8). Because it is registered, it counts a transfer at every
+edge at which it was high, so it can be low for one cycle with one entry
+free. It does not depend on freeze. Every transfer fills one
 entry, and ops take the entries in arrival order.
 
 4.2 Op stream
@@ -223,7 +225,9 @@ entry, and ops take the entries in arrival order.
 An op transfer happens at an edge where ``op_valid`` and ``op_ready``
 are both high. ``op_ready`` is registered, computed with lookahead on the
 four-entry queue, and low only when the queue would be full and around a
-core reset (section 8). It does not depend on freeze. Ops execute in the
+core reset (section 8). Because it is registered, it counts a transfer
+at every edge at which it was high, so it can be low for one cycle with
+one entry free. It does not depend on freeze. Ops execute in the
 order they are accepted, and the results leave in that order. The op stream and the
 load stream are independent of each other.
 
@@ -282,7 +286,7 @@ three ``apb_clk`` edges.
 ====  ==============  ===================================================================  =============================
 Bits  Field           Meaning                                                              During and after an APB reset
 ====  ==============  ===================================================================  =============================
-0     busy            an update is in progress (request or synchronized acknowledge high)  0, then as described
+0     busy            an update is in progress, or one is due after an APB reset           1, then as described
 1     error           sticky error from the core, synchronized                             0, then follows the core
 2     defaults_ready  the core holds applied defaults, synchronized                        0, then follows the core
 31:3  reserved        read 0                                                               0
@@ -355,8 +359,10 @@ applies to a write, it gets ``pslverr`` and changes nothing.
 +------------------------------------+--------------------------+------------------------------------+
 
 STATUS.busy is also 1 while the APB side runs an update by itself after
-a reset (section 7). Software must therefore read STATUS.busy as 0 before
-each write to DEFAULTS, COMMAND or a SEED register.
+a reset, and after an APB reset from the reset on until that update is
+done (sections 7 and 8). Software must therefore read
+STATUS.busy as 0 before each write to DEFAULTS, COMMAND or a SEED
+register.
 
 ==================
 6 Update Handshake
@@ -391,6 +397,7 @@ below.
 
 No step has a fixed length. A seed update waits for the op in progress to
 finish issuing, so a long op or a freeze keeps STATUS.busy at 1.
+Defaults updates and error clears wait for neither ops nor a freeze.
 
 If the request falls before the core has raised the acknowledge, which
 happens only when the APB side is reset, the core still applies the copy
@@ -414,7 +421,9 @@ Each kind of update takes effect as follows.
   in the queue the boundary is free.
 * Clear. The core clears the sticky error when it copies the request.
   Once STATUS.busy has fallen, STATUS.error reads 0 unless a reserved op
-  was decoded after the clear.
+  was decoded after the clear. A reserved op accepted after STATUS.busy
+  has read 0 sets the bit again, and for one accepted earlier the outcome
+  is free.
 
 =======================
 7 Updates Around Resets
@@ -432,7 +441,9 @@ below.
 |                        | enters reset at least one ``apb_clk`` period (10 ns) later. It     |
 |                        | applies the update once. When the APB side leaves reset it waits   |
 |                        | until the acknowledge is low and then sends DEFAULTS, which is now |
-|                        | 0, by itself.                                                      |
+|                        | 0, by itself. The core takes that update once it has applied the   |
+|                        | one it holds, and STATUS.busy stays at 1 until that update is      |
+|                        | done.                                                              |
 +------------------------+--------------------------------------------------------------------+
 | Core reset while an    | The core's copy, acknowledge and synchronizers are reset. After    |
 | update is pending      | the reset ends the core sees the request still high, copies the    |
@@ -488,10 +499,16 @@ each reset acts as below.
 |                | transferred is discarded.              |                                        |
 +----------------+----------------------------------------+----------------------------------------+
 | Er+4 on        | ``ld_`` and ``op_`` transfers can      | Accesses complete. The automatic       |
-|                | complete. The first op decodes after   | defaults update keeps STATUS.busy at 1 |
-|                | the APB side has sent the defaults     | for its duration, so writes to         |
-|                | again.                                 | DEFAULTS, COMMAND and SEED registers   |
-|                |                                        | get ``pslverr`` until busy falls.      |
+|                | complete. The first op decodes after   | defaults update starts at Er+3, or     |
+|                | the APB side has sent the defaults     | later while a write access is under    |
+|                | again.                                 | way or the acknowledge of an earlier   |
+|                |                                        | update is still seen high.             |
+|                |                                        | STATUS.busy reads 1 from Er+4 until    |
+|                |                                        | that update is done, so an access      |
+|                |                                        | completing at Er+4 reads busy 1, and   |
+|                |                                        | writes to DEFAULTS, COMMAND and SEED   |
+|                |                                        | registers get ``pslverr`` until busy   |
+|                |                                        | falls.                                 |
 +----------------+----------------------------------------+----------------------------------------+
 
 An access that starts in the first cycle after a reset ends waits for

@@ -212,7 +212,11 @@ pipeline is not frozen. Every beat reads its source vector from the
 buffer, so a vector that spans several beats, as in a widening op or an
 8-bit to 8-bit op, is read once per beat. A cycle without a beat carries
 a bubble, which has no valid flag and changes no state. An op is decoded only while the
-core holds valid defaults (section 8.3).
+core holds valid defaults (section 8.3). Besides the queue, the feeder
+holds the op that it issues and the next one, already decoded, so an op
+is decoded at some time between its acceptance and its first beat, and
+up to six ops are accepted while the op in progress waits for its source
+vectors.
 
 =================
 4 Value Semantics
@@ -459,7 +463,9 @@ flops s1, s2 and s3) in its own domain. It is asserted and released
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset
 and both clocks always run. Nothing in the design has an asynchronous
 reset. ``scan_mode`` bypasses the synchronizer, so the logic reset is the
-raw pin when ``scan_mode`` is high and s3 otherwise.
+raw pin when ``scan_mode`` is high and s3 otherwise. With ``scan_mode``
+high the reset pins act at the next edge, the edge table does not apply,
+and transfers around a reset are not defined.
 
 The sequence below holds for each domain in that domain's own edges. Ea
 is the first edge at which s1 samples the reset pin low, and Er the first

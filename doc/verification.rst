@@ -55,32 +55,37 @@ held to the lower bound only.
 1.2 Runs
 --------
 
-The eleven sign-off runs, and the ``idle`` run that only the power
-script uses, are listed below. In the bench run of 2026-12-20 the eleven
-took 4.6 s of simulation together in Verilator (figure
-``rtl_simulation_s``), and the whole check took 116 s with the build.
+The twelve sign-off runs, and the ``idle`` run that only the power
+script uses, are listed below. In the bench run of 2026-12-23
+(``signoff run signoff/vcvt.toml --only design,bench -j 2``) the twelve
+took 4.3 s of simulation together in Verilator, and the whole check took
+243 s with the build.
 
-================  ==================================================================
-Run               Content
-================  ==================================================================
-``directed``      special values, largest-finite boundaries, scale +127 and -128,
-                  subnormal shifts at the limit of 16-bit partitions
-``random``        random conversions of every format pair and mode
-``stochastic``    stochastic rounding with 1, 2, 4 and 8 elements per lane
-``reseed``        a seed update while ops are in flight, and a zero seed
-``reserved``      reserved codes between normal ops, the sticky error, seed updates
-                  while it is set, and its clear
-``groups``        back-to-back groups of every ratio, then bursts after idle gaps
-``freeze``        ``wp_ready`` dropped with periods of 5, 7 and 9, and a freeze
-                  that fills all 128 staging entries
-``core_reset``    core resets in traffic, with ``wp_ready`` low, the shortest
-                  reset, and default-mode ops after a core-only reset
-``apb_reset``     APB resets, one during a pending seed update
-``apb``           register access, ``pslverr`` rules and reserved defaults
-``workload``      sustained full-rate ops, then 2,000 idle cycles
-``idle``          2,000 cycles after power-on with no ops and quiet inputs, which
-                  fails on any transfer or on a busy ready or valid
-================  ==================================================================
+======================  ==================================================================
+Run                     Content
+======================  ==================================================================
+``directed``            special values, largest-finite boundaries, scale +127 and -128,
+                        subnormal shifts at the limit of 16-bit partitions
+``random``              random conversions of every format pair and mode
+``stochastic``          stochastic rounding with 1, 2, 4 and 8 elements per lane
+``reseed``              a seed update while ops are in flight, and a zero seed
+``reserved``            reserved codes between normal ops, the sticky error, seed updates
+                        while it is set, and its clear
+``groups``              back-to-back groups of every ratio, then bursts after idle gaps
+``freeze``              ``wp_ready`` dropped with periods of 5, 7 and 9, and a freeze
+                        that fills all 128 staging entries
+``core_reset``          core resets in traffic, with ``wp_ready`` low, the shortest
+                        reset, and default-mode ops after a core-only reset
+``apb_reset``           APB resets, one during a pending seed update
+``apb``                 register access, ``pslverr`` rules and reserved defaults
+``apb_reset_update``    APB resets while a seed update waits behind an op that a freeze
+                        or a missing source vector holds, with STATUS polled after the
+                        hold or read once to complete at Er+4 (busy must read 1), then
+                        code-2 ops FP32 to INT8 that must use DEFAULTS 0 and the new seeds
+``workload``            sustained full-rate ops, then 2,000 idle cycles
+``idle``                2,000 cycles after power-on with no ops and quiet inputs, which
+                        fails on any transfer or on a busy ready or valid
+======================  ==================================================================
 
 The workload run prints ``FIGURE throughput_pct``, the wider-side
 vectors per cycle from the first write-port transfer, and the start and
@@ -380,6 +385,7 @@ passed at both levels on both builds. The gate groups' clock means were
 not measured on P14; from release 1.3 the global route stage balances
 them and logs each.
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
-``scan_out`` is not checked there. The overlap of both resets, an error clear meeting a
+``scan_out`` is not checked there. A write that completes at Er+4 after
+an APB reset, which gets ``pslverr``, is not tested. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is
 acknowledged are left free by the specification and are not tested.

@@ -251,6 +251,8 @@ module vcvt_tb;
   int           variant_count   = 1;
   int           case_error      = -1;
 
+  logic [511:0] written[$];
+
   int           dest_op[$];
   int           dest_wider[$];
   int           dest_end_beat[$];
@@ -518,6 +520,8 @@ module vcvt_tb;
       for (int v = 0; v < MAX_VARIANTS; v++)
         variant_alive[v] = previous_alive[v];
     end
+
+    written.push_back(wp_data);
 
     // Each (tag, index) exactly once
     key = {wp_tag, wp_index};
@@ -792,6 +796,22 @@ module vcvt_tb;
     ->apb_cycle_done;
   end
 
+  // Edge numbers of the last release (Er) and the last completed access
+  longint      apb_edge_count    = 0;
+  longint      apb_release_edge  = -1;
+  longint      apb_complete_edge = -1;
+  int          apb_completions   = 0;
+
+  always @(posedge apb_clk) begin : apb_edges
+    apb_edge_count++;
+    if (apb_rst_n && !apb_reset_taps[0])
+      apb_release_edge = apb_edge_count;
+    if (apb_psel && apb_penable && apb_pready) begin
+      apb_complete_edge = apb_edge_count;
+      apb_completions++;
+    end
+  end
+
   logic [63:0] seed_shadow [8];
   logic [3:0]  defaults_shadow = 4'h0;
 
@@ -829,6 +849,98 @@ module vcvt_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Expected results of the APB reset update test
+  // ---------------------------------------------------------------------------
+  // The test builds its own ops. Their results follow from the specification,
+  // sections 4.1 to 4.3: E4M3 widened to FP64 is exact, and FP32 to INT8 at
+  // scale 9 rounds stochastically on the 16 bits below the integer point.
+  localparam int UPDATE_OPS = 5;
+
+  // Results of the INT8 ops had saturation stayed on, by seed beat placement
+  logic [511:0] saturating[2][$];
+
+  function automatic logic [63:0] lfsr_advanced(input logic [63:0] state);
+    repeat (64)
+      state = {state[62:0], state[63] ^ state[62] ^ state[60] ^ state[59]};
+    return state;
+  endfunction
+
+  function automatic logic [63:0] fp64_from_e4m3(input logic [7:0] bits);
+    logic       sign;
+    logic [3:0] exponent;
+    logic [2:0] fraction;
+    int         lead;
+    sign     = bits[7];
+    exponent = bits[6:3];
+    fraction = bits[2:0];
+    if (exponent == 4'hF && fraction == 3'h7)
+      return 64'h7FF8_0000_0000_0000;
+    if (exponent == 0 && fraction == 0)
+      return {sign, 63'h0};
+    if (exponent == 0) begin
+      lead = fraction[2] ? 2 : fraction[1] ? 1 : 0;
+      return {sign, 11'(1014 + lead), 52'(fraction ^ (3'b001 << lead)) << (52 - lead)};
+    end
+    return {sign, 11'(1016 + exponent), fraction, 49'h0};
+  endfunction
+
+  // Scaled by 2^9, the magnitude times 2^16 is the significand shifted right
+  // by 125 minus the exponent, so from exponent 125 on it is 128 or more.
+  function automatic logic [7:0] int8_from_fp32(input logic [31:0] bits, input logic [15:0] random,
+                                                input bit saturate);
+    logic        sign;
+    int          exponent;
+    logic [23:0] significand;
+    logic [63:0] fixed;
+    int          value;
+    sign     = bits[31];
+    exponent = int'(bits[30:23]);
+    if (exponent == 255 && bits[22:0] == 0)
+      return !saturate ? 8'h80 : sign ? 8'h80 : 8'h7F;
+    if (exponent == 255)
+      return saturate ? 8'h00 : 8'h80;
+    if (exponent >= 125)
+      return !saturate ? 8'h80 : sign ? 8'h80 : 8'h7F;
+    significand = {exponent != 0, bits[22:0]};
+    if (exponent == 0)
+      exponent = 1;
+    fixed = 125 - exponent > 40 ? 64'h0 : 64'(significand) >> (125 - exponent);
+    value = int'(fixed >> 16) + int'((17'(fixed[15:0]) + 17'(random)) >> 16);
+    if (sign)
+      value = -value;
+    if (value > 127 || value < -128)
+      return !saturate ? 8'h80 : sign ? 8'h80 : 8'h7F;
+    return 8'(value);
+  endfunction
+
+  // In range and stochastic, beyond the range, specials and tiny values
+  function automatic logic [31:0] random_fp32_element();
+    logic        sign;
+    logic [22:0] fraction;
+    int          kind;
+    sign     = random_word() % 2 == 1;
+    fraction = 23'(random_word());
+    kind     = int'(random_word() % 20);
+    if (kind < 8)
+      return {sign, 8'(random_range(110, 124)), fraction};
+    if (kind < 11)
+      return {1'b0, 8'(random_range(125, 134)), fraction};
+    if (kind == 11)
+      return 32'h3FBF_FFFF;
+    if (kind < 14)
+      return {1'b0, 8'(random_range(125, 254)), fraction};
+    if (kind < 16)
+      return {1'b1, 8'(random_range(125, 254)), fraction};
+    if (kind == 16)
+      return {sign, 8'hFF, 23'h0};
+    if (kind == 17)
+      return {sign, 8'hFF, fraction | 23'h1};
+    if (kind == 18)
+      return {sign, 31'h0};
+    return {sign, 8'(random_range(0, 109)), fraction};
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Sequences
   // ---------------------------------------------------------------------------
   // Tasks live in a class because Verilator copies a module task into every
@@ -843,9 +955,6 @@ module vcvt_tb;
       int           fields;
       int           variant;
       int           line_number;
-      int           dests;
-      int           beats;
-      int           source_base;
       logic [511:0] data;
       logic [31:0]  word;
       logic [11:0]  tag;
@@ -857,24 +966,10 @@ module vcvt_tb;
       dest_t        common[$];
       dest_t        blocks[MAX_VARIANTS][$];
       item_t        item;
-      shape_t       shape;
 
-      case_name     = name;
-      items.delete();
-      sources.delete();
-      op_words.delete();
-      for (int v = 0; v < MAX_VARIANTS; v++) begin
-        expected[v].delete();
+      clear_case(name);
+      for (int v = 0; v < MAX_VARIANTS; v++)
         blocks[v].delete();
-      end
-      dest_op.delete();
-      dest_wider.delete();
-      dest_end_beat.delete();
-      beat_op.delete();
-      beat_source.delete();
-      source_last_beat.delete();
-      variant_count = 0;
-      case_error    = -1;
       variant       = -1;
       line_number   = 0;
 
@@ -952,6 +1047,33 @@ module vcvt_tb;
         end
       end
 
+      index_case(path);
+    endtask
+
+    task clear_case(input string name);
+      case_name     = name;
+      items.delete();
+      sources.delete();
+      op_words.delete();
+      for (int v = 0; v < MAX_VARIANTS; v++)
+        expected[v].delete();
+      dest_op.delete();
+      dest_wider.delete();
+      dest_end_beat.delete();
+      beat_op.delete();
+      beat_source.delete();
+      source_last_beat.delete();
+      variant_count = 0;
+      case_error    = -1;
+    endtask
+
+    // Beats and destination vectors of a case, which must agree with its ops
+    task index_case(input string path);
+      int     dests;
+      int     beats;
+      int     source_base;
+      shape_t shape;
+
       // Destination vectors and beats of every op
       dests       = 0;
       beats       = 0;
@@ -1005,7 +1127,7 @@ module vcvt_tb;
         end
       end
       note($sformatf("case %s: %0d ops, %0d source vectors, %0d destination vectors, %0d beats, %0d variants",
-                     name, op_words.size(), sources.size(), dests, beats, variant_count));
+                     case_name, op_words.size(), sources.size(), dests, beats, variant_count));
     endtask
 
     task set_flow(input flow_t load, input int load_pct, input flow_t op, input int op_pct,
@@ -1029,12 +1151,14 @@ module vcvt_tb;
       ready_phase  = 0;
     endtask
 
-    task start_epoch(input string name);
+    // A case built by its test is already in place and is not read from a file
+    task start_epoch(input string name, input bit from_file = 1'b1);
       // Every case starts from the state after a core reset
       if (!core_fresh)
         fail($sformatf("bench: case %s started without a core reset since the last case", name));
       core_fresh = 1'b0;
-      load_case(name);
+      if (from_file)
+        load_case(name);
       load_next        = 0;
       ops_released     = 0;
       ops_accepted     = 0;
@@ -1042,6 +1166,7 @@ module vcvt_tb;
       op_edge.delete();
       out_count        = 0;
       sources_freed    = 0;
+      written.delete();
       seen.delete();
       for (int v = 0; v < MAX_VARIANTS; v++)
         variant_alive[v] = v < variant_count;
@@ -1746,6 +1871,241 @@ module vcvt_tb;
       finish_epoch();
     endtask
 
+    // One E4M3 to FP64 op that holds the seed update, then four FP32 to INT8
+    // ops at scale 9 with saturation code 2. The seed beat may go before or
+    // after the first op (variants 1 and 0), because no vector of it is
+    // written before the COMMAND write completes.
+    task build_update_case(input int trial, input logic [7:0][63:0] seeds);
+      logic [511:0]      vector;
+      logic [511:0]      group [4];
+      logic [7:0][63:0]  state [2];
+      logic [31:0]       word;
+      logic [31:0]       element;
+      logic [15:0]       random;
+      logic [511:0]      saturated;
+      dest_t             record;
+      item_t             item;
+
+      clear_case("apb_reset_update");
+      for (int v = 0; v < 2; v++)
+        saturating[v].delete();
+      variant_count = 2;
+      case_error    = 0;
+      item = '{kind: ITEM_OP, word: '0, seeds: '0, defaults: '0, op: -1, dests_before: 0};
+
+      // Held op, rounding 1 and saturation 2
+      word = {12'(UPDATE_OPS * trial), 8'd0, 4'b1001, 4'd0, 4'd4};
+      vector = random_vector();
+      item.word = word;
+      item.op   = 0;
+      items.push_back(item);
+      op_words.push_back(word);
+      sources.push_back(vector);
+      for (int index = 0; index < 8; index++) begin
+        record.tag   = word[31:20];
+        record.index = 3'(index);
+        for (int lane = 0; lane < 8; lane++)
+          record.data[64*lane +: 64] = fp64_from_e4m3(vector[8*(8*index + lane) +: 8]);
+        for (int v = 0; v < 2; v++)
+          expected[v].push_back(record);
+      end
+
+      // LFSR state at the first op after the seed beat, by seed beat placement
+      for (int lane = 0; lane < 8; lane++) begin
+        state[0][lane] = seeds[lane];
+        state[1][lane] = seeds[lane];
+        repeat (8)
+          state[1][lane] = lfsr_advanced(state[1][lane]);
+      end
+
+      // Ops after the update, rounding 1, saturation 2, scale 9
+      for (int op = 1; op < UPDATE_OPS; op++) begin
+        word = {12'(UPDATE_OPS * trial + op), 8'd9, 4'b1001, 4'd6, 4'd1};
+        item.word = word;
+        item.op   = op;
+        items.push_back(item);
+        op_words.push_back(word);
+        for (int part = 0; part < 4; part++) begin
+          for (int slot = 0; slot < 16; slot++)
+            group[part][32*slot +: 32] = random_fp32_element();
+          sources.push_back(group[part]);
+        end
+        record.tag   = word[31:20];
+        record.index = 3'd0;
+        for (int v = 0; v < 2; v++) begin
+          for (int part = 0; part < 4; part++)
+            for (int lane = 0; lane < 8; lane++) begin
+              state[v][lane] = lfsr_advanced(state[v][lane]);
+              for (int i = 0; i < 2; i++) begin
+                element = group[part][64*lane + 32*i +: 32];
+                random  = state[v][lane][32*i +: 16];
+                record.data[128*part + 16*lane + 8*i +: 8] = int8_from_fp32(element, random, 1'b0);
+                saturated[128*part + 16*lane + 8*i +: 8]   = int8_from_fp32(element, random, 1'b1);
+              end
+            end
+          expected[v].push_back(record);
+          saturating[v].push_back(saturated);
+        end
+      end
+      index_case(case_name);
+    endtask
+
+    // Waits for the edge that completes the access just answered
+    task wait_access_end(input int completions_before);
+      repeat (100)
+        if (apb_completions == completions_before)
+          next_cycle();
+    endtask
+
+    // APB reset while a seed update waits behind an op that a freeze or a
+    // missing source vector holds. STATUS is then polled after the hold, or
+    // read once to complete at Er+4.
+    task update_trial(input int trial, input bit by_freeze, input bit read_at_release);
+      logic [7:0][63:0] seeds;
+      logic [31:0]      status;
+      logic [7:0]       got;
+      logic [7:0]       want [2];
+      longint           done_cycle;
+      int               delay;
+      int               low_edges;
+      int               completions;
+      int               saturated;
+      int               overflows;
+      int               unmatched;
+      int               variant;
+      bit               ops_at_once;
+      string            label;
+      string            hold_name;
+      string            read_name;
+
+      delay     = random_range(2, 12);
+      low_edges = random_range(1, 3);
+      label     = $sformatf("apb_reset_update trial %0d", trial);
+      hold_name = "a freeze";
+      read_name = "STATUS read completing at Er+4";
+      if (!by_freeze)
+        hold_name = "a missing source vector";
+      if (!read_at_release)
+        read_name = "STATUS polled after the hold";
+      note($sformatf("%s: update held by %s, APB reset %0d apb_clk cycles after COMMAND for %0d edges, %s", label,
+                     hold_name, delay, low_edges, read_name));
+
+      // Fresh core with DEFAULTS 0x5
+      if (!core_fresh) begin
+        core_reset_pulse(4);
+        settle("after the core reset");
+      end
+      set_flow(FLOW_FULL, 100, FLOW_FULL, 100, READY_ALWAYS, 100);
+      apb_write(REG_DEFAULTS, 32'h5, 1'b0);
+      defaults_shadow = 4'h5;
+      settle("DEFAULTS 0x5");
+      for (int lane = 0; lane < 8; lane++)
+        seeds[lane] = {random_word(), random_word() | 32'h1};
+      build_update_case(trial, seeds);
+      start_epoch(case_name, 1'b0);
+
+      // Held op
+      if (by_freeze) begin
+        ready_mode   = READY_FORCED;
+        ready_forced = 1'b0;
+        wait_cycles(4);
+      end else begin
+        load_enable = 1'b0;
+      end
+      ops_released = 1;
+      repeat (100)
+        if (ops_accepted < 1 || (by_freeze && load_next < 1))
+          next_cycle();
+      if (ops_accepted < 1 || (by_freeze && load_next < 1))
+        fail($sformatf("%s: the held op or its source vector was not accepted", label));
+      wait_cycles(4);
+
+      // Seed update behind it, then the APB reset
+      write_seed_registers(seeds);
+      apb_write(REG_COMMAND, 32'h1, 1'b0);
+      apb_cycles(delay);
+      apb_reset_pulse(low_edges);
+
+      // The setup phase falls at Er+1 to Er+3, so pready holds the access to Er+4
+      ops_at_once = 1'b0;
+      if (read_at_release) begin
+        apb_cycles(random_range(1, 3));
+        completions = apb_completions;
+        read_status(status);
+        wait_access_end(completions);
+        if (apb_complete_edge != apb_release_edge + 4)
+          fail($sformatf("bench: %s: STATUS read completed at Er+%0d, want Er+4", label,
+                         apb_complete_edge - apb_release_edge));
+        if (!status[STATUS_BUSY])
+          fail($sformatf("%s: STATUS read completing at Er+4 gave %h, busy 0 while the core still holds the seed update",
+                         label, status));
+        ops_at_once = !status[STATUS_BUSY] && status[STATUS_DEFAULTS];
+      end
+
+      // Ops may follow a STATUS read of busy 0 at once
+      if (ops_at_once) begin
+        ops_released = UPDATE_OPS;
+      end else begin
+        apb_cycles(random_range(4, 10));
+        read_status(status);
+        if (!status[STATUS_BUSY])
+          fail($sformatf("%s: STATUS reads %h during the hold, busy 0 before the defaults update after the APB reset",
+                         label, status));
+      end
+
+      // End of the hold
+      wait_cycles(random_range(1, 40));
+      set_flow(FLOW_FULL, 100, FLOW_FULL, 100, READY_RANDOM, 90);
+      load_enable = 1'b1;
+      // Ops at once after the last STATUS read, or after reading DEFAULTS
+      if (!ops_at_once) begin
+        wait_update_done(label, done_cycle);
+        completions = apb_completions;
+        wait_access_end(completions);
+        if (read_at_release)
+          ops_released = UPDATE_OPS;
+      end
+      apb_expect(REG_DEFAULTS, 32'h0, 1'b0);
+      ops_released = UPDATE_OPS;
+      finish_epoch();
+      ready_mode = READY_ALWAYS;
+
+      // Name the cause of wrong INT8 results
+      saturated = 0;
+      overflows = 0;
+      unmatched = 0;
+      for (int dest = 8; dest < written.size() && dest < expected[0].size(); dest++)
+        for (int slot = 0; slot < 64; slot++) begin
+          got = written[dest][8*slot +: 8];
+          for (int v = 0; v < 2; v++)
+            want[v] = expected[v][dest].data[8*slot +: 8];
+          if (got == want[0] || got == want[1])
+            continue;
+          if (got == saturating[0][dest - 8][8*slot +: 8] || got == saturating[1][dest - 8][8*slot +: 8]) begin
+            saturated++;
+            overflows += got == 8'h7F;
+          end else begin
+            unmatched++;
+          end
+        end
+      if (saturated > 0)
+        fail($sformatf("%s: %0d INT8 results saturate, %0d of them 0x7F where 0x80 is due: ops accepted after STATUS.busy read 0 still use saturation on from DEFAULTS 0x5",
+                       label, saturated, overflows));
+      if (unmatched > 0)
+        fail($sformatf("%s: %0d INT8 results fit neither place of the seed beat: the seeds written before the APB reset were not applied",
+                       label, unmatched));
+      variant = surviving_variant();
+      if (variant == 0)
+        note($sformatf("%s: seed beat after the held op", label));
+      if (variant == 1)
+        note($sformatf("%s: seed beat before the held op", label));
+    endtask
+
+    task test_apb_reset_update();
+      for (int trial = 0; trial < 12; trial++)
+        update_trial(trial, trial % 2 == 0, trial % 4 >= 2);
+    endtask
+
     // Register map and pslverr rules
     task test_apb();
       logic [7:0][63:0] seeds;
@@ -1959,19 +2319,20 @@ module vcvt_tb;
     note($sformatf("test %s, seed %0d, SLOTS %0d", test_name, run_seed, SLOTS));
     sequencer.power_on();
     case (test_name)
-      "directed":   sequencer.test_directed();
-      "random":     sequencer.test_random();
-      "stochastic": sequencer.test_stochastic();
-      "reseed":     sequencer.test_reseed();
-      "reserved":   sequencer.test_reserved();
-      "groups":     sequencer.test_groups();
-      "freeze":     sequencer.test_freeze();
-      "core_reset": sequencer.test_core_reset();
-      "apb_reset":  sequencer.test_apb_reset();
-      "apb":        sequencer.test_apb();
-      "workload":   sequencer.test_workload();
-      "idle":       sequencer.test_idle();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "directed":         sequencer.test_directed();
+      "random":           sequencer.test_random();
+      "stochastic":       sequencer.test_stochastic();
+      "reseed":           sequencer.test_reseed();
+      "reserved":         sequencer.test_reserved();
+      "groups":           sequencer.test_groups();
+      "freeze":           sequencer.test_freeze();
+      "core_reset":       sequencer.test_core_reset();
+      "apb_reset":        sequencer.test_apb_reset();
+      "apb_reset_update": sequencer.test_apb_reset_update();
+      "apb":              sequencer.test_apb();
+      "workload":         sequencer.test_workload();
+      "idle":             sequencer.test_idle();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     note($sformatf("%0d vectors checked, %0d load, %0d op and %0d write transfers, %0d APB accesses",
