@@ -69,6 +69,46 @@ flow_report $build_dir/cts.tree.rpt {
   report_cts
 }
 
+# Tree buffers out of the tile row
+# The builder places its upper levels near the registers' centroid, which
+# is in the tile row, so they land in the channels between tiles. Over the
+# tiles only M7 is left and it runs north to south, so every net between
+# two channels is routed up into a band, across and back down. In run P31
+# such nets carried 2.5 times their estimated capacitance on the global
+# routes, and the gate groups behind them came out up to 157 ps later than
+# on placement, against 18 ps for the ungated registers. Each tree buffer
+# in the tile row is therefore moved straight to the nearer band, where
+# its nets run as estimated, and legalized there with the rest.
+set row_bottom 1e9
+set row_top -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vcvt_tile"} {
+    set box [$inst getBBox]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+  }
+}
+set row_height [lindex [site_size $site] 1]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y + [[$inst getMaster] getHeight] <= $row_bottom || $y >= $row_top} {
+    continue
+  }
+  if {$y - $row_bottom < $row_top - $y} {
+    set y [expr {$row_bottom - round(2 * $row_height * $dbu)}]
+  } else {
+    set y [expr {$row_top + round($row_height * $dbu)}]
+  }
+  $inst setLocation $x $y
+  incr moved_buffers
+}
+detailed_placement
+puts "clock: $moved_buffers tree buffers moved out of the tile row"
+
 # Leaf nets that span a wide cluster are buffered, since their routed wires
 # gave slews near 150 ps at SS.
 repair_clock_nets

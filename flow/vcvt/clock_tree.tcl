@@ -454,14 +454,19 @@ proc gate_groups {pins} {
   return $groups
 }
 
-# Delay buffers go in series right after a clock gate's output, ahead of
-# all its loads, until the pins' mean arrival comes within 8 ps of the
-# target. Each new one goes in at the gate, so the first one keeps the
-# loads and is sized for them. Returns the number of buffers.
+# Delay buffers go in series ahead of a clock gate's clock pin, until the
+# pins' mean arrival comes within 8 ps of the target. Each new one goes in
+# next to the pin. Placed after the gate's output, as until run P32, they
+# left the gate's clock pin up to 300 ps ahead of the registers' mean, and
+# the gating check of ld_valid into the staging load gates, whose budget
+# counts from that mean, failed by up to 65 ps on the global routes.
+# Ahead of the pin they delay the check with the registers, and the
+# enable's hold still has the gate's own branch in hand. Returns the
+# number of buffers.
 proc delay_gate {gate prefix pins target estimate} {
   set block [ord::get_db_block]
   set inst [$block findInst $gate]
-  set output [$inst findITerm GCLK]
+  set clock_pin [$inst findITerm CLK]
   lassign [$inst getLocation] x y
   set delays 0
   while {1} {
@@ -470,20 +475,10 @@ proc delay_gate {gate prefix pins target estimate} {
       break
     }
     incr delays
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $output} {
-        lappend loads $iterm
-      }
-    }
     lassign [chain_site $x $y $delays] site_x site_y
-    set size [delay_buffer_size $loads $site_x $site_y]
-    set delayed [clock_buffer ${prefix}_$delays $site_x $site_y $net $size]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $delayed
-    }
+    set delayed [clock_buffer ${prefix}_$delays $site_x $site_y [$clock_pin getNet] BUFx2]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
     estimate_parasitics -$estimate
   }
   return $delays

@@ -86,25 +86,17 @@ proc balance_trunk {root prefix pins target estimate} {
   puts [format "clock: %s pins at %.1f ps against %.1f ps, %d delay buffers" $root $before $target $count]
 }
 
+# As in clock_tree.tcl, ahead of the gate's clock pin
 proc delay_gate {gate prefix pins target estimate} {
   set inst [[ord::get_db_block] findInst $gate]
-  set output [$inst findITerm GCLK]
+  set clock_pin [$inst findITerm CLK]
   lassign [$inst getLocation] x y
   set count [routed_delay_count $pins $target]
   for {set index 1} {$index <= $count} {incr index} {
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $output} {
-        lappend loads $iterm
-      }
-    }
     lassign [chain_site $x $y $index] site_x site_y
-    set delayed [clock_buffer ${prefix}_$index $site_x $site_y $net [delay_buffer_size $loads $site_x $site_y]]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $delayed
-    }
+    set delayed [clock_buffer ${prefix}_$index $site_x $site_y [$clock_pin getNet] BUFx2]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
   }
   return $count
 }
