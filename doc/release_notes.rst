@@ -49,6 +49,19 @@ The changes on main are listed below. The run record of P30
   P27 before its first attempt, runs each attempt in a session of its
   own, and repeats its setup repair without buffering after RSZ-0074.
 
+Main also mends a fault of release 1.3 in the update handshake: an APB
+reset while a seed update waited for the op in progress lost the
+automatic DEFAULTS update, and a STATUS read completing at Er+4 read
+busy 0 before the core had taken it (Granby-VCVT Interface, sections 6
+to 8). The core now applies a copy whose request fell without
+acknowledging it, STATUS.busy stays 1 from an APB reset until the
+automatic update is done, and the bench run ``apb_reset_update`` covers
+the case. The top's clock tree keeps the tree builder's buffers out of
+the tile row and places each clock gate's delay buffers ahead of its
+clock pin (Granby-VCVT Specification, section 8.5). Main's run T14 and
+P33 is SIGNOFF PASS at ``vcvt_tile`` and misses two clock targets and
+two recorded figures at the top (``runs/r17_apb_reset.rst``).
+
 Measured on release 1.3's databases (T12, P27), the scalar views erred
 by up to +60.9 ps of setup at a 320 ps edge at the tile and +104.8 ps at
 the top, and the top's slack through them differed from flat timing by

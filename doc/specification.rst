@@ -557,7 +557,12 @@ At the top the builder makes the register tree alone, with the 40 gates
 on ``clk`` and the 16 on ``apb_clk`` as inner nodes. The tiles and the
 SRAMs are taken off ``clk`` before it runs, because it would otherwise
 put them on one macro tree and delay every register behind the tiles'
-insertion delay. The tiles then get a trunk from the clock port, a
+insertion delay. The builder places its upper levels near the registers'
+centroid, which lies in the tile row, so they land in the channels. Over
+the tiles only M7 is left for the clock and it runs north to south, so a
+net between two channels would be routed up into a band and back (run
+P31, 2.5 times the estimated capacitance). Every tree buffer in the tile
+row is therefore moved straight to the nearer band. The tiles then get a trunk from the clock port, a
 binary tree of ``BUFx12f`` buffers: one over the middle of the tiles'
 clock pins, one over each half and one over each pair, each aimed at the
 mean position of the pins below it and moved 3 um north. The tiles'
@@ -585,10 +590,15 @@ buffer is moved onto the centre of its registers before that.
 
 The branches are then balanced by buffers in series, which can only add
 delay: between the spine and the register tree's root, between the spine
-and the tile trunk's branches, ahead of each clock gate's loads, ahead of
-the SRAM trunk and ahead of each far leaf's anchor. A delay buffer whose
-only load is the next buffer of its chain within 20 um is a ``BUFx2``;
-every other is a ``BUFx12f``. On placement estimates the tiles' pins are
+and the tile trunk's branches, ahead of each clock gate's clock pin, ahead
+of the SRAM trunk and ahead of each far leaf's anchor. A gate's delay
+buffers stand ahead of its clock pin, so that the gate's clock-gating
+check moves with its registers. Behind the gate's output they left the
+staging load gates' clock pins up to 300 ps ahead of the registers'
+mean, from which the ``ld_valid`` budget counts, and that check failed
+by 65 ps on the global routes of run P32. A gate's delay buffers, and
+every other delay buffer whose only load is the next buffer of its chain
+within 20 um, are ``BUFx2``; every other is a ``BUFx12f``. On placement estimates the tiles' pins are
 aimed at the top registers' mean arrival less the tile's mean insertion
 delay at SS, the gated groups within 30 ps below the latest, the far
 leaves at the registers' mean and the SRAM trunk 95 ps ahead of the

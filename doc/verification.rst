@@ -384,6 +384,11 @@ netlists and the four-state reset simulation. ``signoff run --release``
 passed at both levels on both builds. The gate groups' clock means were
 not measured on P14; from release 1.3 the global route stage balances
 them and logs each.
+On main, after the update handshake change, the tile's sign-off passed
+in run T14 and the top's sign-off of run P33 passed bench, gate-level
+simulation, coverage and mutants among its 27 passed checks; the other
+checks of ``make signoff`` had not been run on P33
+(``runs/r17_apb_reset.rst``, section 5).
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. A write that completes at Er+4 after
 an APB reset, which gets ``pslverr``, is not tested. The overlap of both resets, an error clear meeting a

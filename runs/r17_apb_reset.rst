@@ -1,0 +1,221 @@
+.. ======================================================================
+   r17_apb_reset.rst   APB reset fix, top clock tree in the tile row, T14 and P33
+   ======================================================================
+
+########################################################################
+Run Record r17: APB Reset Against a Held Update and the Top's Clock Tree
+########################################################################
+
+1 Scope
+=======
+
+An APB reset while a seed update waited for the op in progress lost the
+automatic DEFAULTS update, and a STATUS read completing at Er+4 read
+busy 0 before the core had taken it. This record covers the RTL change
+and its test (section 2), the top's layout runs that the change needed,
+P31 to P33 (sections 3 and 4), and the run that signs the result off,
+T14 and P33 (section 5). Figures that involve the SRAMs rest on their
+typical-only view and are estimates.
+
+2 The handshake after an APB reset
+==================================
+
+The APB reset clears the request. When the core still held a seed
+update behind the op in progress, the synchronized acknowledge was low,
+so the APB side raised its automatic DEFAULTS request at Er+3. The core,
+which never saw the request fall, reached DONE and raised the
+acknowledge, the APB side took it as the answer to its DEFAULTS request,
+and DEFAULTS was never copied. STATUS.busy was the request or the
+synchronized acknowledge, so a read that completed at Er+4, sampled at
+Er+3, read busy 0.
+
+Commit 3d27039 changes two things:
+
+- The core marks a copy whose request it sees low before it has
+  acknowledged (``orphan`` in ``rtl/vcvt_apb_core.sv``). It applies the
+  copy once, leaves DONE without an acknowledge and takes the next
+  request as a new update. The normal handshake keeps its edges.
+- STATUS.busy also holds while the automatic update is still to be sent
+  (``fresh`` in ``rtl/vcvt_apb_regs.sv``), so it reads 1 from the APB
+  reset until that update is done, and a write completing at Er+4 gets
+  ``pslverr``.
+
+Commit caed6fb adds the bench run ``apb_reset_update``. Each of its 12
+trials holds a seed update behind an E4M3 to FP64 op by a freeze or by a
+missing source vector, resets the APB side 2 to 12 ``apb_clk`` cycles
+after COMMAND for 1 to 3 edges, and then either polls STATUS after the
+hold or reads it once to complete at Er+4. Four FP32 to INT8 ops at
+scale 9 with saturation code 2 follow. On the RTL before 3d27039 every
+trial failed, on seeds 1 to 40:
+
+.. code-block:: text
+
+   apb_reset_update trial 0: 93 INT8 results saturate, 80 of them 0x7F where 0x80 is due:
+     ops accepted after STATUS.busy read 0 still use saturation on from DEFAULTS 0x5
+   apb_reset_update trial 2: STATUS read completing at Er+4 gave 00000004, busy 0 while
+     the core still holds the seed update
+
+With only the core's half of the change the Er+4 trials still failed,
+and with only the APB side's half every trial failed. On 3d27039 all 12
+bench runs passed (``signoff run signoff/vcvt.toml --only design,bench
+-j 2``, 4.3 s of simulation for the twelve). Coverage and mutants on the
+same tree passed: lines 100%, branches 99.46%, 29 of 30 mutants over all
+modules and 18 of 20 in control logic caught, none surviving in either
+APB file. A write completing at Er+4 is not tested.
+
+3 Run P31: the register tree in the tile row
+============================================
+
+Run P31 is ``make signoff THREADS=14`` of commit 3d27039 on a clean
+clone with an empty build folder. Its tile, T14, gave T12's figures
+(setup +1.9 ps at SS, hold +3.9 ps at FF). The top's global route stage
+repeated P30: the balance left the top's registers at 610.9 ps on the
+global routes, against 439.9 ps on placement, and setup read -83.8 ps
+at SS before repair. P31 was stopped there.
+
+Timed on P31's clock tree database, at SS, the gate groups came out far
+later on the global routes than on placement, while the ungated
+registers did not:
+
+=============================================  ==============  ============
+Registers                                      Placement (ps)  Global (ps)
+=============================================  ==============  ============
+``u_staging.g_column[3].u_load_gate`` group    457.1           613.8
+``u_staging.g_column[3].u_staged_gate`` group  452.8           608.2
+``u_staging.g_column[6].u_load_gate`` group    420.3           510.7
+ungated registers                              441.1           458.9
+=============================================  ==============  ============
+
+The clock path of the latest group runs through the builder's upper
+levels, which it had placed near the registers' centroid, in the
+channels between the tiles. Over the tiles only M7 is left, and it runs
+north to south, so a net between two channels is routed up into a band
+and back. On the global routes ``clknet_0_clk``, from (166, 80) to
+(130, 80) and (206, 80) um, carried 33.8 fF of wire against about 11 fF
+estimated, and four stages on the way to the group's gate took 22 to
+48 ps more than on placement. The balance then delayed every other
+group to the latest, and the trunks followed.
+
+Commit cf96fa2 moves every tree buffer that the builder leaves in the
+tile row straight to the nearer band (19 in P32 and P33).
+
+4 Trials P32 and P33
+====================
+
+Both trials start from P31's placement at 14 threads. In P32, with the
+buffers moved, the registers came to 515.2 ps on the global routes, but
+the stage's repair could not fix the gating checks of ``ld_valid`` into
+the staging load gates: -65.0 ps before repair and -58.9 ps after its
+first round. The worst of them:
+
+.. code-block:: text
+
+   Startpoint: ld_valid (input port clocked by clk)
+   Endpoint: u_staging.g_column[7].u_load_gate.u_cell
+             (rising clock gating-check end-point clocked by clk)
+     990.8   input external delay (u_pack.g_column[1].column_data[1]_reg at 520.8 ps)
+   1150.2 ^ u_staging.g_column[7].u_load_gate.u_cell/CLK
+     -51.4   library setup time
+     -65.0   slack (VIOLATED)
+
+The load gate's clock pin arrived 308 ps ahead of the register from
+which the port's budget counts, because the gate's delay buffers stood
+behind its output: the gate group had come out 180 ps early on
+placement and took nine. P33 puts the delay chains ahead of each gate's
+clock pin instead (also cf96fa2), so the gating check moves with the
+gate's registers, and the enable's hold keeps the gate's own branch in
+hand.
+
+=========================================  ======  ======  ======
+Global route stage, SS setup / FF hold     P31     P32     P33
+=========================================  ======  ======  ======
+Registers' mean arrival (ps)               610.9   515.2   533.9
+Setup before repair (ps)                   -83.8   -65.0   -89.3
+Setup at the end of the stage (ps)         --      -58.9   +11.2
+Hold at the end of the stage (ps)          --      --      +7.4
+Hold buffers                               --      --      259
+=========================================  ======  ======  ======
+
+P31 and P32 were stopped during the stage's repair; P32's -58.9 ps is
+its first round. P33's setup before repair came from the tile outputs
+into ``u_pack.head_tag`` (worst ``g_tile[0].u_tile/out_vec[0]`` to
+``head_tag[7]``), which the stage's setup repair took to +21.6 ps by
+sizing alone. P30 had needed 2,005 hold buffers in the same stage.
+
+5 Runs T14 and P33
+==================
+
+P33 was continued from its global route stage by ``make signoff
+THREADS=14`` of commit cf96fa2 on the same build folder, whose earlier
+stages (kit, tile T14, the top's synthesis and placement) came from
+P31's ``make signoff`` of 3d27039 and are unchanged by cf96fa2, since
+every stage reruns when the content of its inputs changes. T14's
+figures are T12's (setup +1.9 ps at SS, hold +3.9 ps at FF).
+
+The top's detailed routing ended with 0 violations. At the ECO input the
+top read setup -18.0 ps at SS (TNS -78.8 ps), all on paths from
+``g_tile[0].u_tile`` into ``u_pack.head_tag``, and hold -2.0 ps at FF.
+The ECO repaired setup to +12.7 ps on its estimate, placed 6 hold
+buffers, rerouted 51 nets and routed clean on its first attempt. The
+final stage read setup +11.8 ps at SS and hold +4.9 ps at FF and
++13.9 ps at SS. The layout picture is ``runs/vcvt_final_p33.png``,
+drawn by ``flow/common/layout_image.py`` from P33's final DEF.
+
+``make signoff``'s sign-off of the tile ended SIGNOFF PASS, 28 passed.
+The top was judged by a ``signoff run`` of its own on the same build,
+started while ``make signoff`` still wrote the top's views:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed
+     fail port_skew/func/SS/clk: 0.048178 ns (at most 0.046875),
+       u_write_port.tile_ready[5]_reg/CLK at 0.4283, mean 0.4765
+     fail slew/func/TT: 73.142 ps (at most 60), u_core_reset_sync.stage3[5]_reg/CLK; 2 of 4039 pins over
+     fail slew/shift/TT: 73.142 ps (at most 60), ...
+   FAIL  levels       0 of 1 items passed
+     fail vcvt_tile: no run of its own has judged this GDS
+   FAIL  record       19 of 21 items passed
+     fail excepted_endpoints: 2188, recorded as 2192 (within 0.02)
+     fail power_mw: 33.011, recorded as 84.533 (within 1.69)
+   SIGNOFF FAIL vcvt (not signed off): 27 passed; failed: clocks, levels, record
+
+``levels`` failed because that run started before ``make signoff`` had
+judged the tile. Both ``clocks`` misses are registers that hang
+directly on upper levels of the register tree: ``stage3[5]_reg`` at the
+far end of ``clkbuf_3_1_0_clk_regs`` (11 loads, 31.5 fF, 69.5 ps of
+slew and 20.1 ps of wire delay at TT) and ``tile_ready[5]_reg`` on
+``clkbuf_3_7_0_clk_regs``, 48 ps ahead of the port registers' mean at
+SS. The ``power_mw`` figure falls by 51.5 mW, which is the eight tiles'
+power in the tile's own sign-off (6.48 mW each): the tile's table views
+carry no leakage or internal power. The four items stand in
+``signoff/pending``.
+
+``scripts/hier_flat.sh`` on P33's final database, at 4 threads a
+session, gave the table below. The SS rows beyond 2 ps all start at
+``g_tile[0].u_tile/out_valid``, as in P30.
+
+======  =====  ====  ============  ===========  ===========
+Corner  Check  Rows  Highest (ps)  Lowest (ps)  Beyond 2 ps
+======  =====  ====  ============  ===========  ===========
+SS      setup  56    -0.1          -6.5         14
+FF      hold   365   +1.8          +0.2         0
+TT      hold   96    +1.2          +0.6         0
+======  =====  ====  ============  ===========  ===========
+
+The rest of ``make signoff`` (its own sign-off of the top, the 12 model
+checks, flat timing, the plain SDC check, power, floorplan, scan and
+reset simulations and the datasheet tables) was still running when this
+record was written, and none of its results are given here.
+
+6 Open items
+============
+
+- The two ``clocks`` misses of P33, to be mended by an ECO on the routed
+  database: a buffer beside ``stage3[5]_reg``'s clock pin and a delay
+  buffer ahead of ``tile_ready[5]_reg``'s.
+- The tile's table views carry no power.
+- The ``out_valid`` setup rows 6.5 ps pessimistic through the views.
+- ``excepted_endpoints`` moved from 2,192 to 2,188; which endpoints
+  moved was not read.
+- A write that completes at Er+4 after an APB reset is not tested.
+- The whole build was not repeated from an empty folder at cf96fa2.

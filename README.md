@@ -16,18 +16,28 @@ placed eight times) and a top level (`vcvt`).
 
 ![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final_p27.png)
 
-**Status: release 1.3 signed off.** Release 1.3 (tag `v1.3`) comes from
-one `make signoff THREADS=14` on a clean clone of commit 7deebf0, beside
-the locked limits and testbench (runs T12 and P27). That run ends
-SIGNOFF PASS at `vcvt_tile`, and the top ends SIGNOFF PASS on the same
-build once `signoff run --record` has taken the figures that release 1.3
-moves on purpose. `signoff run --release` passes at both levels. Release
-1.4, which gives the timing views tables over slew and load, is in
-progress and not yet released. Its views, model check,
-hierarchical-against-flat table and ECO changes are on main, and its
-first release run (T13 and P30, commit 9572bed) stopped in the top's
-ECO with setup at -10.2 ps at SS (`runs/r16_table_views.rst`). The [release notes](doc/release_notes.rst)
-give the build, verdicts and figures of every release.
+**Status: release 1.3 signed off; main not signed off.** Release 1.3
+(tag `v1.3`) comes from one `make signoff THREADS=14` on a clean clone
+of commit 7deebf0, beside the locked limits and testbench (runs T12 and
+P27). That run ends SIGNOFF PASS at `vcvt_tile`, and the top ends
+SIGNOFF PASS on the same build once `signoff run --record` has taken the
+figures that release 1.3 moves. `signoff run --release` passes at both
+levels.
+
+Release 1.3 has a functional fault that main mends: an APB reset while a
+seed update waits for the op in progress loses the automatic DEFAULTS
+update, and a STATUS read completing at Er+4 reads busy 0 before the
+core has taken it (`runs/r17_apb_reset.rst`, section 2). Main also
+carries the table timing views of release 1.4 and a top clock tree that
+keeps its buffers out of the tile row. Main's layout, runs T14 and P33
+(`make signoff THREADS=14` of commit cf96fa2, section 5 of that record),
+ends SIGNOFF PASS at `vcvt_tile` (28 passed). The top meets setup
+(+11.8 ps at SS) and hold (+4.9 ps at FF) and passes 27 checks, but
+fails `clocks` on one port register's skew (48.2 ps against 46.9) and
+two clock pins' slew at TT (73.1 ps against 60), and `record` on figures
+that moved. These four items stand in `signoff/pending`, so main is not
+signed off. The [release notes](doc/release_notes.rst) give the build,
+verdicts and figures of every release.
 
 ## Targets and results
 
@@ -61,27 +71,38 @@ SRAM's typical-only view, so they are estimates.
 | Flat timing, `func` and `shift` | slack >= 0 at SS, TT and FF, every register clocked | `func` hold +16.9 / +12.3 / +3.9 ps, `shift` the same, setup at least +1.9 ps | P27 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed) after `--record`, `lock` judged, `signoff/pending` empty; from one `make signoff` on a clean clone of commit 7deebf0; `--release` passes at both levels | T12, P27 |
 
+Main's run P33 (section 5 of `runs/r17_apb_reset.rst`), not signed off,
+reads setup +11.8 ps at SS and hold +4.9 ps at FF at the top in
+sign-off, 265 hold buffers (259 in the global route stage and 6 in the
+ECO) and 3,120.3 um2 of the top's own cell area. Its tile, T14, gives
+T12's figures. Through the tile views the top's slack agrees with flat
+timing within 1.8 ps at every hold path and differs by up to 6.5 ps at
+SS setup (14 paths from `g_tile[0].u_tile/out_valid`). Flat timing,
+power, the model checks and the other project checks of `make signoff`
+had not been run on P33 when this was written.
+
 ## Open items
 
-The items below stay open in release 1.3. The run records of P27 and
-P30 (`runs/r15_release_1_3.rst`, section 8, and `runs/r16_table_views.rst`,
-section 8) list them with the smaller ones.
+The items below are open on main. The run records of P27, P30 and P33
+(`runs/r15_release_1_3.rst`, `runs/r16_table_views.rst` and
+`runs/r17_apb_reset.rst`, each in its last section) list them with the
+smaller ones.
 
-- Every setup and hold check of release 1.3's 12 timing views is one
-  scalar, taken at a 15 ps edge on the data pin and one clock slew. At
-  a 320 ps edge they err by up to 60.9 ps at the tile and 104.8 ps at
-  the top, and the top's slack through them differed from flat timing
-  by up to 24.0 ps on P27. Main now writes tables over clock slew, data
-  slew and load with a limit on every pin, which release 1.4 will hand
-  off once its release run passes.
-- The top's setup at SS depends on the clock balance of the global
-  route stage, which in P30 left the registers 70 ps later than in P28
-  and the `ld_valid` path into the staging load gates at -10.2 ps.
-- The ECO's detailed routing stopped on DRT-1231 at scan pins of
-  registers that the ECO did not touch (P19, P20 and P27), and its retry
-  held about 39 GB of the machine's 47 GB. Main removes the wires that
-  cause it before the first attempt and runs each attempt in a session
-  of its own; a release run has not yet shown the result.
+- The top of run P33 misses two clock targets of sign-off: the port skew
+  of `u_write_port.tile_ready[5]_reg` (48.2 ps against 46.9 at SS) and the
+  slew at two clock pins at TT (73.1 ps against 60 at
+  `u_core_reset_sync.stage3[5]_reg`). Both registers hang directly on
+  upper levels of the register tree. An ECO on the routed database is to
+  follow.
+- The tile's table views carry no leakage or internal power, so the
+  top's power figure in sign-off left out the eight tiles (33.0 mW
+  against 84.5 mW recorded for release 1.3).
+- Through the tile views, nine to fourteen setup paths at SS from
+  `g_tile[0].u_tile/out_valid` read 5.5 to 6.5 ps worse than flat timing
+  (P30, P33), beyond the 2 ps that the hierarchical check allows. Their
+  cause was not read.
+- A write that completes at Er+4 after an APB reset, which gets
+  `pslverr`, is not tested.
 - The ECO repairs no slew on the routed wires.
 
 ## Hand-off views
