@@ -60,7 +60,7 @@ the case. The top's clock tree keeps the tree builder's buffers out of
 the tile row and places each clock gate's delay buffers ahead of its
 clock pin (Granby-VCVT Specification, section 8.5). Main's run T14 and
 P33 is SIGNOFF PASS at ``vcvt_tile`` and misses two clock targets and
-two recorded figures at the top (``runs/r17_apb_reset.rst``).
+one recorded figure at the top (``runs/r17_apb_reset.rst``).
 
 Measured on release 1.3's databases (T12, P27), the scalar views erred
 by up to +60.9 ps of setup at a 320 ps edge at the tile and +104.8 ps at

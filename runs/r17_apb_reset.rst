@@ -161,34 +161,30 @@ final stage read setup +11.8 ps at SS and hold +4.9 ps at FF and
 +13.9 ps at SS. The layout picture is ``runs/vcvt_final_p33.png``,
 drawn by ``flow/common/layout_image.py`` from P33's final DEF.
 
-``make signoff``'s sign-off of the tile ended SIGNOFF PASS, 28 passed.
-The top was judged by a ``signoff run`` of its own on the same build,
-started while ``make signoff`` still wrote the top's views:
+``make signoff``'s sign-off of the tile ended SIGNOFF PASS, 28 passed,
+and its sign-off of the top:
 
 .. code-block:: text
 
-   FAIL  clocks       13 of 16 items passed
+   FAIL  clocks       13 of 16 items passed, 789 s
      fail port_skew/func/SS/clk: 0.048178 ns (at most 0.046875),
-       u_write_port.tile_ready[5]_reg/CLK at 0.4283, mean 0.4765
+       u_write_port.tile_ready[5]_reg/CLK at 0.4283, mean 0.4765; 1 of 1093 port registers over
      fail slew/func/TT: 73.142 ps (at most 60), u_core_reset_sync.stage3[5]_reg/CLK; 2 of 4039 pins over
-     fail slew/shift/TT: 73.142 ps (at most 60), ...
-   FAIL  levels       0 of 1 items passed
-     fail vcvt_tile: no run of its own has judged this GDS
-   FAIL  record       19 of 21 items passed
+     fail slew/shift/TT: 73.142 ps (at most 60), u_core_reset_sync.stage3[5]_reg/CLK; 2 of 4039 pins over
+   FAIL  record       20 of 21 items passed, 0 s
      fail excepted_endpoints: 2188, recorded as 2192 (within 0.02)
-     fail power_mw: 33.011, recorded as 84.533 (within 1.69)
-   SIGNOFF FAIL vcvt (not signed off): 27 passed; failed: clocks, levels, record
+   SIGNOFF FAIL vcvt (not signed off): 28 passed; failed: clocks, record
 
-``levels`` failed because that run started before ``make signoff`` had
-judged the tile. Both ``clocks`` misses are registers that hang
-directly on upper levels of the register tree: ``stage3[5]_reg`` at the
-far end of ``clkbuf_3_1_0_clk_regs`` (11 loads, 31.5 fF, 69.5 ps of
-slew and 20.1 ps of wire delay at TT) and ``tile_ready[5]_reg`` on
+Its figures include setup +11.8 ps and hold +4.9 ps and 84.829 mW of
+power. Both ``clocks`` misses are registers that hang directly on upper
+levels of the register tree: ``stage3[5]_reg`` at the far end of
+``clkbuf_3_1_0_clk_regs`` (11 loads, 31.5 fF, 69.5 ps of slew and
+20.1 ps of wire delay at TT) and ``tile_ready[5]_reg`` on
 ``clkbuf_3_7_0_clk_regs``, 48 ps ahead of the port registers' mean at
-SS. The ``power_mw`` figure falls by 51.5 mW, which is the eight tiles'
-power in the tile's own sign-off (6.48 mW each): the tile's table views
-carry no leakage or internal power. The four items stand in
-``signoff/pending``.
+SS. The three items stand in ``signoff/pending``. A ``signoff run`` of
+the top started by hand before ``make signoff`` had judged the tile
+failed ``levels`` and read ``power_mw`` as 33.0 mW, without the tiles'
+power, and is not counted.
 
 ``scripts/hier_flat.sh`` on P33's final database, at 4 threads a
 session, gave the table below. The SS rows beyond 2 ps all start at
@@ -202,10 +198,11 @@ FF      hold   365   +1.8          +0.2         0
 TT      hold   96    +1.2          +0.6         0
 ======  =====  ====  ============  ===========  ===========
 
-The rest of ``make signoff`` (its own sign-off of the top, the 12 model
-checks, flat timing, the plain SDC check, power, floorplan, scan and
-reset simulations and the datasheet tables) was still running when this
-record was written, and none of its results are given here.
+Of the rest of ``make signoff``, the tile's three ``func`` model checks
+had passed when this record was written. The other model checks, flat
+timing, the plain SDC check, power, floorplan, scan and reset
+simulations and the datasheet tables were still running or to come, and
+none of their results are given here.
 
 6 Open items
 ============
@@ -213,7 +210,6 @@ record was written, and none of its results are given here.
 - The two ``clocks`` misses of P33, to be mended by an ECO on the routed
   database: a buffer beside ``stage3[5]_reg``'s clock pin and a delay
   buffer ahead of ``tile_ready[5]_reg``'s.
-- The tile's table views carry no power.
 - The ``out_valid`` setup rows 6.5 ps pessimistic through the views.
 - ``excepted_endpoints`` moved from 2,192 to 2,188; which endpoints
   moved was not read.

@@ -32,11 +32,11 @@ carries the table timing views of release 1.4 and a top clock tree that
 keeps its buffers out of the tile row. Main's layout, runs T14 and P33
 (`make signoff THREADS=14` of commit cf96fa2, section 5 of that record),
 ends SIGNOFF PASS at `vcvt_tile` (28 passed). The top meets setup
-(+11.8 ps at SS) and hold (+4.9 ps at FF) and passes 27 checks, but
+(+11.8 ps at SS) and hold (+4.9 ps at FF) and passes 28 checks, but
 fails `clocks` on one port register's skew (48.2 ps against 46.9) and
-two clock pins' slew at TT (73.1 ps against 60), and `record` on figures
-that moved. These four items stand in `signoff/pending`, so main is not
-signed off. The [release notes](doc/release_notes.rst) give the build,
+two clock pins' slew at TT (73.1 ps against 60), and `record` on the
+count of endpoints under exceptions (2,188 against 2,192). These three
+items stand in `signoff/pending`, so main is not signed off. The [release notes](doc/release_notes.rst) give the build,
 verdicts and figures of every release.
 
 ## Targets and results
@@ -77,9 +77,9 @@ sign-off, 265 hold buffers (259 in the global route stage and 6 in the
 ECO) and 3,120.3 um2 of the top's own cell area. Its tile, T14, gives
 T12's figures. Through the tile views the top's slack agrees with flat
 timing within 1.8 ps at every hold path and differs by up to 6.5 ps at
-SS setup (14 paths from `g_tile[0].u_tile/out_valid`). Flat timing,
-power, the model checks and the other project checks of `make signoff`
-had not been run on P33 when this was written.
+SS setup (14 paths from `g_tile[0].u_tile/out_valid`). Of the other
+project checks of `make signoff`, only the tile's three `func` model
+checks had passed on P33 when this was written.
 
 ## Open items
 
@@ -94,9 +94,6 @@ smaller ones.
   `u_core_reset_sync.stage3[5]_reg`). Both registers hang directly on
   upper levels of the register tree. An ECO on the routed database is to
   follow.
-- The tile's table views carry no leakage or internal power, so the
-  top's power figure in sign-off left out the eight tiles (33.0 mW
-  against 84.5 mW recorded for release 1.3).
 - Through the tile views, nine to fourteen setup paths at SS from
   `g_tile[0].u_tile/out_valid` read 5.5 to 6.5 ps worse than flat timing
   (P30, P33), beyond the 2 ps that the hierarchical check allows. Their
