@@ -387,8 +387,9 @@ them and logs each.
 On main, after the update handshake change, the tile's sign-off passed
 in run T14 and the top's sign-off of run P33 passed bench, gate-level
 simulation, coverage and mutants among its 28 passed checks; of the
-other checks of ``make signoff`` only the tile's three ``func`` model
-checks had passed on P33 when this was written
+other checks of ``make signoff`` the tile's six model checks passed on
+P33, the top's ``func`` SS model check failed, and the rest had not ended
+when this was written
 (``runs/r17_apb_reset.rst``, section 5).
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. A write that completes at Er+4 after

@@ -198,8 +198,16 @@ FF      hold   365   +1.8          +0.2         0
 TT      hold   96    +1.2          +0.6         0
 ======  =====  ====  ============  ===========  ===========
 
-Of the rest of ``make signoff``, the tile's three ``func`` model checks
-had passed when this record was written. The other model checks, flat
+Of the rest of ``make signoff``, the tile's six model checks passed.
+The top's ``func`` SS model check failed on one limit:
+
+.. code-block:: text
+
+   model_check: FAIL 1 outputs whose max_capacitance is not their largest index
+     (scan_out[8] 23.134 fF against 23.133)
+
+The view's limit and its load axis are rounded apart by 0.001 fF, which
+is a fault of the view writer. The other five top model checks, flat
 timing, the plain SDC check, power, floorplan, scan and reset
 simulations and the datasheet tables were still running or to come, and
 none of their results are given here.
@@ -213,5 +221,7 @@ none of their results are given here.
 - The ``out_valid`` setup rows 6.5 ps pessimistic through the views.
 - ``excepted_endpoints`` moved from 2,192 to 2,188; which endpoints
   moved was not read.
+- The top view's ``max_capacitance`` on ``scan_out[8]`` lies 0.001 fF
+  above its largest load index, and the model check fails on it.
 - A write that completes at Er+4 after an APB reset is not tested.
 - The whole build was not repeated from an empty folder at cf96fa2.

@@ -78,8 +78,9 @@ ECO) and 3,120.3 um2 of the top's own cell area. Its tile, T14, gives
 T12's figures. Through the tile views the top's slack agrees with flat
 timing within 1.8 ps at every hold path and differs by up to 6.5 ps at
 SS setup (14 paths from `g_tile[0].u_tile/out_valid`). Of the other
-project checks of `make signoff`, only the tile's three `func` model
-checks had passed on P33 when this was written.
+project checks of `make signoff`, the tile's six model checks passed on
+P33 and the top's `func` SS model check failed; the rest had not ended
+when this was written.
 
 ## Open items
 
@@ -98,6 +99,9 @@ smaller ones.
   `g_tile[0].u_tile/out_valid` read 5.5 to 6.5 ps worse than flat timing
   (P30, P33), beyond the 2 ps that the hierarchical check allows. Their
   cause was not read.
+- In the top's `func` SS view of P33, the `max_capacitance` of
+  `scan_out[8]` lies 0.001 fF above its largest load index (a rounding
+  fault of the view writer), and its model check fails.
 - A write that completes at Er+4 after an APB reset, which gets
   `pslverr`, is not tested.
 - The ECO repairs no slew on the routed wires.
