@@ -10,6 +10,8 @@ source flow/common/eco.tcl
 source flow/vcvt/setup.tcl
 source flow/vcvt/report.tcl
 source flow/vcvt/eco_route.tcl
+source flow/vcvt/clock_tree.tcl
+source flow/vcvt/clock_pins.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
@@ -136,6 +138,18 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# -----------------------------------------------------------------------------
+# Register clock pins near the clock limits of sign-off
+# -----------------------------------------------------------------------------
+# In run P33 u_core_reset_sync.stage3[5]_reg hung at the far end of an
+# upper level of the register tree and saw 73.1 ps of slew at TT, against
+# sign-off's 60 ps, and u_write_port.tile_ready[5]_reg hung directly on
+# another and was clocked 48.2 ps before the port registers' mean at SS,
+# against 46.9 ps. Clock buffers at such pins go in ahead of setup and
+# hold repair, which then see the new arrivals.
+set clock_buffers [buffer_clock_pins 52.0 36.0 eco_clock]
+
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 # The registers keep their masters, so that no clock net is changed.
 set registers [all_registers -cells]
@@ -191,7 +205,7 @@ foreach line $skipped {
 puts "eco: $count hold buffers placed at [dict size $endpoints] endpoints"
 
 set changed [eco_changed_insts $masters]
-puts "eco: [llength $changed] cells new or changed, $count of them hold buffers"
+puts "eco: [llength $changed] cells new or changed, $count of them hold buffers and $clock_buffers clock buffers"
 if {[llength $changed] > 0} {
   eco_place_and_route_changed $changed $build_dir/eco.congestion.rpt
   eco_route $build_dir/eco.drc.rpt
