@@ -20,9 +20,9 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-proc value_or_none {value} {
+proc value_or_none {value {digits 3}} {
   if {[finite $value]} {
-    return [format %.3f $value]
+    return [format %.${digits}f $value]
   }
   return none
 }
@@ -924,8 +924,8 @@ if {[llength $own_loads]} {
 # Measurements
 # -----------------------------------------------------------------------------
 set records {}
-proc record {kind name edge point value} {
-  lappend ::records [join [list $kind $name $edge $point [value_or_none $value]] "\t"]
+proc record {kind name edge point value {digits 3}} {
+  lappend ::records [join [list $kind $name $edge $point [value_or_none $value $digits]] "\t"]
 }
 lappend records "session\t$task\t$part\t-\t-"
 
@@ -1103,8 +1103,10 @@ if {$role eq "model" && $task ne "loads"} {
       continue
     }
     set value [expr {[dict exists $pin $attribute] ? [dict get $pin $attribute] : "none"}]
-    record $attribute $name - - $value
-    record ${attribute}_rule $name - - $rule
+    # At the view's own five decimals: at three, a limit and an index sum
+    # that both read 23.1335 fF rounded to 23.134 and 23.133 (run P33).
+    record $attribute $name - - $value 5
+    record ${attribute}_rule $name - - $rule 5
   }
 }
 

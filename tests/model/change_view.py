@@ -10,6 +10,7 @@ The case file holds one change, its first word naming it:
   point PIN TYPE TABLE CLOCK DATA PS  one value moved, found by its indices
   drop PIN TYPE                       one timing group left out
   drop_attribute PIN NAME             one pin attribute left out
+  move_attribute PIN NAME AMOUNT      one numeric pin attribute moved
   garbage PIN                         an unreadable line in a pin
   flatten_load                        every load column set to the first
   scalar CLOCK DATA                   checks and tree paths taken at one
@@ -279,7 +280,7 @@ def main():
     if not words:
         sys.exit(f"change_view: {case_file} holds no change")
     change, arguments = words[0], words[1:]
-    expected = {"shift": 4, "point": 6, "drop": 2, "drop_attribute": 2, "garbage": 1,
+    expected = {"shift": 4, "point": 6, "drop": 2, "drop_attribute": 2, "move_attribute": 3, "garbage": 1,
                 "flatten_load": 0, "scalar": 2}
     if expected.get(change) != len(arguments):
         sys.exit(f"change_view: {case_file}: '{' '.join(words)}' is not a change it knows")
@@ -310,6 +311,16 @@ def main():
             sys.exit(f"change_view: pin {pin} has no {name}")
         _, first, last = group.attributes[name]
         view.replace(first, last, [])
+    elif change == "move_attribute":
+        pin, name, amount = arguments
+        group = view.pin(pin)
+        if name not in group.attributes:
+            sys.exit(f"change_view: pin {pin} has no {name}")
+        value, first, last = group.attributes[name]
+        if first != last:
+            sys.exit(f"change_view: {name} of pin {pin} spans lines {first} to {last}")
+        line = view.lines[first]
+        view.replace(first, last, [f"{indent_of(line)}{name} : {float(value) + float(amount):.5f};"])
     elif change == "garbage":
         group = view.pin(arguments[0])
         line = group.first + 1

@@ -236,6 +236,21 @@ check exited $work/missing_limit.status
 check has $work/missing_limit.out "FAIL 1 inputs without max_transition (in_first)"
 check beyond_is $work/missing_limit_differences.tsv ""
 
+echo "case moved_limit"
+change $good $work/moved_limit.lib moved_limit
+against_original moved_limit $work/moved_limit.lib
+check exited $work/moved_limit.status
+check has $work/moved_limit.out "FAIL 1 outputs whose max_capacitance is not their largest index (out_data[62]"
+check beyond_is $work/moved_limit_differences.tsv ""
+
+# Compared at three decimals, this limit failed as P33's scan_out[8] did
+echo "case limit_rounding"
+change $good $work/limit_rounding.lib limit_rounding
+against_original limit_rounding $work/limit_rounding.lib
+check succeeded $work/limit_rounding.status
+check lacks $work/limit_rounding.out "largest index"
+check beyond_is $work/limit_rounding_differences.tsv ""
+
 # -----------------------------------------------------------------------------
 # Changed copies against the tile's own timing
 # -----------------------------------------------------------------------------
