@@ -107,6 +107,7 @@ module vcvt_tb;
   real         apb_phase_ns = 3.3;
   int          errors       = 0;
   int          report_limit = 20;
+  int          report_from  = 0;
   bit          trace_latency = 1'b0;
   bit          trace_apb     = 1'b0;
   int          vectors_checked = 0;
@@ -114,7 +115,7 @@ module vcvt_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= report_limit)
+    if (errors - report_from <= report_limit)
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
   endfunction
 
@@ -855,9 +856,13 @@ module vcvt_tb;
   // sections 4.1 to 4.3: E4M3 widened to FP64 is exact, and FP32 to INT8 at
   // scale 9 rounds stochastically on the 16 bits below the integer point.
   localparam int UPDATE_OPS = 5;
+  localparam int RETRY_OPS  = 2;
 
   // Results of the INT8 ops had saturation stayed on, by seed beat placement
   logic [511:0] saturating[2][$];
+
+  // Results of the ops after a DEFAULTS retry had the retry not been applied
+  logic [511:0] retry_unsaturated[2][$];
 
   function automatic logic [63:0] lfsr_advanced(input logic [63:0] state);
     repeat (64)
@@ -1874,8 +1879,9 @@ module vcvt_tb;
     // One E4M3 to FP64 op that holds the seed update, then four FP32 to INT8
     // ops at scale 9 with saturation code 2. The seed beat may go before or
     // after the first op (variants 1 and 0), because no vector of it is
-    // written before the COMMAND write completes.
-    task build_update_case(input int trial, input logic [7:0][63:0] seeds);
+    // written before the COMMAND write completes. Ops after a DEFAULTS retry
+    // of 0x5 saturate, and every INT8 op then carries 1.5 in its first slot.
+    task build_update_case(input int trial, input logic [7:0][63:0] seeds, input int retry_ops = 0);
       logic [511:0]      vector;
       logic [511:0]      group [4];
       logic [7:0][63:0]  state [2];
@@ -1883,12 +1889,15 @@ module vcvt_tb;
       logic [31:0]       element;
       logic [15:0]       random;
       logic [511:0]      saturated;
+      logic [511:0]      unsaturated;
       dest_t             record;
       item_t             item;
 
       clear_case("apb_reset_update");
-      for (int v = 0; v < 2; v++)
+      for (int v = 0; v < 2; v++) begin
         saturating[v].delete();
+        retry_unsaturated[v].delete();
+      end
       variant_count = 2;
       case_error    = 0;
       item = '{kind: ITEM_OP, word: '0, seeds: '0, defaults: '0, op: -1, dests_before: 0};
@@ -1919,7 +1928,7 @@ module vcvt_tb;
       end
 
       // Ops after the update, rounding 1, saturation 2, scale 9
-      for (int op = 1; op < UPDATE_OPS; op++) begin
+      for (int op = 1; op < UPDATE_OPS + retry_ops; op++) begin
         word = {12'(UPDATE_OPS * trial + op), 8'd9, 4'b1001, 4'd6, 4'd1};
         item.word = word;
         item.op   = op;
@@ -1928,6 +1937,8 @@ module vcvt_tb;
         for (int part = 0; part < 4; part++) begin
           for (int slot = 0; slot < 16; slot++)
             group[part][32*slot +: 32] = random_fp32_element();
+          if (retry_ops > 0 && part == 0)
+            group[part][31:0] = 32'h3FC0_0000;
           sources.push_back(group[part]);
         end
         record.tag   = word[31:20];
@@ -1939,12 +1950,16 @@ module vcvt_tb;
               for (int i = 0; i < 2; i++) begin
                 element = group[part][64*lane + 32*i +: 32];
                 random  = state[v][lane][32*i +: 16];
-                record.data[128*part + 16*lane + 8*i +: 8] = int8_from_fp32(element, random, 1'b0);
+                record.data[128*part + 16*lane + 8*i +: 8] = int8_from_fp32(element, random, op >= UPDATE_OPS);
                 saturated[128*part + 16*lane + 8*i +: 8]   = int8_from_fp32(element, random, 1'b1);
+                unsaturated[128*part + 16*lane + 8*i +: 8] = int8_from_fp32(element, random, 1'b0);
               end
             end
           expected[v].push_back(record);
-          saturating[v].push_back(saturated);
+          if (op < UPDATE_OPS)
+            saturating[v].push_back(saturated);
+          else
+            retry_unsaturated[v].push_back(unsaturated);
         end
       end
       index_case(case_name);
@@ -1959,10 +1974,13 @@ module vcvt_tb;
 
     // APB reset while a seed update waits behind an op that a freeze or a
     // missing source vector holds. STATUS is then polled after the hold, or
-    // read once to complete at Er+4.
-    task update_trial(input int trial, input bit by_freeze, input bit read_at_release);
+    // read once to complete at Er+4. With write_setup from 1 to 3, a DEFAULTS
+    // write of 0x5 starts at Er+write_setup instead and completes at Er+4,
+    // and is retried once the first ops are written.
+    task update_trial(input int trial, input bit by_freeze, input bit read_at_release, input int write_setup = 0);
       logic [7:0][63:0] seeds;
       logic [31:0]      status;
+      logic [31:0]      defaults_read;
       logic [7:0]       got;
       logic [7:0]       want [2];
       longint           done_cycle;
@@ -1972,11 +1990,18 @@ module vcvt_tb;
       int               saturated;
       int               overflows;
       int               unmatched;
+      int               unapplied;
+      int               retry_dest;
       int               variant;
       bit               ops_at_once;
+      bit               write_error;
       string            label;
       string            hold_name;
       string            read_name;
+
+      // Each trial prints its own first failures, so that an early trial
+      // cannot hide the checks of a later one.
+      report_from = errors;
 
       delay     = random_range(2, 12);
       low_edges = random_range(1, 3);
@@ -1987,6 +2012,8 @@ module vcvt_tb;
         hold_name = "a missing source vector";
       if (!read_at_release)
         read_name = "STATUS polled after the hold";
+      if (write_setup > 0)
+        read_name = $sformatf("DEFAULTS write from Er+%0d completing at Er+4, then retried", write_setup);
       note($sformatf("%s: update held by %s, APB reset %0d apb_clk cycles after COMMAND for %0d edges, %s", label,
                      hold_name, delay, low_edges, read_name));
 
@@ -2001,7 +2028,7 @@ module vcvt_tb;
       settle("DEFAULTS 0x5");
       for (int lane = 0; lane < 8; lane++)
         seeds[lane] = {random_word(), random_word() | 32'h1};
-      build_update_case(trial, seeds);
+      build_update_case(trial, seeds, write_setup > 0 ? RETRY_OPS : 0);
       start_epoch(case_name, 1'b0);
 
       // Held op
@@ -2042,6 +2069,20 @@ module vcvt_tb;
         ops_at_once = !status[STATUS_BUSY] && status[STATUS_DEFAULTS];
       end
 
+      // Write at Er+4, refused because busy reads 1 there
+      if (write_setup > 0) begin
+        apb_cycles(write_setup);
+        completions = apb_completions;
+        apb_access(1'b1, REG_DEFAULTS, 32'h5, defaults_read, write_error);
+        wait_access_end(completions);
+        if (apb_complete_edge != apb_release_edge + 4)
+          fail($sformatf("bench: %s: DEFAULTS write completed at Er+%0d, want Er+4", label,
+                         apb_complete_edge - apb_release_edge));
+        if (!write_error)
+          fail($sformatf("%s: DEFAULTS write of 0x5 completing at Er+4 got pslverr 0, want 1 because STATUS.busy is 1 until the automatic defaults update is done",
+                         label));
+      end
+
       // Ops may follow a STATUS read of busy 0 at once
       if (ops_at_once) begin
         ops_released = UPDATE_OPS;
@@ -2065,8 +2106,30 @@ module vcvt_tb;
         if (read_at_release)
           ops_released = UPDATE_OPS;
       end
-      apb_expect(REG_DEFAULTS, 32'h0, 1'b0);
+      if (write_setup > 0) begin
+        apb_read(REG_DEFAULTS, defaults_read, 1'b0);
+        if (defaults_read !== 32'h0)
+          fail($sformatf("%s: DEFAULTS reads %h after the automatic defaults update, want 0: the DEFAULTS write completing at Er+4 was applied",
+                         label, defaults_read));
+      end else begin
+        apb_expect(REG_DEFAULTS, 32'h0, 1'b0);
+      end
       ops_released = UPDATE_OPS;
+
+      // DEFAULTS retry, after the ops that use DEFAULTS 0 have been decoded
+      retry_dest = 8 + UPDATE_OPS - 1;
+      if (write_setup > 0) begin
+        drain(retry_dest, label);
+        settle("before the DEFAULTS retry");
+        apb_access(1'b1, REG_DEFAULTS, 32'h5, defaults_read, write_error);
+        if (write_error)
+          fail($sformatf("%s: DEFAULTS retry of 0x5 after STATUS.busy read 0 got pslverr 1, want 0", label));
+        else
+          defaults_shadow = 4'h5;
+        settle("DEFAULTS retry");
+        apb_expect(REG_DEFAULTS, {28'h0, defaults_shadow}, 1'b0);
+        ops_released = UPDATE_OPS + RETRY_OPS;
+      end
       finish_epoch();
       ready_mode = READY_ALWAYS;
 
@@ -2074,7 +2137,7 @@ module vcvt_tb;
       saturated = 0;
       overflows = 0;
       unmatched = 0;
-      for (int dest = 8; dest < written.size() && dest < expected[0].size(); dest++)
+      for (int dest = 8; dest < written.size() && dest < retry_dest; dest++)
         for (int slot = 0; slot < 64; slot++) begin
           got = written[dest][8*slot +: 8];
           for (int v = 0; v < 2; v++)
@@ -2094,6 +2157,23 @@ module vcvt_tb;
       if (unmatched > 0)
         fail($sformatf("%s: %0d INT8 results fit neither place of the seed beat: the seeds written before the APB reset were not applied",
                        label, unmatched));
+
+      // Ops after the DEFAULTS retry
+      unapplied = 0;
+      for (int dest = retry_dest; dest < written.size() && dest < expected[0].size(); dest++)
+        for (int slot = 0; slot < 64; slot++) begin
+          got = written[dest][8*slot +: 8];
+          for (int v = 0; v < 2; v++)
+            want[v] = expected[v][dest].data[8*slot +: 8];
+          if (got == want[0] || got == want[1])
+            continue;
+          if (got == retry_unsaturated[0][dest - retry_dest][8*slot +: 8]
+              || got == retry_unsaturated[1][dest - retry_dest][8*slot +: 8])
+            unapplied++;
+        end
+      if (unapplied > 0)
+        fail($sformatf("%s: %0d INT8 results of the ops after the DEFAULTS retry do not saturate: the DEFAULTS retry of 0x5 after STATUS.busy read 0 was not applied",
+                       label, unapplied));
       variant = surviving_variant();
       if (variant == 0)
         note($sformatf("%s: seed beat after the held op", label));
@@ -2104,6 +2184,10 @@ module vcvt_tb;
     task test_apb_reset_update();
       for (int trial = 0; trial < 12; trial++)
         update_trial(trial, trial % 2 == 0, trial % 4 >= 2);
+
+      // DEFAULTS write at Er+4, each setup edge with each hold
+      for (int trial = 12; trial < 18; trial++)
+        update_trial(trial, trial % 2 == 0, 1'b0, 1 + (trial - 12) / 2);
     endtask
 
     // Register map and pslverr rules
