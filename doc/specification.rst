@@ -615,6 +615,17 @@ mean, and the SRAMs 43.3 ps ahead of it. The trunks are delayed in
 rounds, each routed again and measured, until each lies within half a
 buffer's delay of its aim.
 
+A few registers still hang directly on an upper level of the register
+tree after routing, at the far end of a long net or well ahead of the
+others. The ECO stage therefore checks every register clock pin of
+``clk`` on the extracted wires before it repairs setup and hold. A pin
+whose slew at TT exceeds 52 ps gets a ``BUFx2`` beside it that drives it
+alone, and a register on a port path whose clock arrives more than 36 ps
+before the port registers' mean at SS gets such buffers in series until
+it lies within 36 ps. The two guards keep about 8 and 11 ps below the
+60 ps slew limit and the 46.9 ps port skew limit of sign-off, for the
+change from the stage's own extraction to sign-off's.
+
 The SRAMs' lead gives hold to their inputs, whose view asks for 50 ps of
 hold, and it costs little elsewhere, because the read data leaves the
 SRAM 196 ps after its clock at the early derate. It is set from the read

@@ -81,7 +81,10 @@ Run                     Content
 ``apb_reset_update``    APB resets while a seed update waits behind an op that a freeze
                         or a missing source vector holds, with STATUS polled after the
                         hold or read once to complete at Er+4 (busy must read 1), then
-                        code-2 ops FP32 to INT8 that must use DEFAULTS 0 and the new seeds
+                        code-2 ops FP32 to INT8 that must use DEFAULTS 0 and the new seeds;
+                        in six trials a DEFAULTS write of 0x5 completes at Er+4 instead
+                        and must get ``pslverr`` and be dropped, and its retry after busy
+                        reads 0 must be applied
 ``workload``            sustained full-rate ops, then 2,000 idle cycles
 ``idle``                2,000 cycles after power-on with no ops and quiet inputs, which
                         fails on any transfer or on a busy ready or valid
@@ -392,7 +395,8 @@ P33, the top's ``func`` SS model check failed, and the rest had not ended
 when this was written
 (``runs/r17_apb_reset.rst``, section 5).
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
-``scan_out`` is not checked there. A write that completes at Er+4 after
-an APB reset, which gets ``pslverr``, is not tested. The overlap of both resets, an error clear meeting a
+``scan_out`` is not checked there. Of the writes that complete at Er+4
+after an APB reset only DEFAULTS is tested, and writes to COMMAND or a
+SEED register there are not. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is
 acknowledged are left free by the specification and are not tested.
