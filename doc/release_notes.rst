@@ -58,9 +58,14 @@ acknowledging it, STATUS.busy stays 1 from an APB reset until the
 automatic update is done, and the bench run ``apb_reset_update`` covers
 the case. The top's clock tree keeps the tree builder's buffers out of
 the tile row and places each clock gate's delay buffers ahead of its
-clock pin (Granby-VCVT Specification, section 8.5). Main's run T14 and
-P33 is SIGNOFF PASS at ``vcvt_tile`` and misses two clock targets and
-one recorded figure at the top (``runs/r17_apb_reset.rst``).
+clock pin (Granby-VCVT Specification, section 8.5), and the ECO places
+clock buffers at register clock pins near sign-off's slew and port skew
+limits. On main's runs T14 and P34 ``signoff run`` ends SIGNOFF PASS at
+both levels, after ``signoff run --record`` at the top, but flat timing
+reads a clock spread of 103.6 ps at SS against 100, the hierarchical
+check 6.5 ps between the views and flat, and the floorplan check 4 logic
+cells in a channel between tiles, so main is not signed off
+(``runs/r17_apb_reset.rst``, section 6).
 
 Measured on release 1.3's databases (T12, P27), the scalar views erred
 by up to +60.9 ps of setup at a 320 ps edge at the tile and +104.8 ps at

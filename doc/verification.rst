@@ -388,12 +388,17 @@ passed at both levels on both builds. The gate groups' clock means were
 not measured on P14; from release 1.3 the global route stage balances
 them and logs each.
 On main, after the update handshake change, the tile's sign-off passed
-in run T14 and the top's sign-off of run P33 passed bench, gate-level
-simulation, coverage and mutants among its 28 passed checks; of the
-other checks of ``make signoff`` the tile's six model checks passed on
-P33, the top's ``func`` SS model check failed, and the rest had not ended
-when this was written
-(``runs/r17_apb_reset.rst``, section 5).
+in run T14 and the top's in run P34, with bench, gate-level simulation,
+coverage and mutants among its 30 passed checks, after ``signoff run
+--record``. Of the other checks of ``make signoff`` on P34, the 12
+model checks, the plain SDC check, flat timing at TT and FF, the Vt
+share, the idle power script, the tile's floorplan check, the scan
+shift simulation and the four-state reset simulation passed. Flat
+timing at SS failed on the clock spread, the hierarchical check on the
+``out_valid`` rows and the top's floorplan check on 4 cells in a
+channel, and the datasheet table check failed until the four tables
+that P34 changes were generated and committed
+(``runs/r17_apb_reset.rst``, section 6).
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. Of the writes that complete at Er+4
 after an APB reset only DEFAULTS is tested, and writes to COMMAND or a

@@ -1,5 +1,5 @@
 .. ======================================================================
-   r17_apb_reset.rst   APB reset fix, top clock tree in the tile row, T14 and P33
+   r17_apb_reset.rst   APB reset fix, top clock tree, T14, P33 and P34
    ======================================================================
 
 ########################################################################
@@ -13,8 +13,8 @@ An APB reset while a seed update waited for the op in progress lost the
 automatic DEFAULTS update, and a STATUS read completing at Er+4 read
 busy 0 before the core had taken it. This record covers the RTL change
 and its test (section 2), the top's layout runs that the change needed,
-P31 to P33 (sections 3 and 4), and the run that signs the result off,
-T14 and P33 (section 5). Figures that involve the SRAMs rest on their
+P31 to P33 (sections 3 and 4), the runs T14 and P33 of ``make signoff``
+(section 5) and run P34, whose ECO places clock buffers (section 6). Figures that involve the SRAMs rest on their
 typical-only view and are estimates.
 
 2 The handshake after an APB reset
@@ -61,7 +61,28 @@ bench runs passed (``signoff run signoff/vcvt.toml --only design,bench
 -j 2``, 4.3 s of simulation for the twelve). Coverage and mutants on the
 same tree passed: lines 100%, branches 99.46%, 29 of 30 mutants over all
 modules and 18 of 20 in control logic caught, none surviving in either
-APB file. A write completing at Er+4 is not tested.
+APB file.
+
+Commit a9d4110 adds six trials (12 to 17) to the same run, under a
+freeze and a missing source vector, in which a DEFAULTS write of 0x5
+starts at Er+1, Er+2 or Er+3 and completes at Er+4. The write must get
+``pslverr`` and leave DEFAULTS at 0, the INT8 ops after it must give
+0x80, and the same write retried once busy reads 0 must be taken and
+make two more ops saturate. On main all 12 runs pass and the run ends
+at 19.08 us of simulated time against 12.07 us. On the RTL before
+3d27039 all six trials fail, as they do with either half of the mend
+alone:
+
+.. code-block:: text
+
+   apb_reset_update trial 12: DEFAULTS write of 0x5 completing at Er+4 got pslverr 0,
+     want 1 because STATUS.busy is 1 until the automatic defaults update is done
+   apb_reset_update trial 12: DEFAULTS reads 00000005 after the automatic defaults
+     update, want 0: the DEFAULTS write completing at Er+4 was applied
+
+Writes to COMMAND or a SEED register completing at Er+4 are not tested,
+and the check that the retry gets no ``pslverr`` has not been seen to
+fail.
 
 3 Run P31: the register tree in the tile row
 ============================================
@@ -212,16 +233,114 @@ timing, the plain SDC check, power, floorplan, scan and reset
 simulations and the datasheet tables were still running or to come, and
 none of their results are given here.
 
-6 Open items
+6 Run P34: clock buffers by ECO
+===============================
+
+Both ``clocks`` misses of P33 are registers that hang directly on an
+upper level of the register tree. Commit 45d657c adds a step to the
+top's ECO stage (``flow/vcvt/clock_pins.tcl``) that runs on the
+extracted routed database ahead of setup and hold repair. Every
+register clock pin of ``clk`` whose slew at TT exceeds 52 ps gets a
+``BUFx2`` beside it that drives it alone, and every register on a port
+path clocked more than 36 ps before the port registers' mean at SS gets
+such buffers in series. The ECO's routing now also reroutes the clock
+nets of the cells it changes. Run P34 reran the ECO stage and every
+later step by ``make signoff THREADS=14`` of that commit on a copy of
+P33's build folder, so its earlier stages are P33's. The step logged:
+
+.. code-block:: text
+
+   clock pins: 3476 register clock pins of clk, 1164 of them on port paths, mean arrival 507.1 ps
+   clock pins: buffer at u_core_reset_sync.stage3[5]_reg/CLK, slew 73.3 ps at TT before, 6.8 after
+   clock pins: buffer at u_pack.info_tag_entry[105]_reg/CLK, slew 60.5 ps at TT before, 6.3 after
+   clock pins: buffer at u_write_port.tile_ready[0]_reg/CLK, slew 55.0 ps at TT before, 6.7 after
+   clock pins: port register u_write_port.tile_ready[5]_reg/CLK clocked -48.6 ps from the mean before, -28.7 after
+
+The ECO then repaired setup from -18.0 to +14.9 ps on its estimate and
+placed 7 hold buffers at 6 endpoints. Its 100 rerouted nets took five
+detailed routing iterations (651, 279, 263, 2 and 0 violations) where
+P33's 51 nets routed clean at once, and the stage took 53 minutes. The
+table below sets sign-off's clock figures of P33 and P34 side by side.
+
+=======================================  =============  =============
+Figure                                   P33            P34
+=======================================  =============  =============
+Port skew of ``clk`` at SS (limit 46.9)  48.2 ps        34.6 ps
+Clock pin slew at TT (limit 60)          73.1 ps        47.3 ps
+Setup slack at SS                        +11.8 ps       +12.2 ps
+Hold slack at FF                         +4.9 ps        +1.1 ps
+Hold slack at TT                         +8.9 ps        +4.4 ps
+Hold slack at SS                         +13.9 ps       +9.5 ps
+Power                                    84.829 mW      84.832 mW
+=======================================  =============  =============
+
+The worst hold paths at FF run between ``u_pack`` tag registers
+(``info_tag_entry[39]_reg`` to ``head_tag[4]_reg``), which the ECO
+repairs to 5 ps on its own extraction. ``make signoff``'s sign-off of
+the tile ended SIGNOFF PASS, and that of the top ended SIGNOFF OPEN, 29
+passed, with only ``record`` open on ``excepted_endpoints`` (2,188
+against 2,192).
+
+The four endpoints are a change of synthesis. The APB core's state
+register of release 1.3 was recoded one-hot by Yosys into four flops,
+and with the ``orphan`` logic, which reads the state, Yosys keeps it
+binary in two (``state[0]_reg`` and ``state[1]_reg``), as the top's
+synthesized netlists of 3d27039 and its parent show. The state's D pins
+are reached from the APB side's ``kind`` register under the
+``apb_clk`` to ``clk`` exception, so fewer endpoints lie under it, and
+``timed_endpoints`` falls by the same four (20,264 to 20,260).
+
+``signoff run --record`` of the top then wrote the figures that main
+moves to ``runs/signoff.csv`` (``excepted_endpoints`` 2,188,
+``timed_endpoints`` 20,260, ``synth_cells`` 15,222, setup and hold
+slack, power and wire length), and with the pending row removed the
+next ``signoff run`` of the top ended:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vcvt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Of ``make signoff``'s 30 project checks, 25 passed: the 12 model checks
+(the top's ``func`` views with the limit recording of commit de9083f),
+the plain SDC check, flat timing at TT and FF in both modes, the Vt
+share at both levels, the idle power script, the tile's floorplan check,
+the scan shift simulation and the four-state reset simulation. Five
+failed:
+
+=======================  ==========================================================
+Check                    Result
+=======================  ==========================================================
+``flat_func_ss``         clock spread 103.6 ps against 100 (setup +1.9, hold +9.5 ps)
+``flat_shift_ss``        the same spread
+``hier_flat``            12 of 48 SS setup rows beyond 2 ps, all from ``out_valid``
+``floorplan_vcvt``       4 logic cells in the channel between tiles 3 and 4
+``datasheet_tables``     four tables differ from the committed ones of release 1.3
+=======================  ==========================================================
+
+The spread runs from the SRAM clock pins (420.4 ps at SS) to the
+registers of tiles 2 and 3 (524.0 ps), whose ``clk`` pins arrive 10 to
+17 ps after the other six tiles'. Flat timing of P33's final database
+at SS reads the same 103.6 ps, so it came with the tree of cf96fa2 and
+not with the ECO. The SRAMs lead the top registers' mean by 52.5 ps at
+SS, against the 43.3 ps that the global route stage aims at. The check
+of P33's placed, clock tree, global route and routed databases finds
+the same 4 channel cells, so the top's placement of the netlist of
+3d27039 put them there. The four datasheet tables (clock arrivals,
+clock views, freeze copies and freeze budget) were generated from P34
+and committed with the documents that quote them. The three other
+failures stand in ``signoff/pending``.
+
+7 Open items
 ============
 
-- The two ``clocks`` misses of P33, to be mended by an ECO on the routed
-  database: a buffer beside ``stage3[5]_reg``'s clock pin and a delay
-  buffer ahead of ``tile_ready[5]_reg``'s.
+- The flat clock spread of 103.6 ps at SS: tiles 2 and 3 are to be
+  clocked earlier, or the SRAMs' lead reduced, in the global route
+  stage's balance.
+- The 4 logic cells in the channel between tiles 3 and 4.
 - The ``out_valid`` setup rows 6.5 ps pessimistic through the views.
-- ``excepted_endpoints`` moved from 2,192 to 2,188; which endpoints
-  moved was not read.
-- The top view's ``max_capacitance`` on ``scan_out[8]`` lies 0.001 fF
-  above its largest load index, and the model check fails on it.
-- A write that completes at Er+4 after an APB reset is not tested.
-- The whole build was not repeated from an empty folder at cf96fa2.
+- Writes to COMMAND or a SEED register that complete at Er+4 after an
+  APB reset are not tested.
+- The whole build was not repeated from an empty folder at cf96fa2 or
+  45d657c.

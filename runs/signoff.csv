@@ -5,19 +5,19 @@ vcvt,bench_idle_start_ns,3191.25
 vcvt,bench_throughput_pct,100
 vcvt,bench_workload_end_ns,3008.44
 vcvt,bench_workload_start_ns,194.062
-vcvt,cell_area_um2,3119.04
+vcvt,cell_area_um2,3120.53
 vcvt,core_area_um2,55468
 vcvt,die_area_um2,56558.9
-vcvt,excepted_endpoints,2192
+vcvt,excepted_endpoints,2188
 vcvt,exceptions,16
-vcvt,hold_slack_ns,0.005734
+vcvt,hold_slack_ns,0.001053
 vcvt,max_delays_ns,0.9375
 vcvt,period_ns,0.9375
-vcvt,power_mw,84.5334
-vcvt,setup_slack_ns,0.022786
-vcvt,synth_cells,15227
-vcvt,timed_endpoints,20264
-vcvt,wire_length_um,330739
+vcvt,power_mw,84.8324
+vcvt,setup_slack_ns,0.012203
+vcvt,synth_cells,15222
+vcvt,timed_endpoints,20260
+vcvt,wire_length_um,333364
 vcvt_tile,bench_cycles,5404
 vcvt_tile,bench_idle_end_ns,5066.25
 vcvt_tile,bench_idle_start_ns,3191.25

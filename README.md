@@ -28,15 +28,22 @@ Release 1.3 has a functional fault that main mends: an APB reset while a
 seed update waits for the op in progress loses the automatic DEFAULTS
 update, and a STATUS read completing at Er+4 reads busy 0 before the
 core has taken it (`runs/r17_apb_reset.rst`, section 2). Main also
-carries the table timing views of release 1.4 and a top clock tree that
-keeps its buffers out of the tile row. Main's layout, runs T14 and P33
-(`make signoff THREADS=14` of commit cf96fa2, section 5 of that record),
-ends SIGNOFF PASS at `vcvt_tile` (28 passed). The top meets setup
-(+11.8 ps at SS) and hold (+4.9 ps at FF) and passes 28 checks, but
-fails `clocks` on one port register's skew (48.2 ps against 46.9) and
-two clock pins' slew at TT (73.1 ps against 60), and `record` on the
-count of endpoints under exceptions (2,188 against 2,192). These three
-items stand in `signoff/pending`, so main is not signed off. The [release notes](doc/release_notes.rst) give the build,
+carries the table timing views of release 1.4, a top clock tree that
+keeps its buffers out of the tile row, and clock buffers placed by the
+ECO at register clock pins near sign-off's slew and port skew limits.
+Main's layout is runs T14 and P34 (`runs/r17_apb_reset.rst`, sections 5
+and 6): P34 reran the top's ECO and every later step by `make signoff
+THREADS=14` of commit 45d657c on a copy of P33's build folder, whose
+earlier stages come from `make signoff` of commits 3d27039 and cf96fa2,
+so it was not rebuilt from an empty folder. `signoff run` ends SIGNOFF
+PASS at `vcvt_tile` and, after `signoff run --record` took the figures
+that main moves, at `vcvt` (setup +12.2 ps at SS, hold +1.1 ps at FF).
+Main is still not signed off, because three project checks of `make
+signoff` fail and stand in `signoff/pending`. Flat, the clock arrivals
+of both levels spread over 103.6 ps at SS against 100. Through the tile
+views 12 setup paths from `g_tile[0].u_tile/out_valid` read up to
+6.5 ps worse than flat, beyond the hierarchical check's 2 ps. The top's
+placement put 4 logic cells in the channel between tiles 3 and 4. The [release notes](doc/release_notes.rst) give the build,
 verdicts and figures of every release.
 
 ## Targets and results
@@ -71,39 +78,39 @@ SRAM's typical-only view, so they are estimates.
 | Flat timing, `func` and `shift` | slack >= 0 at SS, TT and FF, every register clocked | `func` hold +16.9 / +12.3 / +3.9 ps, `shift` the same, setup at least +1.9 ps | P27 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed) after `--record`, `lock` judged, `signoff/pending` empty; from one `make signoff` on a clean clone of commit 7deebf0; `--release` passes at both levels | T12, P27 |
 
-Main's run P33 (section 5 of `runs/r17_apb_reset.rst`), not signed off,
-reads setup +11.8 ps at SS and hold +4.9 ps at FF at the top in
-sign-off, 265 hold buffers (259 in the global route stage and 6 in the
-ECO) and 3,120.3 um2 of the top's own cell area. Its tile, T14, gives
-T12's figures. Through the tile views the top's slack agrees with flat
-timing within 1.8 ps at every hold path and differs by up to 6.5 ps at
-SS setup (14 paths from `g_tile[0].u_tile/out_valid`). Of the other
-project checks of `make signoff`, the tile's six model checks passed on
-P33 and the top's `func` SS model check failed; the rest had not ended
-when this was written.
+Main's run P34 (section 6 of `runs/r17_apb_reset.rst`) reads setup
++12.2 ps at SS and hold +1.1 ps at FF at the top in sign-off, port skew
+34.6 ps against 46.9 and clock pin slew 47.3 ps at TT against 60, with
+4 clock buffers and 7 hold buffers placed by its ECO, and 84.832 mW of
+power. Its tile, T14, gives T12's figures. Flat, its setup is +1.9 ps
+and its hold +9.5 ps at SS, but the clock arrivals of both levels spread
+over 103.6 ps, which P33 already read. Of `make signoff`'s project
+checks on P34, the 12 model checks passed, as did flat timing at FF and
+TT; the remaining checks are listed in section 6 of the run record.
 
 ## Open items
 
-The items below are open on main. The run records of P27, P30 and P33
+The items below are open on main. The run records of P27, P30 and P34
 (`runs/r15_release_1_3.rst`, `runs/r16_table_views.rst` and
 `runs/r17_apb_reset.rst`, each in its last section) list them with the
 smaller ones.
 
-- The top of run P33 misses two clock targets of sign-off: the port skew
-  of `u_write_port.tile_ready[5]_reg` (48.2 ps against 46.9 at SS) and the
-  slew at two clock pins at TT (73.1 ps against 60 at
-  `u_core_reset_sync.stage3[5]_reg`). Both registers hang directly on
-  upper levels of the register tree. An ECO on the routed database is to
-  follow.
-- Through the tile views, nine to fourteen setup paths at SS from
+- Flat at SS, the clock arrivals of both levels spread over 103.6 ps
+  against the specification's 100 ps (P33, P34). The SRAM clock pins
+  come first (420.4 ps) and the registers of tiles 2 and 3 last
+  (524.0 ps), since those two tiles are clocked 10 to 17 ps after the
+  other six at their pins.
+- Through the tile views, 9 to 14 setup paths at SS from
   `g_tile[0].u_tile/out_valid` read 5.5 to 6.5 ps worse than flat timing
-  (P30, P33), beyond the 2 ps that the hierarchical check allows. Their
-  cause was not read.
-- In the top's `func` SS view of P33, the `max_capacitance` of
-  `scan_out[8]` lies 0.001 fF above its largest load index (a rounding
-  fault of the view writer), and its model check fails.
-- A write that completes at Er+4 after an APB reset, which gets
-  `pslverr`, is not tested.
+  (P30, P33, P34), beyond the 2 ps that the hierarchical check allows.
+  The view gives the pin 41.6 ps of slew where flat timing gives
+  30.6 ps. The cause of that difference was not read.
+- The top's placement of main's netlist put 4 logic cells in the
+  channel between tiles 3 and 4, where only buffers and routing may
+  stand (P31 to P34).
+- Main's layout was not rebuilt from an empty build folder.
+- Writes to COMMAND or a SEED register that complete at Er+4 after an
+  APB reset are not tested.
 - The ECO repairs no slew on the routed wires.
 
 ## Hand-off views
