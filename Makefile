@@ -221,7 +221,7 @@ $(TOP)/global_route.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
 $(TOP)/eco.stamp: $(TOP)/route.odb $(TILE)/final.v $(TILE)/final.spef FORCE
-	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl flow/vcvt/eco_route.tcl flow/vcvt/clock_pins.tcl $(ECO) $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC) $(TOP_ECO_SKIP))
+	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl flow/vcvt/eco_route.tcl flow/vcvt/clock_pins.tcl flow/vcvt/channel_cells.tcl $(ECO) $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC) $(TOP_ECO_SKIP))
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 

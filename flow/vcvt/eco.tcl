@@ -12,6 +12,7 @@ source flow/vcvt/report.tcl
 source flow/vcvt/eco_route.tcl
 source flow/vcvt/clock_tree.tcl
 source flow/vcvt/clock_pins.tcl
+source flow/vcvt/channel_cells.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
@@ -148,7 +149,9 @@ foreach inst [$block getInsts] {
 # another and was clocked 48.2 ps before the port registers' mean at SS,
 # against 46.9 ps. Clock buffers at such pins go in ahead of setup and
 # hold repair, which then see the new arrivals.
+set channel_cells [move_channel_logic]
 set clock_buffers [buffer_clock_pins 52.0 36.0 eco_clock]
+incr clock_buffers [delay_sram_clocks $build_dir/eco_flat_ss/clock_arrival.rpt 90.0 eco_sram_clock]
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 # The registers keep their masters, so that no clock net is changed.
@@ -204,10 +207,10 @@ foreach line $skipped {
 }
 puts "eco: $count hold buffers placed at [dict size $endpoints] endpoints"
 
-set changed [eco_changed_insts $masters]
-puts "eco: [llength $changed] cells new or changed, $count of them hold buffers and $clock_buffers clock buffers"
+set changed [lsort -unique [concat [eco_changed_insts $masters] $channel_cells]]
+puts "eco: [llength $changed] cells new, changed or moved, $count of them hold buffers, $clock_buffers clock buffers and [llength $channel_cells] moved out of the channels"
 if {[llength $changed] > 0} {
-  eco_place_and_route_changed $changed $build_dir/eco.congestion.rpt
+  eco_place_and_route_changed $changed $build_dir/eco.congestion.rpt $channel_cells
   eco_route $build_dir/eco.drc.rpt
 } else {
   flow_save eco

@@ -39,24 +39,11 @@ proc eco_changed_insts {masters} {
   return $changed
 }
 
-# As eco_place_and_route of the common ECO procedures, for a list of cells
-# in place of a name prefix, since setup repair adds buffers under names
-# of its own and sizes cells in place: only the changed cells move, and
-# the wires of every net on them are removed before the incremental
-# global route.
-proc eco_place_and_route_changed {changed report} {
+# Legalization of the given cells alone
+proc eco_legalize {free} {
   set locked {}
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend touched $net
-      }
-    }
-  }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $free && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -65,7 +52,34 @@ proc eco_place_and_route_changed {changed report} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# As eco_place_and_route of the common ECO procedures, for a list of cells
+# in place of a name prefix, since setup repair adds buffers under names
+# of its own and sizes cells in place: only the changed cells move, and
+# the wires of every net on them are removed before the incremental
+# global route. The cells taken out of the channels were legalized when
+# they moved and keep their sites.
+proc eco_place_and_route_changed {changed report {moved {}}} {
+  set touched {}
+  set free {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend touched $net
+      }
+    }
+    if {$inst ni $moved} {
+      lappend free $inst
+    }
+  }
+  eco_legalize $free
   check_placement -verbose
+  set intruders [channel_logic [tile_channels]]
+  if {[llength $intruders] > 0} {
+    utl::error FLW 74 "[llength $intruders] logic cells left in the channels: [lmap inst $intruders {$inst getName}]"
+  }
   set touched [lsort -unique $touched]
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
