@@ -119,48 +119,51 @@ proc flat_clock_arrivals {report} {
 
 # The SRAMs lead the registers, so their clock pins are the earliest of both
 # levels, and in run P34 they lay 103.6 ps before the latest tile register
-# flat at SS, against the 100 ps limit. An SRAM whose flat arrival lies more
-# than spread_guard before the latest pin gets a BUFx12f ahead of both its
-# clock pins, two at most in series. A BUFx2 is too weak for the 50 fF of
-# the two pins (about 115 ps at SS in a trial on P34's routed database). The session times the top alone, so the
-# move of the flat arrival is taken as the move of the late arrival at SS,
-# scaled by the pin's flat arrival over its late one. Returns the number of
-# buffers.
+# flat at SS, against the 100 ps limit. While the earliest SRAM pin lies
+# more than spread_guard before the latest pin, a BUFx2 goes in series
+# ahead of the SRAM trunk's root, four at most. A buffer at each SRAM's pins
+# instead (run P35) unloaded the trunk's pair buffers, which then ran faster
+# than the new buffers' delay, and the spread grew to 107.0 ps. The session
+# times the top alone, so the move of the flat arrivals is taken as the
+# move of the late arrival at SS, scaled by the pin's flat arrival over its
+# late one. Returns the number of buffers.
 proc delay_sram_clocks {report spread_guard prefix} {
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
   set arrivals [flat_clock_arrivals $report]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set target [expr {$latest - $spread_guard}]
-  puts [format "SRAM clocks: latest flat clk arrival %.1f ps at SS, SRAM pins aimed at %.1f ps or later" $latest $target]
-  set count 0
+  set pins {}
+  set flat {}
   foreach inst [get_cells -quiet -hierarchical *u_macro] {
-    set name [get_full_name $inst]
-    set pins [list [get_pins $name/rclk] [get_pins $name/wclk]]
-    set flat 1e30
-    foreach pin $pins {
-      set pin_name [get_full_name $pin]
-      if {![dict exists $arrivals $pin_name]} {
-        utl::error FLW 73 "no flat clock arrival at $pin_name in $report"
+    foreach name {rclk wclk} {
+      set pin [get_pins [get_full_name $inst]/$name]
+      if {![dict exists $arrivals [get_full_name $pin]]} {
+        utl::error FLW 73 "no flat clock arrival at [get_full_name $pin] in $report"
       }
-      set flat [expr {min($flat, [dict get $arrivals $pin_name])}]
-    }
-    set before $flat
-    set late [get_property [lindex $pins 0] arrival_max_rise]
-    for {set step 1} {$step <= 2 && $flat < $target} {incr step} {
-      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
-      incr count
-      insert_buffer -buffer_cell [kit_cell BUFx12f LVT] -load_pins $pins \
-        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
-        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-      [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
-      set moved [expr {[get_property [lindex $pins 0] arrival_max_rise] - $late}]
-      set flat [expr {$before + $moved * $before / $late}]
-    }
-    if {$flat != $before} {
-      puts [format "SRAM clocks: %s flat at %.1f ps before, about %.1f after" $name $before $flat]
+      lappend pins $pin
+      lappend flat [dict get $arrivals [get_full_name $pin]]
     }
   }
-  puts "SRAM clocks: $count delay buffers"
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set earliest [tcl::mathfunc::min {*}$flat]
+  puts [format "SRAM clocks: latest flat clk arrival %.1f ps at SS, earliest SRAM pin %.1f ps, aimed at %.1f ps or later" \
+    $latest $earliest $target]
+  set root [get_cells sram_clock]
+  lassign [[sta::sta_to_db_inst $root] getLocation] x y
+  set count 0
+  while {$count < 4 && $earliest < $target} {
+    incr count
+    insert_buffer -buffer_cell [kit_cell BUFx2 LVT] -load_pins [get_pins sram_clock/A] \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    [sta::sta_to_db_net [get_nets -of_objects [get_pins sram_clock/A]]] setSigType CLOCK
+    set earliest 1e30
+    foreach pin $pins before $flat before_late $late {
+      set moved [expr {[get_property $pin arrival_max_rise] - $before_late}]
+      set earliest [expr {min($earliest, $before + $moved * $before / $before_late)}]
+    }
+    puts [format "SRAM clocks: %d buffers ahead of the SRAM trunk, earliest SRAM pin about %.1f ps flat" $count $earliest]
+  }
   return $count
 }
