@@ -429,7 +429,7 @@ ci-flow: $(TILE)/global_place.odb
 # Model tests, the tile unit bench at both SLOTS values and the four-state
 # reset simulation. The sign-off checks run from .ci/run.
 test:
-	python3 -m pytest -q model/tests tests/power tests/table
+	python3 -m pytest -q model/tests tests/power tests/table tests/flat
 	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 4 1 6
 	THREADS=$(THREADS) sh tb/unit/run_tile_bench.sh 2 1 6
 	bash tests/xprop/run.sh

@@ -82,7 +82,8 @@ if {[llength $flat_tile_spef] == 1} {
 if {[llength $flat_tile_spef] != [llength $flat_tiles]} {
   error "FLAT_TILE_SPEF names [llength $flat_tile_spef] files for [llength $flat_tiles] tile copies"
 }
-foreach tile $flat_tiles file $flat_tile_spef {
+source scripts/spef_ports.tcl
+foreach tile $flat_tiles file [grounded_port_spefs $flat_tile_spef $::env(HIER_FLAT_DIR)] {
   read_spef -path $tile $file
 }
 

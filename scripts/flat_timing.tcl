@@ -165,7 +165,8 @@ if {[llength $tile_spefs] == 1} {
 if {[llength $tile_spefs] != [llength $tiles]} {
   error "FLAT_TILE_SPEF names [llength $tile_spefs] files for [llength $tiles] tile copies"
 }
-foreach tile $tiles file $tile_spefs {
+source scripts/spef_ports.tcl
+foreach tile $tiles file [grounded_port_spefs $tile_spefs $report_dir] {
   read_spef -path $tile $file
 }
 
