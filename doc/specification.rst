@@ -626,6 +626,21 @@ it lies within 36 ps. The two guards keep about 8 and 11 ps below the
 60 ps slew limit and the 46.9 ps port skew limit of sign-off, for the
 change from the stage's own extraction to sign-off's.
 
+The same step reads the stage's flat clock report at SS. While the
+earliest SRAM clock pin lies more than 90 ps before the latest clock pin
+of both levels, a ``BUFx2`` goes in series ahead of the SRAM trunk's
+root, four at most. One such buffer moves every SRAM pin by about
+17 ps at SS. A buffer at each SRAM's own pins does not serve, because it
+unloads the trunk's pair buffer, which then runs faster by about as much
+as the new buffer adds.
+
+The placer's soft blockages keep the channels between tiles for buffers,
+but legalization after repair can leave logic there. The ECO therefore
+moves every logic cell that overlaps a channel to the nearer band, north
+or south of the tile row, and legalizes it there with the channels
+blocked, before it repairs timing. The stage stops if any logic is left
+in a channel after its own legalization.
+
 The SRAMs' lead gives hold to their inputs, whose view asks for 50 ps of
 hold, and it costs little elsewhere, because the read data leaves the
 SRAM 196 ps after its clock at the early derate. It is set from the read

@@ -127,7 +127,9 @@ Test                           Content
                                whose SPEF stops after one net, a 1 ps skew limit, an unknown
                                corner, a shift enable that the SDC never holds, shift
                                constraints that hold the clock gates' SE pins at 1, and
-                               20 ps hold uncertainty at TT, each of which must fail
+                               20 ps hold uncertainty at TT, each of which must fail;
+                               and the port coupling rewrite on a two-net SPEF
+                               (``tests/cases/flat/port_coupling.spef``, pytest)
 ``scripts/model_check``        one timing view against STA of its level's final netlist and
                                SPEF under the constraints it was written from, failing on a
                                check, arc, clock tree path or pin capacitance beyond the
@@ -243,6 +245,17 @@ the tiles' scan pins, which leaves the first flip-flop of each tile
 chain and the ``scan_out`` ports of chains 0 to 31 unconstrained (64
 endpoints). The script accepts exactly the endpoints in the fanout of
 those pins and fails on any other unconstrained endpoint.
+
+OpenSTA drops a coupling capacitor that touches a port node when it
+reads a block's SPEF with ``read_spef -path``, since that node is then a
+hierarchical pin. Flat timing and the flat side of the hierarchical
+check therefore read a copy of the tile's SPEF in which each such
+capacitor is grounded on the node of its own net
+(``scripts/spef_port_coupling.py``), as OpenSTA counts coupling in any
+case. On P34's tile SPEF that is 390 capacitors. The largest, 3.18 fF on
+``out_valid``, had made flat timing read the 12 setup paths from
+``g_tile[0].u_tile/out_valid`` up to 6.5 ps better than the tile's
+views, whose figures match the tile timed alone.
 
 The kit's clock gate (``ICGx1_ASAP7_75t_L``) holds its enable in a latch
 that is open while CLK is low and takes 1 when ENA or SE is 1, and GCLK
@@ -394,14 +407,16 @@ coverage and mutants among its 30 passed checks, after ``signoff run
 model checks, the plain SDC check, flat timing at TT and FF, the Vt
 share, the idle power script, the tile's floorplan check, the scan
 shift simulation and the four-state reset simulation passed. Flat
-timing at SS failed on the clock spread, the hierarchical check on the
-``out_valid`` rows and the top's floorplan check on 4 cells in a
-channel, and the datasheet table check failed until the four tables
-that P34 changes were generated and committed
-(``runs/r17_apb_reset.rst``, section 6).
+timing at SS failed on the clock spread and the top's floorplan check on
+4 cells in a channel, and the datasheet table check failed until the
+four tables that P34 changes were generated and committed
+(``runs/r17_apb_reset.rst``, section 6). The hierarchical check failed
+on the ``out_valid`` rows, and with the tile's port coupling kept in the
+flat session (section 2.2) it passed on P34 again, every row within
+0.1 ps at SS and 1.8 ps at FF and TT.
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. Of the writes that complete at Er+4
-after an APB reset only DEFAULTS is tested, and writes to COMMAND or a
-SEED register there are not. The overlap of both resets, an error clear meeting a
+after an APB reset only DEFAULTS is tested in the testbench, and writes
+to COMMAND or a SEED register there are not. The overlap of both resets, an error clear meeting a
 reserved op at one edge and a core reset just after an update is
 acknowledged are left free by the specification and are not tested.

@@ -332,15 +332,105 @@ clock views, freeze copies and freeze budget) were generated from P34
 and committed with the documents that quote them. The three other
 failures stand in ``signoff/pending``.
 
-7 Open items
+7 Flat coupling at the tile's ports
+===================================
+
+The 12 setup rows of the hierarchical check that read up to 6.5 ps
+worse through the tile views than flat all start at
+``g_tile[0].u_tile/out_valid``. Its net inside the tile runs 58 um from
+``place2460`` to the south pin and carries 7.77 fF, of which 3.18 fF is
+coupling at the port node itself. The views count it, and the tile timed
+alone with the top's external load of 3.25 fF gives the view's table
+figures exactly (327.28 ps and 41.6 ps of slew at the pin at SS). Flat,
+the driver saw 7.84 fF in all, against 11.02 fF through the view:
+OpenSTA drops a coupling capacitor at a port node of a SPEF read with
+``read_spef -path``, since that node is then a hierarchical pin. On
+P34's tile SPEF that is 390 capacitors, 0.14 fF or less on every other
+tile pin, and none on an input.
+
+Commit 543a976 has flat timing and the flat side of the hierarchical
+check read a copy of the tile's SPEF in which each such capacitor is
+grounded on its own net's node (``scripts/spef_port_coupling.py``). With
+that copy the three worst rows from ``out_valid`` read within 0.06 ps of
+the views, and flat ``wire7462/A`` is reached at 678.10 ps with 42.6 ps
+of slew, against 678.27 and 41.6 ps through the view.
+
+``make signoff``'s hierarchical check, run on P34's build folder with
+this commit's scripts (``bash scripts/hier_flat.sh``, 2 threads, 2
+checks at once), passed: the 48 setup rows at SS lie within 0.1 ps, the
+365 hold rows at FF and the 97 at TT within 1.8 and 1.2 ps, as before.
+
+8 Trials P35 and P36: SRAM clock delay and channel cells by ECO
+===============================================================
+
+Commit 61a3d61 adds two steps to the top's ECO stage. Every logic cell
+that overlaps a channel between tiles is moved to the nearer band and
+legalized there alone, with hard blockages over the channels
+(``flow/vcvt/channel_cells.tcl``). Then, from the stage's own flat clock
+report at SS, every SRAM whose clock pins lie more than 90 ps before the
+latest clock pin of both levels gets a buffer ahead of both its pins.
+Run P35 is ``make build/vcvt/eco.odb`` and ``make final-top`` of that
+commit on a copy of P34's build folder, at 12 and 14 threads.
+
+A first attempt placed a ``BUFx2`` at each SRAM and estimated 115 ps of
+delay for it on the two 25 fF pins. It also blocked the channels for
+every cell at the final legalization, which then failed on a setup
+repair buffer standing in a channel (DPL-0036 on ``wire7986``). The
+commit uses a ``BUFx12f`` and blocks the channels only while the moved
+cells are legalized. In P35 the four cells went from y 66.2 to 66.7 um
+to y 18.9 to 19.4 um, just south of the channel, and the floorplan check
+of the final database passed, with the 7 channels holding only buffers,
+inverters and physical cells. The SRAM step placed 12 buffers, two at
+SRAMs 2, 3, 5 and 7, and routing of the ECO's 124 nets ended clean.
+
+The SRAM buffers unloaded the trunk's pair buffers (each drives two
+SRAMs), which then ran faster than the new buffers' delay. Flat at SS,
+SRAMs 0, 1, 4 and 6 came about 12 ps later and SRAMs 2, 3, 5 and 7 3 to
+8 ps earlier, so the spread grew:
+
+.. code-block:: text
+
+   clock_spread_ps: clk  107.0 over 14900 pins, top 95.9 (417.7 to 513.6, 3492 pins) tile 52.9 (471.9 to 524.8, 11408 pins)
+
+P35's final stage read setup +8.3 ps at SS and hold -1.8 ps at FF. The
+three worst hold paths run from ``u_pack`` tag registers into scan-in
+pins of their chain neighbours (``info_tag_entry[39]_reg`` to
+``head_tag[4]_reg/SI``, -1.8 ps; ``info_tag_entry[28]_reg`` to
+``info_tag_entry[4]_reg/SI``, -1.7 ps; ``head_tag[3]_reg`` to
+``assembly_tag[10]_reg/SI``, -1.0 ps). P34 reads the same three at
++1.1, +1.1 and +1.9 ps. The launching registers were clocked 2.4 ps
+earlier at FF (265.4 against 267.8 ps), after the ECO had rerouted the
+clock nets of the cells it changed, and the ECO repairs hold only on
+its own extraction, before that routing. The top's view at ``func`` FF
+then stopped in the writer's own consistency check on ``apb_pwdata[3]``
+(0.010 ps against 0.01 ps allowed), which commit 6bf2473 widens to
+0.05 ps; the tile's nine views written again with it are those of P34
+byte for byte. The other views and checks were not run on P35.
+
+Commit 5e5fdd7 puts the SRAM delay ahead of the SRAM trunk's root
+instead, as ``BUFx2`` buffers in series until the earliest SRAM pin is
+estimated within 90 ps of the latest pin. On P34's final database one
+such buffer moved every SRAM pin by 17.2 ps late at SS. Run P36 is the
+ECO stage of commit 543a976, which carries it and the flat scripts of
+section 7, on P35's build folder at 11 threads. Its ECO placed one
+buffer ahead of the SRAM trunk (earliest SRAM pin estimated at 436.7 ps
+flat against the 434.4 ps aim), moved the same four cells, and placed
+8 hold buffers at 6 endpoints. Detailed routing of its 111 nets began
+with 698 violations and had not finished its second iteration when
+these records were written, so P36 has no final database or figures.
+
+9 Open items
 ============
 
-- The flat clock spread of 103.6 ps at SS: tiles 2 and 3 are to be
-  clocked earlier, or the SRAMs' lead reduced, in the global route
-  stage's balance.
-- The 4 logic cells in the channel between tiles 3 and 4.
-- The ``out_valid`` setup rows 6.5 ps pessimistic through the views.
+- The flat clock spread at SS on main's layout P34 (103.6 ps) and the
+  4 logic cells in its channel between tiles 3 and 4. Main's ECO stage
+  addresses both, and a run of it through sign-off is still to come.
+- Hold after the ECO's routing: the stage repairs hold on its own
+  extraction, before it reroutes the clock nets of the cells it
+  changes, and in P35 that rerouting took three scan-in pins of
+  ``u_pack`` to -1.8 ps at FF. A second hold pass on the routed and
+  extracted ECO database is needed.
 - Writes to COMMAND or a SEED register that complete at Er+4 after an
-  APB reset are not tested.
+  APB reset are not tested in the testbench, which is locked again.
 - The whole build was not repeated from an empty folder at cf96fa2 or
-  45d657c.
+  any later commit.

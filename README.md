@@ -38,12 +38,18 @@ earlier stages come from `make signoff` of commits 3d27039 and cf96fa2,
 so it was not rebuilt from an empty folder. `signoff run` ends SIGNOFF
 PASS at `vcvt_tile` and, after `signoff run --record` took the figures
 that main moves, at `vcvt` (setup +12.2 ps at SS, hold +1.1 ps at FF).
-Main is still not signed off, because three project checks of `make
-signoff` fail and stand in `signoff/pending`. Flat, the clock arrivals
-of both levels spread over 103.6 ps at SS against 100. Through the tile
-views 12 setup paths from `g_tile[0].u_tile/out_valid` read up to
-6.5 ps worse than flat, beyond the hierarchical check's 2 ps. The top's
-placement put 4 logic cells in the channel between tiles 3 and 4. The [release notes](doc/release_notes.rst) give the build,
+Main is still not signed off, because two project checks of `make
+signoff` fail on P34 and stand in `signoff/pending`. Flat, the clock
+arrivals of both levels spread over 103.6 ps at SS against 100, and the
+top's placement put 4 logic cells in the channel between tiles 3 and 4.
+The hierarchical check, which failed on P34 because the flat sessions
+dropped the tile's coupling capacitance at its port nodes, passes on
+P34 with main's flat scripts (`runs/r17_apb_reset.rst`, section 7).
+Main's ECO stage now also delays the SRAM trunk and moves logic cells
+out of the channels. Trial P35 ran an earlier form of it on P34's
+routed database through the final stage only, and trial P36 of the
+current form had not finished routing when this was written (section 8
+of the same record), so P34 stays main's layout. The [release notes](doc/release_notes.rst) give the build,
 verdicts and figures of every release.
 
 ## Targets and results
@@ -98,16 +104,17 @@ smaller ones.
 - Flat at SS, the clock arrivals of both levels spread over 103.6 ps
   against the specification's 100 ps (P33, P34). The SRAM clock pins
   come first (420.4 ps) and the registers of tiles 2 and 3 last
-  (524.0 ps), since those two tiles are clocked 10 to 17 ps after the
-  other six at their pins.
-- Through the tile views, 9 to 14 setup paths at SS from
-  `g_tile[0].u_tile/out_valid` read 5.5 to 6.5 ps worse than flat timing
-  (P30, P33, P34), beyond the 2 ps that the hierarchical check allows.
-  The view gives the pin 41.6 ps of slew where flat timing gives
-  30.6 ps. The cause of that difference was not read.
+  (524.0 ps). Main's ECO stage now delays the SRAM trunk by a buffer
+  ahead of its root (about 17 ps at SS); a buffer at each SRAM instead
+  widened the spread to 107.0 ps in trial P35.
 - The top's placement of main's netlist put 4 logic cells in the
   channel between tiles 3 and 4, where only buffers and routing may
-  stand (P31 to P34).
+  stand (P31 to P34). Main's ECO stage moves them out, and the
+  floorplan check passed on trial P35.
+- The ECO repairs hold on its own extraction before it reroutes the
+  clock nets of the cells it changes. In P35 that rerouting took three
+  scan-in pins of `u_pack` to -1.8 ps of hold at FF, which P34 holds at
+  +1.1 ps. A hold pass on the routed ECO database is still to be added.
 - Main's layout was not rebuilt from an empty build folder.
 - Writes to COMMAND or a SEED register that complete at Er+4 after an
   APB reset are not tested.
