@@ -415,20 +415,38 @@ ECO stage of commit 543a976, which carries it and the flat scripts of
 section 7, on P35's build folder at 11 threads. Its ECO placed one
 buffer ahead of the SRAM trunk (earliest SRAM pin estimated at 436.7 ps
 flat against the 434.4 ps aim), moved the same four cells, and placed
-8 hold buffers at 6 endpoints. Detailed routing of its 111 nets began
-with 698 violations and had not finished its second iteration when
-these records were written, so P36 has no final database or figures.
+8 hold buffers at 6 endpoints. Detailed routing of its 111 nets took
+five iterations (698, 288, 277, 2 and 0 violations), and ``make
+final-top`` followed at 14 threads. Flat timing at SS in ``func``
+(``scripts/flat_timing.sh`` at 10 threads) and the top's floorplan
+check then passed on its final database:
+
+.. code-block:: text
+
+   clock_spread_ps: clk   84.9 over 14900 pins, top 73.8 (439.9 to 513.7, 3492 pins) tile 52.9 (471.9 to 524.8, 11408 pins)
+   setup_slack_ps: 1.9, 0 failing endpoints
+   hold_slack_ps: 5.2, 0 failing endpoints
+   check_floorplan vcvt: 9 passed, 0 failed, 0 open
+
+The SRAMs now lead the latest pin by at most 84.9 ps, and the earliest
+of them (439.9 ps) lies within 4 ps of the earliest register. The final
+stage read setup +7.7 ps at SS and the same three hold misses as P35 at
+FF (-1.8, -1.8 and -1.0 ps, from ``info_tag_entry[39]_reg`` to
+``head_tag[4]_reg/SI`` first). P36's views, the other flat corners and
+modes, the model checks and ``signoff run`` were not run. Its layout
+picture is ``runs/vcvt_final_p36.png``.
 
 9 Open items
 ============
 
 - The flat clock spread at SS on main's layout P34 (103.6 ps) and the
   4 logic cells in its channel between tiles 3 and 4. Main's ECO stage
-  addresses both, and a run of it through sign-off is still to come.
+  clears both in trial P36 (84.9 ps, floorplan check passed), and a run
+  of it through sign-off is still to come.
 - Hold after the ECO's routing: the stage repairs hold on its own
   extraction, before it reroutes the clock nets of the cells it
-  changes, and in P35 that rerouting took three scan-in pins of
-  ``u_pack`` to -1.8 ps at FF. A second hold pass on the routed and
+  changes, and in P35 and P36 that rerouting took three scan-in pins
+  of ``u_pack`` to -1.8 ps at FF. A second hold pass on the routed and
   extracted ECO database is needed.
 - Writes to COMMAND or a SEED register that complete at Er+4 after an
   APB reset are not tested in the testbench, which is locked again.

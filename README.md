@@ -46,10 +46,11 @@ The hierarchical check, which failed on P34 because the flat sessions
 dropped the tile's coupling capacitance at its port nodes, passes on
 P34 with main's flat scripts (`runs/r17_apb_reset.rst`, section 7).
 Main's ECO stage now also delays the SRAM trunk and moves logic cells
-out of the channels. Trial P35 ran an earlier form of it on P34's
-routed database through the final stage only, and trial P36 of the
-current form had not finished routing when this was written (section 8
-of the same record), so P34 stays main's layout. The [release notes](doc/release_notes.rst) give the build,
+out of the channels. Trial P36 ran it on P34's routed database through
+the final stage only (section 8 of the same record): flat at SS the
+spread fell to 84.9 ps and the floorplan check passed, but hold at FF
+reads -1.8 ps on three scan-in pins after the ECO's own routing, so
+P34 stays main's layout. The [release notes](doc/release_notes.rst) give the build,
 verdicts and figures of every release.
 
 ## Targets and results
@@ -105,16 +106,16 @@ smaller ones.
   against the specification's 100 ps (P33, P34). The SRAM clock pins
   come first (420.4 ps) and the registers of tiles 2 and 3 last
   (524.0 ps). Main's ECO stage now delays the SRAM trunk by a buffer
-  ahead of its root (about 17 ps at SS); a buffer at each SRAM instead
-  widened the spread to 107.0 ps in trial P35.
+  ahead of its root, which gave 84.9 ps in trial P36; a buffer at each
+  SRAM instead widened the spread to 107.0 ps in trial P35.
 - The top's placement of main's netlist put 4 logic cells in the
   channel between tiles 3 and 4, where only buffers and routing may
   stand (P31 to P34). Main's ECO stage moves them out, and the
-  floorplan check passed on trial P35.
+  floorplan check passed on trials P35 and P36.
 - The ECO repairs hold on its own extraction before it reroutes the
-  clock nets of the cells it changes. In P35 that rerouting took three
-  scan-in pins of `u_pack` to -1.8 ps of hold at FF, which P34 holds at
-  +1.1 ps. A hold pass on the routed ECO database is still to be added.
+  clock nets of the cells it changes. In P35 and P36 that rerouting took
+  three scan-in pins of `u_pack` to -1.8 ps of hold at FF, which P34
+  holds at +1.1 ps. A hold pass on the routed ECO database is still to be added.
 - Main's layout was not rebuilt from an empty build folder.
 - Writes to COMMAND or a SEED register that complete at Er+4 after an
   APB reset are not tested.
