@@ -206,7 +206,7 @@ place-top:     $(TOP)/place.odb
 # -----------------------------------------------------------------------------
 # Top clock tree, routing and final views
 # -----------------------------------------------------------------------------
-.PHONY: clock-top global-route-top route-top eco-top final-top abstract-top
+.PHONY: clock-top global-route-top route-top eco-top hold-top final-top abstract-top
 
 TOP_CLOSE := flow/vcvt/report.tcl flow/vcvt/clock_tree.tcl $(TOP_SETUP)
 
@@ -222,8 +222,10 @@ $(TOP)/route.stamp: $(TOP)/global_route.odb FORCE
 	$(call stamp,$(TOP)/global_route.odb flow/vcvt/route.tcl $(TOP_SETUP))
 $(TOP)/eco.stamp: $(TOP)/route.odb $(TILE)/final.v $(TILE)/final.spef FORCE
 	$(call stamp,$(TOP)/route.odb flow/vcvt/eco.tcl flow/vcvt/eco_route.tcl flow/vcvt/clock_pins.tcl flow/vcvt/channel_cells.tcl $(ECO) $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC) $(TOP_ECO_SKIP))
-$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$(TOP)/eco.odb flow/vcvt/final.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
+$(TOP)/hold.stamp: $(TOP)/eco.odb $(TILE)/final.v $(TILE)/final.spef FORCE
+	$(call stamp,$(TOP)/eco.odb flow/vcvt/hold.tcl flow/vcvt/eco_route.tcl flow/vcvt/channel_cells.tcl $(ECO) $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE) $(ECO_FLAT),$(TOP_SDC))
+$(TOP)/final.stamp: $(TOP)/hold.odb FORCE
+	$(call stamp,$(TOP)/hold.odb flow/vcvt/final.tcl $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_CLOSE),$(TOP_SDC))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,$(TOP),vcvt,clock,FLOW_SDC=$(TOP_SDC))
@@ -233,6 +235,8 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_stage,$(TOP),vcvt,route,)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call run_stage,$(TOP),vcvt,eco,FLOW_SDC=$(TOP_SDC) ECO_SKIP=$(TOP_ECO_SKIP))
+$(TOP)/hold.odb: $(TOP)/hold.stamp
+	$(call run_stage,$(TOP),vcvt,hold,FLOW_SDC=$(TOP_SDC))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call run_stage,$(TOP),vcvt,final,FLOW_SDC=$(TOP_SDC))
 
@@ -257,6 +261,7 @@ clock-top:        $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top:        $(TOP)/route.odb
 eco-top:          $(TOP)/eco.odb
+hold-top:         $(TOP)/hold.odb
 final-top:        $(TOP)/final.gds
 abstract-top:     $(TOP_VIEWS)
 

@@ -641,6 +641,18 @@ or south of the tile row, and legalizes it there with the channels
 blocked, before it repairs timing. The stage stops if any logic is left
 in a channel after its own legalization.
 
+The ECO repairs hold on its own extraction and then routes the nets of
+every cell that it changed, the clock nets of its clock buffers among
+them, which can move a register's clock by a few picoseconds. A hold
+stage therefore follows it (``flow/vcvt/hold.tcl``). It extracts the
+ECO's routed database again and times it at the top at SS, TT and FF
+and flat at the three corners. Every endpoint whose hold slack at any
+corner, at the top or flat, lies under 5 ps gets ``BUFx2`` buffers in
+series at its pin, by the ECO's own rule and setup guard, and only the
+new buffers and their nets are placed and routed. No clock net is
+changed. With no endpoint under the margin the database passes on
+unchanged.
+
 The SRAMs' lead gives hold to their inputs, whose view asks for 50 ps of
 hold, and it costs little elsewhere, because the read data leaves the
 SRAM 196 ps after its clock at the early derate. It is set from the read

@@ -11,7 +11,7 @@ source flow/vcvt/report.tcl
 source [kit_dir]/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
-flow_open eco {SS FF}
+flow_open hold {SS FF}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 flow_read_sdc $flow_sdc
