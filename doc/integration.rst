@@ -319,11 +319,11 @@ gated groups and the far leaves balance them on the global routes
 against the registers' mean arrival as it is expected after extraction:
 the tiles' registers at that mean and the SRAMs' pins 43.3 ps ahead of it
 (Granby-VCVT Specification, section 8.5). On the final database of run
-P34 the SRAMs lead the registers' mean by 52.5 ps at SS and 38.0 ps at
+P37 the SRAMs lead the registers' mean by 33.7 ps at SS and 27.5 ps at
 FF, against 26.0 and 31.6 ps on run P27.
 
 The clock arrivals at each corner are listed below, from STA of the
-final netlists and parasitics of runs P34 and T14 in the ``func``
+final netlists and parasitics of runs P37 and T14 in the ``func``
 constraints. The arrival of a pin is the mean of its early and late
 rising arrival, so the 5% derates cancel. The top's rows count from the
 edge at its ``clk`` or ``apb_clk`` port, with each tile read as its
@@ -343,13 +343,13 @@ view, whose ``clk`` pin carries the constraints' 10 fF as well (mean
 moved by 9.3 to 10.4 ps). From release 1.3 the top's flow reads the
 ``func`` views too; this comparison was not repeated on run P27.
 
-The flat timing of run P34 over both levels places the tile registers at
-471.1 to 524.0 ps at SS and 292.3 to 330.4 ps at FF. Over every register
-and SRAM clock pin of both levels the arrivals spread over 103.6 ps at
-SS, 91.8 ps at TT and 85.6 ps at FF, so the spread at SS exceeds the
-specification's 100 ps. The SRAM clock pins come first and the
-registers of tiles 2 and 3 last. Run P27 (release 1.3) read 78.4, 74.3
-and 77.2 ps. These figures are estimates for the same reason.
+The flat timing of run P37 over both levels places the tile registers at
+471.9 to 524.8 ps at SS and 292.8 to 331.0 ps at FF. Over every register
+and SRAM clock pin of both levels the arrivals spread over 84.9 ps at
+SS, 78.4 ps at TT and 75.3 ps at FF, within the specification's 100 ps.
+At SS the SRAM clock pins come first (439.9 ps) and the registers of
+the tiles last (524.8 ps). Run P27 (release
+1.3) read 78.4, 74.3 and 77.2 ps. These figures are estimates for the same reason.
 
 The clock tree paths that the Liberty views carry at each clock port are
 listed below as written, for the rising and the falling edge. The

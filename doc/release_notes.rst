@@ -60,12 +60,12 @@ the case. The top's clock tree keeps the tree builder's buffers out of
 the tile row and places each clock gate's delay buffers ahead of its
 clock pin (Granby-VCVT Specification, section 8.5), and the ECO places
 clock buffers at register clock pins near sign-off's slew and port skew
-limits. On main's runs T14 and P34 ``signoff run`` ends SIGNOFF PASS at
-both levels, after ``signoff run --record`` at the top, but flat timing
-reads a clock spread of 103.6 ps at SS against 100, the hierarchical
-check 6.5 ps between the views and flat, and the floorplan check 4 logic
-cells in a channel between tiles, so main is not signed off
-(``runs/r17_apb_reset.rst``, section 6).
+limits, delays the SRAM trunk and moves logic cells out of the
+channels between tiles. A hold stage follows the ECO: it times the
+ECO's routed and extracted database at the top and flat and puts
+buffers at the endpoints still under 5 ps of hold. On main's runs T14
+and P37 ``signoff run`` ends SIGNOFF PASS at both levels, and every
+other check of ``make signoff`` passes (``runs/r18_top_hold.rst``, section 4).
 
 Measured on release 1.3's databases (T12, P27), the scalar views erred
 by up to +60.9 ps of setup at a 320 ps edge at the tile and +104.8 ps at

@@ -940,7 +940,7 @@ Tile     487.5        937.5 - 450, for uncertainty, fanout to the gate and valid
 
 Each tile's freeze comes from its own copy of the ``wp_ready`` port
 register, so the top segment holds no route across the die. The copies
-as placed in the final database of run P34 are listed below. The
+as placed in the final database of run P37 are listed below. The
 distance runs from the copy's output pin to the tile's ``freeze`` pin.
 The routed length counts every net from the copy to the pin, including
 the scan link that also leaves the copy's output. The two band copies
@@ -949,7 +949,7 @@ drive the band logic and no tile.
 .. include:: tables/freeze_copies.rst
 
 The top segment of each tile, from STA of the final netlist and
-parasitics of run P34 at SS with the tile read as its ``func`` view at
+parasitics of run P37 at SS with the tile read as its ``func`` view at
 SS (section 11.4), written from the final database of run T14, is listed
 below. The copy's clock is the late rising arrival at its
 clock pin, and the pin arrival is the late arrival of the worse edge at
@@ -961,12 +961,12 @@ slightly larger than they are. All delays carry the 5% late derate.
 
 .. include:: tables/freeze_budget.rst
 
-At SS every tile uses at most 176.1 ps of its 450 ps (tile 1), which
-leaves at least 273.9 ps. The copies' clocks arrive between 6.1 ps
-before and 19.8 ps after the tile's mean clock. In run P14 (release
+At SS every tile uses at most 175.8 ps of its 450 ps (tile 1), which
+leaves at least 274.2 ps. The copies' clocks arrive between 6.6 ps
+before and 19.5 ps after the tile's mean clock. In run P14 (release
 1.2), timed with the tile's flow view, which carries the constraints'
 10 fF on each input pin, every tile read 16 to 18 ps more than with the
-``func`` view; that comparison was not repeated on P27 or P34. The figures rest on the SRAM's typical-only view through the
+``func`` view; that comparison was not repeated on P27, P34 or P37. The figures rest on the SRAM's typical-only view through the
 top's clock tree and are estimates.
 
 The gates that freeze enables sit above their registers in the tree, so

@@ -401,19 +401,17 @@ passed at both levels on both builds. The gate groups' clock means were
 not measured on P14; from release 1.3 the global route stage balances
 them and logs each.
 On main, after the update handshake change, the tile's sign-off passed
-in run T14 and the top's in run P34, with bench, gate-level simulation,
-coverage and mutants among its 30 passed checks, after ``signoff run
---record``. Of the other checks of ``make signoff`` on P34, the 12
-model checks, the plain SDC check, flat timing at TT and FF, the Vt
-share, the idle power script, the tile's floorplan check, the scan
-shift simulation and the four-state reset simulation passed. Flat
-timing at SS failed on the clock spread and the top's floorplan check on
-4 cells in a channel, and the datasheet table check failed until the
-four tables that P34 changes were generated and committed
-(``runs/r17_apb_reset.rst``, section 6). The hierarchical check failed
-on the ``out_valid`` rows, and with the tile's port coupling kept in the
-flat session (section 2.2) it passed on P34 again, every row within
-0.1 ps at SS and 1.8 ps at FF and TT.
+in run T14 and the top's in run P37, with bench, gate-level simulation,
+coverage and mutants among its 30 passed checks, and ``record`` within
+its tolerances without ``signoff run --record``. The other 28 checks of
+``make signoff`` were run from its recipe lines on P37 and passed:
+the 12 model checks, the plain SDC check, flat timing in ``func`` and
+``shift`` at SS, TT and FF, the hierarchical check, the Vt share, the
+idle power script, the floorplan check of both levels, the scan shift
+simulation and the four-state reset simulation. The datasheet table
+check failed on the four tables that depend on the top's clock tree
+until they were generated from P37 and committed, and then passed
+(``runs/r18_top_hold.rst``, section 4).
 ``scan_en`` and ``scan_mode`` are held at 0 in the testbench and
 ``scan_out`` is not checked there. Of the writes that complete at Er+4
 after an APB reset only DEFAULTS is tested in the testbench, and writes

@@ -14,9 +14,9 @@ vector register file. It is built in ASAP7 for 1.0667 GHz (937.5 ps) at
 SS, 0.63 V, 100 C, as one lane tile (`vcvt_tile`, hardened once and
 placed eight times) and a top level (`vcvt`).
 
-![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final_p27.png)
+![Routed top level: eight tiles in one row and the staging SRAMs along the north edge](runs/vcvt_final_p37.png)
 
-**Status: release 1.3 signed off; main not signed off.** Release 1.3
+**Status: release 1.3 signed off; main's layout P37 passes sign-off.** Release 1.3
 (tag `v1.3`) comes from one `make signoff THREADS=14` on a clean clone
 of commit 7deebf0, beside the locked limits and testbench (runs T12 and
 P27). That run ends SIGNOFF PASS at `vcvt_tile`, and the top ends
@@ -29,28 +29,18 @@ seed update waits for the op in progress loses the automatic DEFAULTS
 update, and a STATUS read completing at Er+4 reads busy 0 before the
 core has taken it (`runs/r17_apb_reset.rst`, section 2). Main also
 carries the table timing views of release 1.4, a top clock tree that
-keeps its buffers out of the tile row, and clock buffers placed by the
-ECO at register clock pins near sign-off's slew and port skew limits.
-Main's layout is runs T14 and P34 (`runs/r17_apb_reset.rst`, sections 5
-and 6): P34 reran the top's ECO and every later step by `make signoff
-THREADS=14` of commit 45d657c on a copy of P33's build folder, whose
+keeps its buffers out of the tile row, an ECO that places clock buffers
+at register clock pins near sign-off's slew and port skew limits,
+delays the SRAM trunk and moves logic out of the channels, and a hold
+stage on the ECO's routed and extracted database. Main's layout is runs
+T14 and P37 (`runs/r18_top_hold.rst`). P37 ran the hold stage and every
+later step of commit e46bb13 on the build folder of trial P36, whose
+ECO is that of commit 543a976 on P34's routed database, and whose
 earlier stages come from `make signoff` of commits 3d27039 and cf96fa2,
 so it was not rebuilt from an empty folder. `signoff run` ends SIGNOFF
-PASS at `vcvt_tile` and, after `signoff run --record` took the figures
-that main moves, at `vcvt` (setup +12.2 ps at SS, hold +1.1 ps at FF).
-Main is still not signed off, because two project checks of `make
-signoff` fail on P34 and stand in `signoff/pending`. Flat, the clock
-arrivals of both levels spread over 103.6 ps at SS against 100, and the
-top's placement put 4 logic cells in the channel between tiles 3 and 4.
-The hierarchical check, which failed on P34 because the flat sessions
-dropped the tile's coupling capacitance at its port nodes, passes on
-P34 with main's flat scripts (`runs/r17_apb_reset.rst`, section 7).
-Main's ECO stage now also delays the SRAM trunk and moves logic cells
-out of the channels. Trial P36 ran it on P34's routed database through
-the final stage only (section 8 of the same record): flat at SS the
-spread fell to 84.9 ps and the floorplan check passed, but hold at FF
-reads -1.8 ps on three scan-in pins after the ECO's own routing, so
-P34 stays main's layout. The [release notes](doc/release_notes.rst) give the build,
+PASS at both levels on P37 without `--record` (top: setup +7.3 ps at
+SS, hold +5.2 ps at FF), and every other check of `make signoff`, run
+from its recipe lines, passes on it, so `signoff/pending` is empty. The [release notes](doc/release_notes.rst) give the build,
 verdicts and figures of every release.
 
 ## Targets and results
@@ -85,38 +75,27 @@ SRAM's typical-only view, so they are estimates.
 | Flat timing, `func` and `shift` | slack >= 0 at SS, TT and FF, every register clocked | `func` hold +16.9 / +12.3 / +3.9 ps, `shift` the same, setup at least +1.9 ps | P27 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed) after `--record`, `lock` judged, `signoff/pending` empty; from one `make signoff` on a clean clone of commit 7deebf0; `--release` passes at both levels | T12, P27 |
 
-Main's run P34 (section 6 of `runs/r17_apb_reset.rst`) reads setup
-+12.2 ps at SS and hold +1.1 ps at FF at the top in sign-off, port skew
-34.6 ps against 46.9 and clock pin slew 47.3 ps at TT against 60, with
-4 clock buffers and 7 hold buffers placed by its ECO, and 84.832 mW of
+Main's run P37 (`runs/r18_top_hold.rst`, sections 3 and 4) reads setup
++7.3 ps at SS and hold +5.2 ps at FF, +11.5 ps at TT and +18.3 ps at SS
+at the top in sign-off, clock skew 70.9 ps, port skew 34.7 ps against
+46.9 and clock pin slew 47.3 ps at TT against 60, and 84.833 mW of
 power. Its tile, T14, gives T12's figures. Flat, its setup is +1.9 ps
-and its hold +9.5 ps at SS, but the clock arrivals of both levels spread
-over 103.6 ps, which P33 already read. Of `make signoff`'s project
-checks on P34, the 12 model checks passed, as did flat timing at FF and
-TT; the remaining checks are listed in section 6 of the run record.
+at SS, its hold +3.9 ps at FF (inside the tiles), +11.5 ps at TT and
++18.3 ps at SS in both modes, and the clock arrivals of both levels
+spread over 84.9, 78.4 and 75.3 ps at SS, TT and FF.
 
 ## Open items
 
-The items below are open on main. The run records of P27, P30 and P34
-(`runs/r15_release_1_3.rst`, `runs/r16_table_views.rst` and
-`runs/r17_apb_reset.rst`, each in its last section) list them with the
-smaller ones.
+The items below are open on main. The run records of P27, P30, P34 and
+P37 (`runs/r15_release_1_3.rst`, `runs/r16_table_views.rst`,
+`runs/r17_apb_reset.rst` and `runs/r18_top_hold.rst`, each in its last
+section) list them with the smaller ones.
 
-- Flat at SS, the clock arrivals of both levels spread over 103.6 ps
-  against the specification's 100 ps (P33, P34). The SRAM clock pins
-  come first (420.4 ps) and the registers of tiles 2 and 3 last
-  (524.0 ps). Main's ECO stage now delays the SRAM trunk by a buffer
-  ahead of its root, which gave 84.9 ps in trial P36; a buffer at each
-  SRAM instead widened the spread to 107.0 ps in trial P35.
-- The top's placement of main's netlist put 4 logic cells in the
-  channel between tiles 3 and 4, where only buffers and routing may
-  stand (P31 to P34). Main's ECO stage moves them out, and the
-  floorplan check passed on trials P35 and P36.
-- The ECO repairs hold on its own extraction before it reroutes the
-  clock nets of the cells it changes. In P35 and P36 that rerouting took
-  three scan-in pins of `u_pack` to -1.8 ps of hold at FF, which P34
-  holds at +1.1 ps. A hold pass on the routed ECO database is still to be added.
-- Main's layout was not rebuilt from an empty build folder.
+- Main's layout was not rebuilt from an empty build folder: P37's
+  stages up to the ECO come from earlier commits' runs in the same
+  folder (`runs/r18_top_hold.rst`, section 3).
+- The hold stage's buffer loop repeats the ECO stage's; they are to be
+  merged when the ECO stage runs again.
 - Writes to COMMAND or a SEED register that complete at Er+4 after an
   APB reset are not tested.
 - The ECO repairs no slew on the routed wires.
@@ -168,7 +147,7 @@ targets are listed below.
 | Target | Result |
 |---|---|
 | `make place-tile`, `make place-top` | synthesis, scan swap, floorplan, power grid and placement of one level |
-| `make final-tile`, `make final-top` | clock tree, global and detailed routing, hold ECO, fill, extraction, final database and GDS of one level |
+| `make final-tile`, `make final-top` | clock tree, global and detailed routing, hold ECO, at the top a hold stage on the ECO's routed database, fill, extraction, final database and GDS of one level |
 | `make abstract-tile`, `make abstract-top` | LEF and the `func` and `shift` timing views of each corner, each written in a session of its own with its checks, arcs and clock tree paths measured by STA (the top's are estimates) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make signoff` | everything above, then `signoff run` at both levels and the project's own scripts, with a PASS or FAIL line for each in `build/checks/` |
